@@ -53,8 +53,9 @@ A core reset alone (``rst_n`` low, ``presetn`` high) does the following.
   ``MESH_CREDITS`` (16) flit credits, no slice is throttled, the registers
   take their reset values and the event counters read 0.
 * ``sch_dmd_ready``, ``sch_ra_valid``, ``mesh_push_valid`` and every
-  internal request and grant are low from the second ``clk`` edge after
-  ``rst_n`` falls until reset ends.
+  internal request and grant are low from the seventh ``clk`` edge after
+  ``rst_n`` falls (two synchronizer stages, three pipeline stages and the
+  partition's input register) until reset ends.
 * Return beats on ``sch_ret_*`` during reset are ignored.
 * After reset ends the stream table is cleared by a walk of its 64 sets,
   one set per cycle. ``sch_dmd_ready`` stays low until the walk has ended.

@@ -1,0 +1,177 @@
+Design review
+=============
+
+The plan was reviewed once before design work, by working concrete cases
+through it (area and pins against the floorplan, budgets across boundaries
+and corners, the clock and power plans and the hazards of the design). Only
+faults shown by a failing case were kept, and each was fixed in the plan or
+in the Interface specification. No requirement was eased. Cases R1 to R15
+come from that review, and S1 to S3 from a second reading of the plan
+against the Interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two lines complete back to back. The lower-half write of the second
+       line falls on the edge of the first line's flit-0 read of the same
+       single-port SRAM and loses, and the next beat overwrites its data in
+       the shared assembly register.
+     - high
+     - One assembly register per half, a write that loses to a read waits
+       one cycle, and flit 0 is preloaded at request time.
+     - bench run ``saturate`` (back-to-back lines in every channel, grants
+       delayed onto each half's write edge, data compared line by line)
+   * - R2
+     - A write kills an entry after its request was sent. The entry is freed
+       at once, taken by a new read-ahead, and the late grant pushes the old
+       line's data from it.
+     - high
+     - A killed entry is freed only after its last beat and, if its request
+       was sent, its grant or drop. A kill from the request to the commit
+       suppresses the push.
+     - bench run ``kill`` (a write at every edge from E0 to E6 with the
+       tracker full), message model
+   * - R3
+     - A core reset alone while beats and owed credits are in flight. Old
+       beats fill new entries, the credit count exceeds its maximum, and
+       stale stream-table entries survive in the SRAM.
+     - high
+     - The schedulers' read-ahead path and the mesh stops are reset with
+       ``rst_n``, a beat for a free entry is dropped and counted, and the
+       stream table is cleared by a walk with ``sch_dmd_ready`` low.
+     - bench run ``core_reset`` (beats during and after reset, a demand in
+       the first cycle of ``sch_dmd_ready``)
+   * - R4
+     - ``sch_ra_ready`` goes only into a register, so the valid register
+       cannot fall after a transfer and one read-ahead is taken twice.
+     - medium
+     - A ``sch_*`` handshake input may drive one enable ahead of its
+       register. The registered-boundary rule applies to ``xbar_*``,
+       ``bw_*``, ``cfg_*`` and ``evt_*``.
+     - bench run ``ra_ready`` (ready held, toggled and random)
+   * - R5
+     - With a burst of one, the token flag falls four cycles after a take,
+       so a second read-ahead spends the same token and the channel runs at
+       twice its cap.
+     - medium
+     - A signed count that may go below zero by the takes in flight, and a
+       stated bound on the overshoot of a burst.
+     - bench run ``tokens`` (long-run rate at several caps)
+   * - R6
+     - A core reset clears the acknowledge of an APB write after it was
+       executed. The APB side answers with an error, and the core half,
+       leaving reset with the request still high, writes again.
+     - medium
+     - After a core reset the core half answers a request that is already
+       high with an error and does not execute it. The minimum core reset
+       is given in both clocks.
+     - bench run ``core_reset`` (a core reset at each cycle of an APB read
+       and write)
+   * - R7
+     - One port returns no credits. The single outstanding request of each
+       partition soon waits there, and the other three ports idle.
+     - medium
+     - A request that waits past ``WAIT_TIMEOUT`` is answered with drop and
+       counted.
+     - bench run ``credits`` (one port's credits withheld), message model
+   * - R8
+     - ``scan_en`` is held by case analysis in both modes, so no mode times
+       it to the scan enables across the strip.
+     - medium
+     - In ``shift``, ``scan_en`` is timed as an input on both clocks.
+     - ``signoff run --early`` on both levels in both modes, scan shift
+       simulation
+   * - R9
+     - At a 75% output budget on ``xbar_flit_*`` the top has 798 ps, less
+       than the seven-stage chain needs once derate, setup and clock
+       variation are added. The grant on M4 is 57 ps short at a 70% input
+       budget.
+     - high
+     - 80% on partition outputs and 85% on inputs from the top, LVT chains
+       and grant wires with a repeater per segment, 40 ps of crossing skew,
+       and the spare latency cycle kept for one crossing register.
+     - placed timing of the chain and grant paths at SS, flat timing
+       script
+   * - R10
+     - A 30 um band holds about 1,011 tracks after the M6 straps against
+       about 1,288 wires at the worst cut. A seven-stage leg moved over the
+       partitions climbs and drops at each stage, a detour of several
+       hundred um.
+     - medium
+     - A 42 um band, a track table for each cut, the longest legs kept in
+       the band.
+     - top global route with per-cut overflow
+   * - R11
+     - The top's cell estimate leaves out the chain repeaters, which bring
+       it to 18,000 to 28,000 cells against 16,000.
+     - medium
+     - The estimate is 20,000 to 26,000, channels hold no rows, and the
+       count is measured.
+     - cell counts of the first synthesis and placement, in the runs
+       records
+   * - R12
+     - The 100 ps skew target lets the ``mesh_*`` port registers sit 100 ps
+       from the mean arrival, outside the sign-off window for port-path
+       registers.
+     - medium
+     - Port-path registers within 25 ps of the mean arrival at SS and
+       FF.
+     - skew script at both levels and both corners
+   * - R13
+     - 40% at the top and 42% at the partition leave 22 ps for a port
+       buffer of 28 to 42 ps on ``sch_*``.
+     - low
+     - 45% on the partition's ``sch_*``.
+     - ``signoff run --early`` on both levels, placed timing of ``sch_*``
+       at the top
+   * - R14
+     - Counted at the pins, the planned latency already uses the eighth
+       cycle, so the spare cycle does not exist.
+     - low
+     - Flit 0 is preloaded and released by the grant, giving c+7, and the
+       bound is measured at the pins.
+     - bench run ``latency`` (pin-to-pin latency of each uncontended line)
+   * - R15
+     - Once a slice is throttled all pushes to it are dropped, no
+       acknowledgement comes, and the throttle never clears.
+     - low
+     - A timer also releases the throttle.
+     - bench run ``throttle``
+   * - S1
+     - A write-back accepted at the commit edge does not stop the push, so
+       the pushed line can be older than the write and stale data could
+       enter the LLC.
+     - high
+     - The mesh-side contract of the Interface specification, section Mesh
+       push ports. It is modelled in the message model.
+     - bench run ``kill``, message model
+   * - S2
+     - The plan assumed without saying so that a whole 4 KB page lies in
+       one channel. With a finer channel interleave a read-ahead names a
+       line of another channel.
+     - high
+     - The address-mapping rule of the Interface specification, section
+       Address mapping. Channels are interleaved at 4 KB or more and a
+       read-ahead never leaves its page.
+     - all bench runs check each read-ahead address against the page of
+       a demand of the same channel
+   * - S3
+     - At the middle cut no chain leg may leave the band under the
+       three-stage rule, and the four legs fill about 91% of its tracks.
+     - medium
+     - The five-stage legs of ports 1 and 2 use reserved M6 tracks over
+       the partitions with the detour in their budget, and a global route
+       of the middle cut is required before the outline is frozen (Design
+       plan, section Track plan).
+     - top global route with per-cut overflow
+
+The protocol models have not run yet. Their findings will be added to this
+table, numbered M1 onwards, each with the bench case made from its
+counterexample.

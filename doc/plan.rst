@@ -1,0 +1,771 @@
+Design plan
+===========
+
+The prefetch injection engine of one controller complex is built as a strip
+of eight channel partitions (``pfe_channel``) under the top level
+``pfe_top``. The partition is hardened once and placed eight times in a row
+along the north edge of the strip. The top's logic sits in a band along
+the south edge. It holds the crossbar chains, the port arbiters, the
+bandwidth and acceptance controls and the APB registers. The process is
+ASAP7 and the core clock is 900 MHz (1.111 ns) at SS (0.63 V, 100 C).
+
+Behaviour at the ports and registers is given by the Interface
+specification, and sizes are those of ``pfe_pkg``. The figures in this plan
+are first estimates until the first synthesis and placement, whose measured
+values are recorded in the runs records. The outline is fixed at RTL freeze
+from the measured partition area.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Signal layers
+     - Supply
+   * - ``pfe_channel``
+     - ``u_channel_0`` to ``u_channel_7``, all in R0
+     - M1 to M5
+     - pins on M5
+   * - ``pfe_top``
+     - the strip
+     - M1 to M7
+     - M6 straps, mesh on M8 and M9
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Notes
+   * - ``clk``
+     - 1.111 ns
+     - 10 ns
+     - core clock, enters at the west edge
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - APB clock, asynchronous to ``clk``, used only at the west end
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+   * - ``func``
+     - held at 0 by case analysis
+   * - ``shift``
+     - timed as an input on both clocks
+
+Both modes are timed for setup and hold at SS (0.63 V, 100 C) and FF
+(0.77 V, 0 C). Clock uncertainty is 35 ps for setup and 8 ps for hold on both clocks.
+Cells and nets take a 5% derate, early and late. The SRAMs have only a
+typical view, so their delays take 10%. Power and IR drop are analysed at
+TT (0.70 V, 25 C). A path between ``clk`` and ``pclk`` ends in a ``pfe_sync``
+synchronizer or in data held behind one, and it is bounded to one core
+period with no hold check.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+   * - ``pfe_request_tap``
+     - partition
+     - demand port register
+   * - ``pfe_stream_detector``
+     - partition
+     - stream table in four ``pfe_sram_64x28``, pseudo-LRU state in flops,
+       read-ahead generation
+   * - ``pfe_readahead_queue``
+     - partition
+     - read-aheads for ``sch_ra_*`` with their tags
+   * - ``pfe_push_tracker``
+     - partition
+     - ``TRACKER_ENTRIES`` entries in flops and the kill compare
+   * - ``pfe_push_buffer``
+     - partition
+     - two ``pfe_sram_64x256`` (lower and upper half line) with a 256-bit
+       assembly register each
+   * - ``pfe_push_scheduler``
+     - partition
+     - request, grant, buffer read and the flit register
+   * - ``pfe_xbar_stage`` (x8)
+     - top
+     - gates a partition's flit into the chain of its port
+   * - ``pfe_xbar_port`` (x4)
+     - top
+     - merges the two legs of a chain into the port output register
+   * - ``pfe_port_arbiter`` (x4)
+     - top
+     - round robin, credits, drop on throttle or time-out
+   * - ``pfe_slice_throttle`` (x4)
+     - top
+     - throttle state of the port's four slices
+   * - ``pfe_token_bucket`` (x8)
+     - top
+     - read-ahead cap of one channel
+   * - ``pfe_apb_bridge``, ``pfe_regs``
+     - top
+     - APB slave, request and acknowledge to the core clock, registers and
+       event counters
+   * - ``pfe_reset_ctrl``
+     - top
+     - reset synchronizers and the reset pipeline
+
+SRAMs, clock gates and synchronizers are instantiated through their wrappers
+(``pfe_sram_64x256``, ``pfe_sram_64x28``, ``pfe_clock_gate``, ``pfe_sync``).
+
+Partition floorplan
+-------------------
+
+The partition area is set by its macros and by 52% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Area (um2)
+   * - Standard cells
+     - 4,200 scan flops at 0.36 and 19,800 other cells at about 0.105
+     - 3,600
+   * - ``fakeram7_64x256``
+     - 2 x 33.25 x 46.8
+     - 3,112
+   * - ``fakeram7_64x28``
+     - 4 x 14.63 x 6.0
+     - 351
+   * - Cells and macros
+     -
+     - 7,063
+   * - Core at 52%
+     - 7,063 / 0.52
+     - 13,600
+   * - First outline
+     - 113 x 120 um
+     - 13,560
+
+The shape of the partition follows from the strip (see Strip floorplan).
+The outline is rounded to the row height (0.27 um) and the site width
+(0.054 um) by the floorplan script.
+
+The SRAMs obstruct M1 to M4 and have their pins and supply straps on M4
+along one long edge. They are placed with their pin edges facing the middle
+of the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Use
+     - Place
+     - Orientation
+   * - ``fakeram7_64x256``
+     - lower half lines
+     - south-west corner, flush with both edges
+     - MY, pins facing east
+   * - ``fakeram7_64x256``
+     - upper half lines
+     - south-east corner, flush with both edges
+     - R0, pins facing west
+   * - ``fakeram7_64x28`` (x4)
+     - stream table, ways 0 to 3
+     - stacked against the west edge above the south-west SRAM, way 0
+       lowest, 2 um apart
+     - MY, pins facing east
+
+Each SRAM has a 2 um halo without cells on its sides that face the core.
+The 64x28 column then reaches 78.8 um above the south edge. The 46.5 um
+between the two 64x256 SRAMs is kept for the flit register, the push
+scheduler and the south pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - north
+     - ``sch_dmd_*``, ``sch_ra_*`` and ``sch_ret_*`` (150), west to east
+       in that order
+     - M5
+   * - south
+     - ``xbar_*``, ``bw_*``, ``evt_*``, ``cfg_*``, ``rst_n`` and
+       ``scan_en`` (323) at a pitch of two tracks between the two 64x256
+       SRAMs, and ``clk`` at the centre (56.5 um from the west edge)
+     - M5
+   * - west
+     - ``scan_in[7:0]``
+     - M4
+   * - east
+     - ``scan_out[7:0]``, each at the height of the ``scan_in`` bit of the
+       same chain
+     - M4
+
+Because ``scan_out[j]`` and ``scan_in[j]`` lie at one height, chain ``j``
+crosses each channel on a straight M4 wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Region
+   * - ``pfe_request_tap``, return input and assembly registers
+     - north, under the ``sch_dmd_*`` and ``sch_ret_*`` pins
+   * - ``pfe_readahead_queue``
+     - north, under the ``sch_ra_*`` pins
+   * - ``pfe_stream_detector``
+     - west, beside the 64x28 column
+   * - ``pfe_push_tracker``
+     - middle
+   * - ``pfe_push_buffer`` SRAM control
+     - beside the pin edge of each 64x256
+   * - ``pfe_push_scheduler`` and flit register
+     - south centre, at the ``xbar_*`` pins
+
+Strip floorplan
+---------------
+
+The partitions stand in a row along the north edge, channel 0 at the west
+end. A strip of seven rows (2 um) along the north edge holds the top's port
+buffers for ``sch_*``, so each scheduler pin drops straight through its
+buffer onto the partition pin below. The channels between partitions are
+10 um wide (at most 12 um) and hold no rows, because rows that short beside
+a hard block get no taps. A 42 um band along the south edge holds the top's
+cells and the crossbar chains. The 6 um at each short edge leaves room for
+the wiring of the west pins and keeps the partitions symmetric about the
+centre of the strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Arithmetic
+     - um
+   * - Width
+     - 8 x 113 + 7 x 10 + 2 x 6
+     - 986
+   * - Height
+     - 2 + 120 + 42
+     - 164
+   * - Ratio
+     - 986 / 164
+     - 6.0
+
+The partition shape is chosen for the 6:1 ratio of the strip. With
+w x h = 13,600 um2 and (8w + 82) / (h + 44) = 6, h is 120 um and w is
+113 um.
+
+Coordinates are in um from the lower-left corner of the die. Partition
+``k`` has its lower-left corner at (6 + 123k, 42). The cut between
+partitions ``k`` and ``k+1`` is centred at x = 124 + 123k, and port ``p``
+sits astride the cut between partitions ``2p`` and ``2p+1``, at
+x = 124 + 246p.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top unit
+     - Place in the band
+   * - ``pfe_reset_ctrl``, ``pfe_apb_bridge``, ``pfe_regs``
+     - west end, beside the west pins
+   * - ``pfe_xbar_stage`` k, ``pfe_token_bucket`` k
+     - under partition k, below its ``xbar_*`` pins
+   * - ``pfe_xbar_port`` p, ``pfe_port_arbiter`` p, ``pfe_slice_throttle`` p
+     - astride the cut of port p, above its ``mesh_*`` pins
+   * - reset, configuration and event pipeline registers
+     - along the band, at the taps of the clock tree
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Top pins
+   * - north
+     - ``sch_*`` of channel c directly above partition c's pins, on M5
+   * - south
+     - ``mesh_*`` of port p centred on x = 124 + 246p, on M5
+   * - west
+     - ``apb_*``, ``pclk``, ``presetn``, ``clk``, ``rst_n``, ``scan_*``,
+       within the band's height, on M4 and M6
+   * - east
+     - none
+
+Track plan
+----------
+
+Each port has one OR chain. Its 297 bits (``XBAR_W``) are valid, flit,
+34 address, 2 slice, 3 channel and 256 data bits. Stage k, under partition
+k, gates the partition's flit into the chain of its destination port with
+an AO21 on each bit. The west leg of port p runs from stage 0 east to
+stage 2p, and its east leg runs from stage 7 west to stage 2p+1. The port
+register merges the two legs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - West leg
+     - Length (um)
+     - East leg
+     - Length (um)
+   * - 0
+     - stage 0 (1 stage)
+     - 62
+     - stages 7 to 1 (7)
+     - 800
+   * - 1
+     - stages 0 to 2 (3)
+     - 308
+     - stages 7 to 3 (5)
+     - 554
+   * - 2
+     - stages 0 to 4 (5)
+     - 554
+     - stages 7 to 5 (3)
+     - 308
+   * - 3
+     - stages 0 to 6 (7)
+     - 800
+     - stage 7 (1)
+     - 62
+
+The legs run east and west, so they use the horizontal layers. The pitches
+are those of the technology LEF. M2 is left to the cells of the band, and
+the vertical layers carry the hops between a leg and its stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Pitch
+     - Tracks in 42 um
+     - Power share
+     - Free tracks
+   * - M4
+     - horizontal
+     - 48 nm
+     - 875
+     - none
+     - 875
+   * - M6
+     - horizontal
+     - 64 nm
+     - 656
+     - 18%
+     - 538
+   * - Band
+     -
+     -
+     -
+     -
+     - 1,413
+
+The M6 share comes from the top's straps, a VDD and VSS pair 0.288 um wide
+at a pitch of 4.32 um, which blocks 12 tracks in 67.
+
+A leg crosses each cut between its first stage and its port. Each cut is
+also crossed by about 100 control, configuration, event, reset and scan
+wires. In the table, Wp is the west leg and Ep the east leg of port p. The
+two legs of a port end at its register, so they are not counted at the cut
+of the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Legs
+     - Wires
+     - Fill
+     - Wires with W2 and E1 moved
+     - Fill
+   * - 0|1
+     - W1 W2 W3
+     - 991
+     - 70%
+     - 694
+     - 49%
+   * - 1|2
+     - W1 W2 W3 E0
+     - 1,288
+     - 91%
+     - 991
+     - 70%
+   * - 2|3
+     - W2 W3 E0
+     - 991
+     - 70%
+     - 694
+     - 49%
+   * - 3|4
+     - W2 W3 E0 E1
+     - 1,288
+     - 91%
+     - 694
+     - 49%
+   * - 4|5
+     - W3 E0 E1
+     - 991
+     - 70%
+     - 694
+     - 49%
+   * - 5|6
+     - W3 E0 E1 E2
+     - 1,288
+     - 91%
+     - 991
+     - 70%
+   * - 6|7
+     - E0 E1 E2
+     - 991
+     - 70%
+     - 694
+     - 49%
+
+With all legs in the band, three cuts are filled to 91%, which leaves too
+little room for the local wiring of the band. The seven-stage legs (E0 and W3)
+stay in the band, because each of their bits passes an AO21 in the band at
+each stage and a climb per stage would add about 430 um to them. Legs of
+five stages or fewer may leave the band. The plan moves the two five-stage
+legs (W2 and E1), which are the only legs that may leave at the middle cut,
+onto reserved M6 tracks over the partitions. No cut is then filled beyond
+70%. The three-stage legs (W1 and E2) are kept in the band and may follow
+if the global route needs it. Which legs leave the band is set by the
+top's routing script, not left to the router.
+
+The reserved tracks are M6 over the south 60 um of the partitions
+(y = 42 to 102), 768 tracks after the straps. Over partitions 3 and 4
+both moved legs pass, which fills them to 77%. Each moved segment climbs
+from its AO21 in the band to M6 and back on M7, about 36 um each way, so a
+five-stage leg gains about 300 um and has about 850 um and five AO21
+stages. This gives about 680 ps at SS, within the 700 ps of the worst band
+leg (see Port budgets). A global route of the top that reports the overflow
+at each cut, the middle cut first, is required before the outline is
+frozen.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the port registers, and
+the minimum delays are 0. The top's budgets are the specification's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top ports
+     - Input and output delay
+   * - ``sch_*``
+     - 40% of the ``clk`` period
+   * - ``mesh_*``
+     - 50% of the ``clk`` period
+   * - ``apb_*``
+     - 45% of the ``pclk`` period
+   * - ``scan_in``, ``scan_out``
+     - 50% of the chain's clock period
+
+The partition budgets are derived from the top's crossing plan. On a
+crossing between a partition and the band, each side subtracts the setup
+uncertainty, and the top also subtracts 40 ps of skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Budget
+     - Partition keeps
+     - Top keeps
+   * - ``sch_*``, in and out
+     - 45% (500 ps)
+     - 1,111 - 500 - 35 = 576 ps
+     - 500 - 444, about 55 ps, for its port buffer (28 to 42 ps at SS)
+   * - ``xbar_*``, ``bw_take``, ``evt_*`` outputs
+     - 80% (889 ps)
+     - 1,111 - 889 - 35 = 187 ps for clock-to-output and its port buffer
+       (about 110 ps at SS)
+     - 889 - 35 - 40 = 814 ps
+   * - ``xbar_grant_*``, ``bw_token_ok``, ``cfg_*``, ``rst_n`` inputs
+     - 85% (944 ps)
+     - 1,111 - 944 - 35 = 132 ps for its input buffer and register setup
+     - 944 - 35 - 40 = 869 ps
+   * - ``scan_in``, ``scan_out``
+     - 50%
+     - the rest of the cycle
+     - the rest of the cycle
+
+The worst chain path runs from partition 7 to port 0, about 800 um with
+seven AO21 stages. It is built in LVT with one repeater on each segment
+between stages, about 100 ps per stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top's share of the chain crossing
+     - ps
+   * - Available (``xbar_flit_*`` outputs)
+     - 814
+   * - Seven stages and 800 um at SS
+     - 700
+   * - 5% late derate
+     - 35
+   * - Port register setup
+     - 25
+   * - Margin
+     - 54
+
+The request and grant wires run on M6, about 800 um for the farthest pair
+(partition 7 and port 0), at about 650 ps at SS. With the derate the
+request has about 105 ps of margin against 814 ps and the grant about
+185 ps against 869 ps.
+
+Latency
+-------
+
+The edge table of one line is given in the Interface specification, section
+Timing of one line. Counted at the pins, a last beat in cycle c gives flit
+0 in cycle c+7, against the bound of c+8. Three steps of the table cross
+between a partition and the band, and each takes one whole cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Edges
+     - Path
+     - Estimate at SS
+   * - Request
+     - E1 to E2
+     - ``xbar_req_*`` register to the port arbiter
+     - 650 ps
+   * - Grant
+     - E3 to E4
+     - port arbiter to the partition input register
+     - 650 ps
+   * - Chain
+     - E5 to E6
+     - flit register to the port output register
+     - 700 ps
+
+The spare cycle is kept for one register on one of these crossings, if
+closure needs it. Using it moves the later edges by one cycle, so it is a
+change of the Interface specification (the edge table and the port's wait
+for flit 0 after a grant) and goes through the design review again.
+
+Critical paths
+--------------
+
+A cycle leaves 1,111 - 35 = 1,076 ps for logic and setup at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Level
+     - Estimate at SS
+     - Makeup
+   * - Stream table read-modify-write
+     - partition
+     - 780 ps
+     - SRAM clock-to-output (218 ps), tag compare of four ways, update and
+       write data, SRAM write setup (50 ps), the SRAM figures with the 10%
+       derate
+   * - Chain
+     - top
+     - 700 ps
+     - see Port budgets
+   * - Request and grant
+     - top
+     - 650 ps
+     - see Port budgets
+   * - Kill compare
+     - partition
+     - 450 ps
+     - demand register, fan-out to all entries, 24-bit compare, kill state
+
+SLVT is held to 25% of the cells of each level.
+
+Clock plan
+----------
+
+The clock enters at the west edge, at mid-height of the band, and runs on
+a trunk along the band to the centre of the strip (x = 493). From there a
+balanced tree of equal branches reaches the eight partition clock pins and
+the leaf clusters of the top. The trunk and branches are routed on M6 and M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Taps (x, um)
+     - Feeds
+   * - Trunk
+     - 0 to 493
+     - level 1
+   * - 1
+     - 247, 739
+     - level 2
+   * - 2
+     - 124, 370, 616, 862 (the port cuts)
+     - port clusters and level 3
+   * - 3
+     - 62.5 + 123k
+     - clock pin of partition k and the cluster under it
+
+The branches from the centre to the partition clock pins have one length,
+246 + 123 + 61.5 um along the band and a 21 um rise to the pin. The west
+cluster (``pfe_reset_ctrl``, ``pfe_regs``, the core half of
+``pfe_apb_bridge``) is fed from the branch of partition 0, not from the
+trunk. Each top cluster is delayed to match the partition insertion (the
+partition's clock pin to its registers, from the partition run at each
+corner). The delay is built from the same clock buffers as the partition tree, so
+the match holds across corners. ``pclk`` has a small separate tree at the
+west end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Skew target
+     - Limit
+   * - All ``clk`` registers of the strip, across the hierarchy
+     - 100 ps
+   * - Port-path registers (``sch_*`` in the partitions, ``mesh_*`` in the
+       band) against the mean arrival, at SS and FF
+     - 25 ps
+   * - Crossings between a partition and the band
+     - 40 ps
+
+Reset distribution
+------------------
+
+The reset synchronizers and the depth of the reset pipeline are given in
+the Interface specification, section Clocks, resets and modes, with the
+minimum lengths of both resets. Both synchronizers sit in
+``pfe_reset_ctrl`` at the west end. The pipeline follows the taps of the
+clock tree, with stage 1 at the west end, stage 2 at the centre and stage 3
+at the four port cuts, so that no hop is longer than about 480 um. Each
+partition takes it into its input register, and the top units take it
+from registers at the same depth.
+
+Power grid and IR drop
+----------------------
+
+The static drop limit of 3% of the supply is shared as 1.0% inside a
+partition and 2.0% in the top grid, because the two drops add at a cell in
+a partition. Macro power for the analysis is 4 mW per 64x256 and 1 mW per
+64x28 at full rate, so 12 mW per partition and 96 mW for the strip. The
+logic power comes from the bench's workload run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Partition
+     - Top
+   * - M1, M2
+     - rails on the rows
+     - rails on the rows of the band and the north strip
+   * - M4
+     - SRAM supply straps
+     - none
+   * - M5
+     - straps, which are the supply pins
+     - straps in the band
+   * - M6
+     - none
+     - straps over the whole strip, 0.288 um at 4.32 um, onto the partition
+       pins
+   * - M8, M9
+     - none
+     - mesh fed at the bump sites of the Integration notes, section Power
+
+Scan
+----
+
+The design has full scan. Flops are mapped to DFFHQN at synthesis and
+swapped to the pin-compatible SDFH by an odb script, because the scan
+insertion of OpenROAD fails on ASAP7. Clock gates are ICGx1 with SE on
+``scan_en``.
+
+Each partition has eight chains, stitched by location from ``scan_in`` on
+the west edge to ``scan_out`` on the east edge, chain j in the j-th eighth
+of the partition's height. Top chain j (0 to 7) enters at ``scan_in[j]``,
+crosses partitions 0 to 7 on their chain j and returns west through the
+top's ``clk`` flops in the band to ``scan_out[j]``. Chain 8 holds the
+``pclk`` flops. A lockup latch (DLLx1) ends each partition chain, so each
+hand-over from a partition to its neighbour or to the band has one. With
+about 4,200 flops per partition and 4,600 ``clk`` flops in the band, a top
+chain holds about 4,800 flops and takes about 48 us to load at 100 MHz.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - Tracker, 64 entries
+     - about 2,600 flops and 5,500 gates
+   * - Detector, queue and tap
+     - about 4,000 cells
+   * - Buffer assembly (512 flops), flit register and scheduler
+     - about 3,300 cells
+   * - Partition after repair and clock tree
+     - about 24,000 cells
+   * - Top chain gates, 4 x 297 x 8 AO21 and 4 x 297 port gates
+     - about 10,700 cells
+   * - Top chain repeaters, at most one per bit on the 24 segments between
+       stages
+     - 2,000 to 8,000 cells
+   * - Top port registers, arbiters, buckets, throttles, registers, APB and
+       reset
+     - about 7,300 cells, with about 4,700 flops
+   * - Top
+     - 20,000 to 26,000 cells
+
+The last top item is the least certain, because its 60 event and drop
+counters alone hold 1,920 flops and their incrementers. It may come to
+about 9,500 cells, which would put the top at 22,000 to 28,000. The units
+of a partition add up to about 15,400 cells. The other 8,600 are allowed
+for timing repair, hold buffers, the clock tree and the logic between
+units. ``TRACKER_ENTRIES`` is set at the first synthesis, within 32
+to 64, to the value that gives nearest to 24,000 placed cells per
+partition. A change from 64 is a change of the Interface specification,
+section Push tracker.
+
+Floorplan and scan targets
+--------------------------
+
+The placed design and the flow's settings are held to these targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Partition outline
+     - 113 x 120 um until RTL freeze, then from the measured area
+   * - Partition utilization
+     - 50% to 55%, planned 52%
+   * - Macro places and orientations
+     - as in Partition floorplan
+   * - Pin sides
+     - as in Partition floorplan and Strip floorplan
+   * - Partition places
+     - as in Strip floorplan, all in R0
+   * - Channels
+     - at most 12 um, no rows
+   * - Routing layers
+     - partition signals and supply up to M5, top signals up to M7, top
+       supply up to M9
+   * - Scan
+     - all flops scanned, eight chains per partition, nine at the top, a
+       DLLx1 at the end of each partition chain
