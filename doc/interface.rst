@@ -326,8 +326,9 @@ marks the entry killed at edge T+1. Because only 24 bits are compared, a
 demand can kill an entry for another line. This only drops one more push.
 
 A killed entry never requests a port and never pushes. It is freed once
-all eight beats have arrived and, if its request was sent before the kill,
-its grant or drop has arrived. An entry that is not killed is freed at its
+all eight beats have arrived and no request of it is outstanding. A request
+sent at the edge of the kill counts as outstanding, so the entry then waits
+for its grant or drop. An entry that is not killed is freed at its
 commit (see Timing of one line) or when its request is answered with drop.
 After the commit a demand no longer matches the entry, and the push goes
 ahead.
@@ -404,7 +405,9 @@ it and the slice not throttled:
      - Grant or drop registered at the partition input
    * - E5
      - Commit. ``xbar_flit_valid`` rises with flit 0, unless the entry is
-       killed. Upper half read issued. The entry is freed
+       killed. The compare of a demand accepted at E4 takes part, so such a
+       demand suppresses the commit. Upper half read issued. The entry is
+       freed
    * - E6
      - Flit 0 registered at the mesh port output. Flit 1 in the flit
        register
@@ -443,7 +446,9 @@ by an answer with ``mesh_ack_accept`` high from the same slice, or
 The mesh-side contract keeps the LLC coherent with the push that goes ahead
 after a late demand write. A slice refuses a push for a line that has a
 write-back outstanding, and a write-back's completion never overtakes a push
-that was committed before the write-back was accepted on ``sch_dmd``.
+that was committed at or before the edge at which the write-back was accepted
+on ``sch_dmd``. A slice that receives a push for a line that it already holds
+drops the push and answers with ``mesh_ack_accept`` high.
 
 Bandwidth caps
 --------------
