@@ -171,7 +171,31 @@ against the Interface specification.
        of the middle cut is required before the outline is frozen (Design
        plan, section Track plan).
      - top global route with per-cut overflow
+   * - M1
+     - A write-back accepted at the commit edge itself. The contract
+       protected only pushes committed before the write-back, so its
+       completion could overtake the push.
+     - high
+     - The contract covers pushes committed at or before the edge at which
+       the write-back is accepted (Interface specification, section Mesh
+       push ports).
+     - message model, bench run ``kill``
+   * - M2
+     - A demand at E0 kills the entry at E1, the edge of its request pulse.
+       Read as "request sent before the kill", the entry is freed while its
+       grant is in flight, which is R2 again.
+     - high
+     - A request sent at the kill edge counts as outstanding (Interface
+       specification, section Push tracker).
+     - pipeline model, bench run ``kill``
+   * - M3
+     - A demand accepted at E4 is compared in the cycle of the commit. A
+       commit that looks only at the registered kill bit pushes the line.
+     - high
+     - The compare of a demand accepted at E4 gates the commit (Interface
+       specification, section Timing of one line).
+     - pipeline model, bench run ``kill``
 
-The protocol models have not run yet. Their findings will be added to this
-table, numbered M1 onwards, each with the bench case made from its
-counterexample.
+Rows M1 to M3 come from the protocol models (Protocol models). Their traces
+are kept with the test inputs, and bench run ``kill`` places a demand at
+each edge from E0 to E6 that they name.
