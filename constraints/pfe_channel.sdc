@@ -1,0 +1,71 @@
+set timing_mode func
+if {[info exists ::env(SIGNOFF_MODE)]} { set timing_mode $::env(SIGNOFF_MODE) }
+if {[info exists ::SIGNOFF_MODE]} { set timing_mode $::SIGNOFF_MODE }
+if {$timing_mode ni {func shift}} { error "SIGNOFF_MODE is $timing_mode, not func or shift" }
+
+# TIMING_VIEW is set while the flow writes the partition's liberty views
+set timing_view 0
+if {[info exists ::env(TIMING_VIEW)]} { set timing_view $::env(TIMING_VIEW) }
+if {[info exists ::TIMING_VIEW]} { set timing_view $::TIMING_VIEW }
+
+# core clock
+set core_period [dict get {func 1111 shift 10000} $timing_mode]
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the fakeram macros have a typical view only, so their delays take a 10% derate both ways
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
+
+# scan enable
+if {$timing_mode eq "func"} {
+  # scan_en is tied low in mission mode, so only the functional side of every scan mux and clock gate is timed
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {!$timing_view} {
+  # write_timing_model would count a clock driver into every arc of the views, so they are written without one
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival clk]
+
+# scheduler interface
+set sch_inputs [get_ports -filter "direction == input" sch_*]
+set sch_outputs [get_ports -filter "direction == output" sch_*]
+set_input_delay {*}$core_reference -max [expr {0.45 * $core_period}] $sch_inputs
+set_input_delay {*}$core_reference -min 0 $sch_inputs
+set_output_delay {*}$core_reference -max [expr {0.45 * $core_period}] $sch_outputs
+set_output_delay {*}$core_reference -min 0 $sch_outputs
+
+# crossbar, tokens, events, configuration and the pipelined reset
+set top_inputs [get_ports -filter "direction == input" {xbar_* bw_* cfg_* rst_n}]
+set top_outputs [get_ports -filter "direction == output" {xbar_* bw_* evt_*}]
+set_input_delay {*}$core_reference -max [expr {0.85 * $core_period}] $top_inputs
+set_input_delay {*}$core_reference -min 0 $top_inputs
+set_output_delay {*}$core_reference -max [expr {0.80 * $core_period}] $top_outputs
+set_output_delay {*}$core_reference -min 0 $top_outputs
+
+# scan chains
+set_input_delay {*}$core_reference -max [expr {0.50 * $core_period}] [get_ports scan_in*]
+set_input_delay {*}$core_reference -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_reference -max [expr {0.50 * $core_period}] [get_ports scan_out*]
+set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
+if {$timing_mode eq "shift"} {
+  set_input_delay {*}$core_reference -max [expr {0.50 * $core_period}] [get_ports scan_en]
+  set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
+}

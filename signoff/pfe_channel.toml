@@ -1,0 +1,57 @@
+include = "signoff/pfe_channel.limits.toml"
+design = "designs/pfe_channel.json"
+
+[files]
+synth = "build/pfe_channel/1_synth.v"
+odb = "build/pfe_channel/6_final.odb"
+gds = "build/pfe_channel/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pfe_channel.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pfe_channel.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# partition budgets, derived from the top's crossing plan
+[[timing.port]]
+name = ["sch_*"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["xbar_*", "bw_*", "evt_*", "cfg_*", "rst_n"]
+input_pct = [0, 85]
+output_pct = [0, 80]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for scan flops and stitches eight chains after placement, and the RTL ties scan_out low"
