@@ -69,7 +69,7 @@ module pfe_channel
   logic [TRACKER_INDEX_W-1:0] free_index;
   logic free_available;
   logic [TRACKER_INDEX_W-1:0] beat_tag;
-  logic beat_waiting;
+  logic [TRACKER_ENTRIES-1:0] entry_waiting;
   logic beat_killed;
   logic line_complete;
   logic stray_event;
@@ -164,7 +164,7 @@ module pfe_channel
     .free_index(free_index),
     .free_available(free_available),
     .beat_tag(beat_tag),
-    .beat_waiting(beat_waiting),
+    .entry_waiting(entry_waiting),
     .beat_killed(beat_killed),
     .line_complete(line_complete),
     .request_select(request_select),
@@ -185,7 +185,7 @@ module pfe_channel
     .sch_ret_tag(sch_ret_tag),
     .sch_ret_data(sch_ret_data),
     .beat_tag(beat_tag),
-    .beat_waiting(beat_waiting),
+    .entry_waiting(entry_waiting),
     .line_complete(line_complete),
     .stray_event(stray_event),
     .read(read),

@@ -10,7 +10,7 @@ module pfe_push_buffer
   input  logic [BEAT_W-1:0] sch_ret_data,
 
   output logic [TRACKER_INDEX_W-1:0] beat_tag,
-  input  logic beat_waiting,
+  input  logic [TRACKER_ENTRIES-1:0] entry_waiting,
   output logic line_complete,
   output logic stray_event,
 
@@ -23,15 +23,22 @@ module pfe_push_buffer
 
   logic [BEATS_PER_LINE-1:0] beat_slot;
   logic beat_valid;
+  logic beat_take;
+  logic beat_taken;
   logic [1:0] half_end;
   logic beat_accepted;
   logic [1:0] write_new;
+
+  // a beat for an entry that is not waiting for data neither moves the beat
+  // position nor touches the assembly words, so a lone stray beat cannot shift
+  // the lines after it
+  assign beat_take = sch_ret_valid && entry_waiting[sch_ret_tag];
 
   // beat position
   always_ff @(posedge clk) begin
     if (reset) begin
       beat_slot <= BEATS_PER_LINE'(1);
-    end else if (sch_ret_valid) begin
+    end else if (beat_take) begin
       beat_slot <= {beat_slot[BEATS_PER_LINE-2:0], beat_slot[BEATS_PER_LINE-1]};
     end
   end
@@ -40,8 +47,10 @@ module pfe_push_buffer
   always_ff @(posedge clk) begin
     if (reset) begin
       beat_valid <= 1'b0;
+      beat_taken <= 1'b0;
     end else begin
       beat_valid <= sch_ret_valid;
+      beat_taken <= beat_take;
     end
   end
 
@@ -52,8 +61,8 @@ module pfe_push_buffer
   end
 
   // tag lookup
-  assign beat_accepted = beat_valid && beat_waiting;
-  assign stray_event = beat_valid && !beat_waiting;
+  assign beat_accepted = beat_taken;
+  assign stray_event = beat_valid && !beat_taken;
   assign write_new = {2{beat_accepted}} & half_end;
   assign line_complete = write_new[1];
 
@@ -73,7 +82,7 @@ module pfe_push_buffer
 
       pfe_clock_gate u_gate (
         .clk(clk),
-        .enable(sch_ret_valid && beat_slot[h * WORDS_PER_FLIT + w]),
+        .enable(beat_take && beat_slot[h * WORDS_PER_FLIT + w]),
         .scan_en(scan_en),
         .gated_clk(word_clock)
       );

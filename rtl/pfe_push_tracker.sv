@@ -17,7 +17,7 @@ module pfe_push_tracker
   output logic free_available,
 
   input  logic [TRACKER_INDEX_W-1:0] beat_tag,
-  output logic beat_waiting,
+  output logic [TRACKER_ENTRIES-1:0] entry_waiting,
   output logic beat_killed,
   input  logic line_complete,
 
@@ -148,13 +148,13 @@ module pfe_push_tracker
   end
 
   // lookups
+  assign entry_waiting = waiting;
+
   always_comb begin
-    beat_waiting = 1'b0;
     beat_killed = 1'b0;
     outstanding_addr = '0;
     outstanding_killed = 1'b0;
     for (int i = 0; i < TRACKER_ENTRIES; i++) begin
-      beat_waiting = beat_waiting || (beat_select[i] && waiting[i]);
       beat_killed = beat_killed || (beat_select[i] && killed[i]);
       if (outstanding_index == TRACKER_INDEX_W'(i)) begin
         outstanding_addr = outstanding_addr | entry_addr[i];
