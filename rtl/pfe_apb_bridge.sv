@@ -41,9 +41,17 @@ module pfe_apb_bridge
   logic                   access_phase;
   logic                   hold_load;
   logic                   hold_clk;
+  logic                   hold_write;
+  logic [APB_ADDR_W-1:0]  hold_addr;
+  logic [APB_DATA_W-1:0]  hold_wdata;
   logic [1:0]             drain_count;
+  logic                   seen;
   logic                   start;
   logic                   armed;
+  logic                   capture_clk;
+  logic                   captured;
+  logic                   answer_load;
+  logic                   executed;
   logic                   answer_clk;
   logic [APB_DATA_W-1:0]  answer_data;
   logic                   answer_error;
@@ -60,9 +68,9 @@ module pfe_apb_bridge
   );
 
   always_ff @(posedge hold_clk) begin
-    access_write <= apb_pwrite;
-    access_addr <= apb_paddr;
-    access_wdata <= apb_pwdata;
+    hold_write <= apb_pwrite;
+    hold_addr <= apb_paddr;
+    hold_wdata <= apb_pwdata;
   end
 
   pfe_sync u_ack_sync (
@@ -129,31 +137,57 @@ module pfe_apb_bridge
     .data_out(req_sync)
   );
 
-  assign start = req_sync && !ack;
-  assign access = start && armed;
+  assign start = req_sync && !seen;
 
+  // the held fields are stable while req is high, and this capture is the
+  // only path from pclk registers into clk logic.
+  pfe_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(start),
+    .scan_en(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    access_write <= hold_write;
+    access_addr <= hold_addr;
+    access_wdata <= hold_wdata;
+  end
+
+  // access pipeline
   // a req already high when the core leaves reset may belong to a transfer
   // that was executed before the reset, so it is answered with an error.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ack <= 1'b0;
+      seen <= 1'b0;
       armed <= 1'b0;
+      captured <= 1'b0;
+      access <= 1'b0;
+      answer_load <= 1'b0;
+      executed <= 1'b0;
+      ack <= 1'b0;
     end else begin
-      ack <= req_sync;
+      seen <= req_sync;
       armed <= armed || !req_sync;
+      captured <= start;
+      access <= start && armed;
+      answer_load <= captured;
+      executed <= access;
+      ack <= req_sync && (ack || answer_load);
     end
   end
 
+  // pfe_regs registers its decode, so its answer is valid one cycle after access.
   pfe_clock_gate u_answer_gate (
     .clk(clk),
-    .enable(start),
+    .enable(answer_load),
     .scan_en(scan_en),
     .gated_clk(answer_clk)
   );
 
   always_ff @(posedge answer_clk) begin
-    answer_error <= !armed || read_error;
-    answer_data <= armed && !read_error && !access_write ? read_data : '0;
+    answer_error <= !executed || read_error;
+    answer_data <= read_data;
   end
 
 endmodule

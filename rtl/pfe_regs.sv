@@ -47,19 +47,45 @@ module pfe_regs
   localparam logic [3:0] BLOCK_EVENTS = 4'h1;
 
   logic                                             write;
+  logic                                             read;
   logic                                             aligned;
   logic [APB_ADDR_W-5:0]                            page;
   logic [CHANNEL_W-1:0]                             bucket_channel;
   logic [PORT_W-1:0]                                port_select;
   logic [CHANNEL_W-1:0]                             event_channel;
   logic [2:0]                                       event_select;
+  logic                                             hit_id;
+  logic                                             hit_ctrl;
+  logic                                             hit_stream;
+  logic                                             hit_wait_timeout;
+  logic                                             hit_throttle_time;
+  logic                                             bucket_page;
+  logic                                             port_status_page;
+  logic                                             event_block;
+  logic [CHANNELS-1:0]                              hit_bucket;
+  logic [PORTS-1:0]                                 hit_port_status;
+  logic [CHANNELS-1:0][EVENTS-1:0]                  hit_event;
+  logic [PORTS-1:0]                                 hit_timeout_drops;
+  logic [PORTS-1:0]                                 hit_throttle_drops;
+  logic [PORTS-1:0]                                 hit_refusals;
+  logic                                             mapped;
+  logic                                             writable;
+  logic                                             select_id;
+  logic                                             select_ctrl;
+  logic                                             select_stream;
+  logic                                             select_wait_timeout;
+  logic                                             select_throttle_time;
+  logic [CHANNELS-1:0]                              select_bucket;
+  logic [PORTS-1:0]                                 select_port_status;
+  logic [CHANNELS-1:0][EVENTS-1:0]                  select_event;
+  logic [PORTS-1:0]                                 select_timeout_drops;
+  logic [PORTS-1:0]                                 select_throttle_drops;
+  logic [PORTS-1:0]                                 select_refusals;
   logic                                             ctrl_write;
   logic                                             stream_write;
   logic                                             wait_timeout_write;
   logic                                             throttle_time_write;
   logic [CHANNELS-1:0]                              bucket_write;
-  logic                                             mapped;
-  logic                                             writable;
   logic [CHANNELS-1:0][EVENTS-1:0]                  evt_input;
   logic [CHANNELS-1:0][EVENTS-1:0]                  evt_stage;
   logic [COUNTER_W-1:0]                             event_count [CHANNELS][EVENTS];
@@ -68,6 +94,7 @@ module pfe_regs
 
   // address fields
   assign write = access && access_write;
+  assign read = access && !access_write;
   assign aligned = access_addr[1:0] == 2'b00;
   assign page = access_addr[APB_ADDR_W-1:4];
   assign bucket_channel = access_addr[4:2];
@@ -75,68 +102,87 @@ module pfe_regs
   assign event_channel = access_addr[7:5];
   assign event_select = access_addr[4:2];
 
-  // write strobes
-  assign ctrl_write = write && access_addr == ADDR_CTRL;
-  assign stream_write = write && access_addr == ADDR_STREAM;
-  assign wait_timeout_write = write && access_addr == ADDR_WAIT_TIMEOUT;
-  assign throttle_time_write = write && access_addr == ADDR_THROTTLE_TIME;
+  // address decode
+  assign hit_id = access_addr == ADDR_ID;
+  assign hit_ctrl = access_addr == ADDR_CTRL;
+  assign hit_stream = access_addr == ADDR_STREAM;
+  assign hit_wait_timeout = access_addr == ADDR_WAIT_TIMEOUT;
+  assign hit_throttle_time = access_addr == ADDR_THROTTLE_TIME;
+  assign bucket_page = aligned && (page == PAGE_BUCKET_LOW || page == PAGE_BUCKET_HIGH);
+  assign port_status_page = aligned && page == PAGE_PORT_STATUS;
+  assign event_block = aligned && access_addr[APB_ADDR_W-1:8] == BLOCK_EVENTS;
 
-  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_bucket_write
-    assign bucket_write[channel] = write && aligned && access_addr[APB_ADDR_W-1:5] == 7'h01 && bucket_channel == CHANNEL_W'(channel);
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_bucket_hit
+    assign hit_bucket[channel] = bucket_page && bucket_channel == CHANNEL_W'(channel);
   end
 
-  // read data and response
-  always_comb begin
-    read_data = '0;
-    mapped = 1'b0;
-    writable = 1'b0;
-    if (aligned) begin
-      if (access_addr == ADDR_ID) begin
-        read_data = ID_VALUE;
-        mapped = 1'b1;
-      end else if (access_addr == ADDR_CTRL) begin
-        read_data[0] = cfg_enable;
-        mapped = 1'b1;
-        writable = 1'b1;
-      end else if (access_addr == ADDR_STREAM) begin
-        read_data[CONF_W-1:0] = cfg_threshold;
-        read_data[8 +: DISTANCE_W] = cfg_distance;
-        mapped = 1'b1;
-        writable = 1'b1;
-      end else if (access_addr == ADDR_WAIT_TIMEOUT) begin
-        read_data[TIMER_W-1:0] = wait_timeout;
-        mapped = 1'b1;
-        writable = 1'b1;
-      end else if (access_addr == ADDR_THROTTLE_TIME) begin
-        read_data[TIMER_W-1:0] = throttle_time;
-        mapped = 1'b1;
-        writable = 1'b1;
-      end else if (page == PAGE_BUCKET_LOW || page == PAGE_BUCKET_HIGH) begin
-        read_data[TIMER_W-1:0] = bucket_period[bucket_channel];
-        read_data[16 +: BURST_W] = bucket_burst[bucket_channel];
-        mapped = 1'b1;
-        writable = 1'b1;
-      end else if (page == PAGE_PORT_STATUS) begin
-        read_data[CREDIT_W-1:0] = port_credits[port_select];
-        read_data[8 +: SLICES_PER_PORT] = port_throttled[port_select];
-        mapped = 1'b1;
-      end else if (access_addr[APB_ADDR_W-1:8] == BLOCK_EVENTS && event_select < 3'(EVENTS)) begin
-        read_data = event_count[event_channel][event_select];
-        mapped = 1'b1;
-      end else if (page == PAGE_TIMEOUT_DROPS) begin
-        read_data = timeout_drops[port_select];
-        mapped = 1'b1;
-      end else if (page == PAGE_THROTTLE_DROPS) begin
-        read_data = throttle_drops[port_select];
-        mapped = 1'b1;
-      end else if (page == PAGE_REFUSALS) begin
-        read_data = refusals[port_select];
-        mapped = 1'b1;
-      end
+  for (genvar port = 0; port < PORTS; port++) begin : g_port_hit
+    assign hit_port_status[port] = port_status_page && port_select == PORT_W'(port);
+    assign hit_timeout_drops[port] = aligned && page == PAGE_TIMEOUT_DROPS && port_select == PORT_W'(port);
+    assign hit_throttle_drops[port] = aligned && page == PAGE_THROTTLE_DROPS && port_select == PORT_W'(port);
+    assign hit_refusals[port] = aligned && page == PAGE_REFUSALS && port_select == PORT_W'(port);
+  end
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_event_hit
+    for (genvar event_number = 0; event_number < EVENTS; event_number++) begin : g_event
+      assign hit_event[channel][event_number] = event_block && event_channel == CHANNEL_W'(channel) && event_select == 3'(event_number);
     end
   end
 
-  assign read_error = !mapped || (access_write && !writable);
+  assign writable = hit_ctrl || hit_stream || hit_wait_timeout || hit_throttle_time || |hit_bucket;
+  assign mapped = writable || hit_id || |hit_port_status || |hit_event || |hit_timeout_drops || |hit_throttle_drops || |hit_refusals;
+
+  // write strobes
+  assign ctrl_write = write && hit_ctrl;
+  assign stream_write = write && hit_stream;
+  assign wait_timeout_write = write && hit_wait_timeout;
+  assign throttle_time_write = write && hit_throttle_time;
+  assign bucket_write = {CHANNELS{write}} & hit_bucket;
+
+  // read selects and response
+  // the decode is registered to keep it out of the read multiplexer path, so
+  // read_data and read_error are valid in the cycle after access and read 0
+  // in every other cycle.
+  always_ff @(posedge clk) begin
+    select_id <= read && hit_id;
+    select_ctrl <= read && hit_ctrl;
+    select_stream <= read && hit_stream;
+    select_wait_timeout <= read && hit_wait_timeout;
+    select_throttle_time <= read && hit_throttle_time;
+    select_bucket <= {CHANNELS{read}} & hit_bucket;
+    select_port_status <= {PORTS{read}} & hit_port_status;
+    select_event <= {CHANNELS*EVENTS{read}} & hit_event;
+    select_timeout_drops <= {PORTS{read}} & hit_timeout_drops;
+    select_throttle_drops <= {PORTS{read}} & hit_throttle_drops;
+    select_refusals <= {PORTS{read}} & hit_refusals;
+    read_error <= access && (!mapped || (access_write && !writable));
+  end
+
+  // read multiplexer
+  always_comb begin
+    read_data = {APB_DATA_W{select_id}} & ID_VALUE;
+    read_data[0] = read_data[0] || (select_ctrl && cfg_enable);
+    read_data[CONF_W-1:0] = read_data[CONF_W-1:0] | ({CONF_W{select_stream}} & cfg_threshold);
+    read_data[8 +: DISTANCE_W] = read_data[8 +: DISTANCE_W] | ({DISTANCE_W{select_stream}} & cfg_distance);
+    read_data[TIMER_W-1:0] = read_data[TIMER_W-1:0] | ({TIMER_W{select_wait_timeout}} & wait_timeout);
+    read_data[TIMER_W-1:0] = read_data[TIMER_W-1:0] | ({TIMER_W{select_throttle_time}} & throttle_time);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      read_data[TIMER_W-1:0] = read_data[TIMER_W-1:0] | ({TIMER_W{select_bucket[channel]}} & bucket_period[channel]);
+      read_data[16 +: BURST_W] = read_data[16 +: BURST_W] | ({BURST_W{select_bucket[channel]}} & bucket_burst[channel]);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      read_data[CREDIT_W-1:0] = read_data[CREDIT_W-1:0] | ({CREDIT_W{select_port_status[port]}} & port_credits[port]);
+      read_data[8 +: SLICES_PER_PORT] = read_data[8 +: SLICES_PER_PORT] | ({SLICES_PER_PORT{select_port_status[port]}} & port_throttled[port]);
+      read_data = read_data | ({APB_DATA_W{select_timeout_drops[port]}} & timeout_drops[port]);
+      read_data = read_data | ({APB_DATA_W{select_throttle_drops[port]}} & throttle_drops[port]);
+      read_data = read_data | ({APB_DATA_W{select_refusals[port]}} & refusals[port]);
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int event_number = 0; event_number < EVENTS; event_number++) begin
+        read_data = read_data | ({APB_DATA_W{select_event[channel][event_number]}} & event_count[channel][event_number]);
+      end
+    end
+  end
 
   // control registers
   always_ff @(posedge clk) begin
