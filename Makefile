@@ -1,0 +1,135 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+KIT := build/kit
+OPENROAD := openroad -threads 4 -exit -no_init
+YOSYS := yosys
+
+# yosys-abc hangs with a long TMPDIR
+export TMPDIR := /tmp
+
+STAMP := flow/lib/stamp.sh
+stage_env = LEVEL=$* BUILD_DIR=build/$* KIT_DIR=$(KIT)
+run_log = > build/$*/logs/$(1).log 2>&1 || { tail -40 build/$*/logs/$(1).log; exit 1; }
+log_dir = @mkdir -p build/$*/logs
+
+.PHONY: FORCE kit model
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+# kit
+kit: $(KIT)/kit.tcl
+	@tclsh flow/kit/check.tcl $(KIT)
+
+$(KIT)/.kit.sum: FORCE
+	@$(STAMP) $@ $(wildcard flow/kit/*) $(PLATFORM)/config.mk $(PLATFORM)/setRC.tcl
+
+$(KIT)/kit.tcl: $(KIT)/.kit.sum
+	tclsh flow/kit/generate.tcl $(PLATFORM) $(KIT)
+	tclsh flow/kit/check.tcl $(KIT)
+
+# synthesis
+synth-%: build/%/1_synth.v ;
+
+build/%/.synth.sum: FORCE | $(KIT)/kit.tcl
+	@$(STAMP) $@ flow/lib/synth.tcl flow/lib/abc.script flow/$*/setup.tcl $(KIT)/kit.tcl \
+	  $$(echo 'source flow/$*/setup.tcl; puts $$rtl_files' | tclsh)
+
+build/%/1_synth.v: build/%/.synth.sum
+	$(log_dir)
+	$(stage_env) $(YOSYS) -c flow/lib/synth.tcl $(call run_log,1_synth)
+	@grep -E "cells$$|Chip area" build/$*/synth_stat.txt
+	@DESIGN_DB=$@ $(OPENROAD) scripts/slvt_share.tcl $(call run_log,1_slvt_share)
+	@grep slvt_share_pct build/$*/logs/1_slvt_share.log
+
+# floorplan and power grid
+floorplan-%: build/%/2_floorplan.odb ;
+
+build/%/.floorplan.sum: build/%/1_synth.v FORCE
+	@$(STAMP) $@ flow/lib/common.tcl flow/lib/floorplan.tcl flow/$*/setup.tcl flow/$*/floorplan.tcl flow/$*/pdn.tcl \
+	  $(KIT)/kit.tcl constraints/$*.sdc scripts/utilization.tcl build/$*/1_synth.v
+
+build/%/2_floorplan.odb: build/%/.floorplan.sum
+	$(log_dir)
+	$(stage_env) $(OPENROAD) flow/lib/floorplan.tcl $(call run_log,2_floorplan)
+	@grep -E "^floorplan:|^utilization" build/$*/logs/2_floorplan.log
+
+# placement with scan
+place-%: build/%/3_place.odb ;
+
+build/%/.place.sum: build/%/2_floorplan.odb FORCE
+	@$(STAMP) $@ flow/lib/common.tcl flow/lib/scan.tcl flow/lib/place.tcl flow/$*/setup.tcl \
+	  $(KIT)/kit.tcl constraints/$*.sdc scripts/utilization.tcl scripts/slvt_share.tcl build/$*/2_floorplan.odb
+
+build/%/3_place.odb: build/%/.place.sum
+	$(log_dir)
+	$(stage_env) $(OPENROAD) flow/lib/place.tcl $(call run_log,3_place)
+	@grep -E "^place:|^scan:|^utilization|^slvt" build/$*/logs/3_place.log
+
+# clock tree
+cts-%: build/%/4_cts.odb ;
+
+build/%/.cts.sum: build/%/3_place.odb FORCE
+	@$(STAMP) $@ flow/lib/common.tcl flow/lib/cts.tcl flow/$*/setup.tcl flow/$*/clock.tcl \
+	  $(KIT)/kit.tcl constraints/$*.sdc build/$*/3_place.odb
+
+build/%/4_cts.odb: build/%/.cts.sum
+	$(log_dir)
+	$(stage_env) $(OPENROAD) flow/lib/cts.tcl $(call run_log,4_cts)
+	@grep -E "^cts:" build/$*/logs/4_cts.log
+
+# global route
+grt-%: build/%/5_1_grt.odb ;
+
+build/%/.grt.sum: build/%/4_cts.odb FORCE
+	@$(STAMP) $@ flow/lib/common.tcl flow/lib/global_route.tcl flow/$*/setup.tcl \
+	  $(KIT)/kit.tcl constraints/$*.sdc build/$*/4_cts.odb
+
+build/%/5_1_grt.odb: build/%/.grt.sum
+	$(log_dir)
+	$(stage_env) $(OPENROAD) flow/lib/global_route.tcl $(call run_log,5_1_grt)
+	@grep -E "^grt:" build/$*/logs/5_1_grt.log
+
+# detailed route
+route-%: build/%/5_2_route.odb ;
+
+build/%/.route.sum: build/%/5_1_grt.odb FORCE
+	@$(STAMP) $@ flow/lib/common.tcl flow/lib/detail_route.tcl flow/$*/setup.tcl flow/$*/eco.tcl \
+	  $(KIT)/kit.tcl constraints/$*.sdc build/$*/5_1_grt.odb
+
+build/%/5_2_route.odb: build/%/.route.sum
+	$(log_dir)
+	$(stage_env) $(OPENROAD) flow/lib/detail_route.tcl $(call run_log,5_2_route)
+	@grep -E "^route:" build/$*/logs/5_2_route.log
+
+# fill, netlist, def and gds
+finish-%: build/%/6_final.gds ;
+
+build/%/.finish.sum: build/%/5_2_route.odb FORCE
+	@$(STAMP) $@ flow/lib/common.tcl flow/lib/finish.tcl flow/lib/stream_gds.py flow/$*/setup.tcl \
+	  $(KIT)/kit.tcl constraints/$*.sdc build/$*/5_2_route.odb
+
+build/%/6_final.gds: build/%/.finish.sum
+	$(log_dir)
+	$(stage_env) $(OPENROAD) flow/lib/finish.tcl $(call run_log,6_finish)
+	$(stage_env) klayout -zz -r flow/lib/stream_gds.py $(call run_log,6_gds)
+	@grep -E "^finish:|^gds:" build/$*/logs/6_finish.log build/$*/logs/6_gds.log
+
+# abstract views for the level above
+abstract-%: build/%/7_abstract.done ;
+
+build/%/.abstract.sum: build/%/6_final.gds FORCE
+	@$(STAMP) $@ flow/lib/common.tcl flow/lib/abstract.tcl flow/$*/setup.tcl \
+	  $(KIT)/kit.tcl constraints/$*.sdc build/$*/6_final.odb
+
+build/%/7_abstract.done: build/%/.abstract.sum
+	@mkdir -p build/$*/logs build/$*/views
+	for corner in ss tt ff; do \
+	  $(stage_env) VIEW_CORNER=$$corner $(OPENROAD) flow/lib/abstract.tcl > build/$*/logs/7_abstract_$$corner.log 2>&1 || \
+	    { tail -40 build/$*/logs/7_abstract_$$corner.log; exit 1; }; \
+	done
+	@touch $@
+
+model:
+	$(MAKE) -C model
+
+include ci.mk

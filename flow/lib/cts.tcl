@@ -1,0 +1,60 @@
+source flow/lib/common.tcl
+
+read_db $out/3_place.odb
+read_corners {ss ff}
+set_flow_dont_use
+set_parasitic_estimate
+set_flow_routing_layers
+read_constraints
+stop_on_errors cts
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source flow/$level/clock.tcl
+detailed_placement
+check_placement -verbose
+
+# port budgets follow the tree, so the sdc is read again once it is built
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew
+report_stage cts_before_repair
+
+# setup, then hold at ss and ff in func and hold of the chains in shift
+# hold buffers are taken from the slowest vt, and the sram inputs alone need about five each
+repair_timing -setup -skip_pin_swap
+set fast_buffers {}
+foreach vt $vts {
+  if {$vt ne $hold_buffer_vt} {
+    lappend fast_buffers {*}[get_lib_cells -quiet */BUF*_ASAP7_75t_$kit(suffix,$vt)]
+  }
+}
+set_dont_use $fast_buffers
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set ::SIGNOFF_MODE shift
+unset_case_analysis [get_ports $scan_enable]
+read_constraints
+# shift adds only the scan inputs and enables, the rest holds as in func, whose setup this pass cannot see
+set func_endpoints [concat [all_outputs] [func_data_pins]]
+set_false_path -hold -to $func_endpoints
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+reset_hold_paths $func_endpoints
+unset_dont_use $fast_buffers
+set_flow_dont_use
+set ::SIGNOFF_MODE func
+read_constraints
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_macros
+check_supplies
+check_constraints
+stop_on_errors cts
+
+estimate_parasitics -placement
+report_clock_skew
+report_stage cts
+write_db $out/4_cts.odb

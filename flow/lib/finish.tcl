@@ -1,0 +1,37 @@
+source flow/lib/common.tcl
+
+read_db $out/5_2_route.odb
+read_corners ss
+
+# fill after routing, decaps would break spacing to the wires
+filler_placement [list FILLERxp5_ASAP7_75t_$flop_suffix FILLER_ASAP7_75t_$flop_suffix]
+global_connect
+check_placement -verbose
+check_supplies
+stop_on_errors finish
+
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog $out/6_final.v
+source scripts/utilization.tcl
+
+# inputs of the gds merge, with absolute lef paths, since the layer map's own lef list counts from the def's folder
+set lefs [list $kit(tech_lef)]
+set gds {}
+foreach vt $vts {
+  lappend lefs $kit(cell_lef,$vt)
+  lappend gds $kit(gds,$vt)
+}
+foreach macro $kit(macros) {
+  lappend lefs $kit(macro_lef,$macro)
+}
+set inputs [open $out/6_gds_inputs.txt w]
+puts $inputs "design $design"
+puts $inputs "layer_map $kit(layer_map)"
+puts $inputs "def [file normalize $out/6_final.def]"
+puts $inputs "gds_out [file normalize $out/6_final.gds]"
+foreach lef $lefs { puts $inputs "lef $lef" }
+foreach file $gds { puts $inputs "gds $file" }
+foreach macro $kit(macros) { puts $inputs "empty $macro" }
+close $inputs
+puts "finish: [llength [[ord::get_db_block] getInsts]] instances with fill"

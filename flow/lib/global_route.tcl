@@ -1,0 +1,34 @@
+source flow/lib/common.tcl
+
+read_db $out/4_cts.odb
+read_corners {ss ff}
+set_flow_dont_use
+set_parasitic_estimate
+set_flow_routing_layers
+set ::clock_tree_built 1
+read_constraints
+stop_on_errors grt
+
+# global route with the congestion map
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+global_route -congestion_iterations 30 -congestion_report_file $out/5_1_grt_congestion.rpt -verbose
+
+# repair on the routed estimate, rerouting only what changed
+estimate_parasitics -global_routing
+report_stage grt_before_repair
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out/5_1_grt_congestion_incremental.rpt
+
+global_connect
+check_macros
+check_supplies
+check_constraints
+stop_on_errors grt
+
+estimate_parasitics -global_routing
+report_stage grt
+write_db $out/5_1_grt.odb

@@ -1,0 +1,48 @@
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+
+read_db $out/2_floorplan.odb
+read_corners {ss ff}
+set_flow_dont_use
+set_parasitic_estimate
+set_flow_routing_layers
+
+# scan flops before placement, so that the placer sees their size
+set swapped [scan_swap $flop_suffix $scan_enable]
+puts "scan: $swapped flops swapped to SDFH"
+
+read_constraints
+stop_on_errors place
+
+# global placement
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+
+# chains by location
+set lengths [scan_stitch $scan_chains $scan_in_port $scan_out_port $scan_column_width]
+puts "scan: [llength $lengths] chains of [join $lengths {, }] flops"
+
+# electrical repair and legalization
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+# setup repair
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+# checks that fail the stage
+global_connect
+check_macros
+check_supplies
+check_constraints
+stop_on_errors place
+
+# reports
+estimate_parasitics -placement
+report_stage place
+write_db $out/3_place.odb

@@ -1,0 +1,19 @@
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and straps, the M5 straps are the supply pins that the top joins from M6
+define_pdn_grid -name core -voltage_domains CORE -pins M5
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# sram supply pins are M4 stripes, reached from the M5 straps that cross them
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram7_64x28} \
+  -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen

@@ -1,0 +1,48 @@
+set design pfe_channel
+set rtl_files {
+  rtl/pfe_pkg.sv
+  rtl/pfe_clock_gate.sv
+  rtl/pfe_sram_64x28.sv
+  rtl/pfe_sram_64x256.sv
+  rtl/pfe_request_tap.sv
+  rtl/pfe_stream_detector.sv
+  rtl/pfe_readahead_queue.sv
+  rtl/pfe_push_tracker.sv
+  rtl/pfe_push_buffer.sv
+  rtl/pfe_push_scheduler.sv
+  rtl/pfe_channel.sv
+}
+set blackboxes {}
+set sdc_file constraints/pfe_channel.sdc
+
+# synthesis
+# the first vt gives the flops and the clock buffers
+set vts {LVT RVT SLVT}
+set abc_delay_ps 1111
+
+# floorplan
+set utilization 0.52
+set aspect_ratio [expr {120.0 / 113.0}]
+set min_layer M2
+set max_layer M5
+set clock_min_layer M4
+set pin_layer_vertical M3
+set pin_layer_horizontal M4
+
+# placement
+set place_density 0.62
+set scan_chains 8
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_column_width 3.0
+
+# clock tree
+set clock_port clk
+set clock_layer M5
+set port_register_window 15
+set port_register_reach 40
+# ps, since hold inside a block reads a few ps worse in flat timing of the top
+set hold_margin 10
+set hold_buffer_vt RVT
+set hold_buffer_percent 40

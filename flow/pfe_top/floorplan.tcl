@@ -1,0 +1,343 @@
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# partitions, sized by their abstract
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition} { lappend partitions [list [$inst getName] $inst] }
+}
+set partitions [lmap entry [lsort -dictionary -index 0 $partitions] { lindex $entry 1 }]
+if {[llength $partitions] != $partition_count} {
+  error "expected $partition_count instances of $partition, found [llength $partitions]"
+}
+set partition_master [[lindex $partitions 0] getMaster]
+set partition_width [microns [$partition_master getWidth]]
+set partition_height [microns [$partition_master getHeight]]
+
+# x on 0.432 um keeps sites, M3 and M5 tracks of every copy on the top's grid, y on 2.16 um keeps rows and M4
+set x_grid 0.432
+set y_grid 2.16
+set row_height 0.27
+set core_margin 1.08
+set channel [snap $channel_width $x_grid]
+set margin [snap $end_margin $x_grid]
+set partition_y [snap_up $band_height $y_grid]
+set partition_top [expr {$partition_y + $partition_height}]
+set die_width [expr {2 * $margin + $partition_count * $partition_width + ($partition_count - 1) * $channel}]
+set die_height [expr {$partition_top + $strip_rows * $row_height + $core_margin}]
+puts [format "floorplan: partition %.3f x %.3f um, channels %.3f um, band %.3f um, die %.3f x %.3f um" \
+  $partition_width $partition_height $channel $partition_y $die_width $die_height]
+
+initialize_floorplan -site $kit(site) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $kit(tracks)
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+
+# partitions in a row from west to east, channel 0 first
+set partition_x {}
+for {set index 0} {$index < $partition_count} {incr index} {
+  set inst [lindex $partitions $index]
+  set x [expr {$margin + $index * ($partition_width + $channel)}]
+  place_macro -macro_name [$inst getName] -location [list $x $partition_y] -orientation R0
+  $inst setPlacementStatus FIRM
+  lappend partition_x $x
+  puts [format "partition %s R0 at %.3f %.3f" [$inst getName] $x $partition_y]
+}
+proc partition_left {index} { return [lindex $::partition_x $index] }
+proc partition_right {index} { return [expr {[lindex $::partition_x $index] + $::partition_width}] }
+proc cut_x {index} { return [expr {([partition_right $index] + [partition_left [expr {$index + 1}]]) / 2}] }
+
+# no rows in the channels or beside the end partitions, since rows that short get no taps
+# the channels take no placement blockage besides, because the placer counts a blockage into the fixed area of
+# every region and then finds no room in any (GPL-0302)
+set macro_keepout 0.0
+cut_rows -halo_width_x [expr {$margin - $core_margin + 0.01}] -halo_width_y 0 -row_min_width 14.0
+
+# pins
+proc port_names {pattern} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc track_list {layer_name edge} {
+  set layer [$::tech findLayer $layer_name]
+  set grid [$::block findTrackGrid $layer]
+  return [expr {$edge in {top bottom} ? [$grid getGridX] : [$grid getGridY]}]
+}
+
+proc nearest_track {tracks position} {
+  set step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  set index [expr {round(($position * $::dbu - [lindex $tracks 0]) / double($step))}]
+  set index [expr {max(0, min([llength $tracks] - 1, $index))}]
+  return $index
+}
+
+proc put_pin {name edge layer_name track} {
+  set layer [$::tech findLayer $layer_name]
+  set width [microns [$layer getWidth]]
+  set length [expr {max(4 * $width, ceil(1000.0 * [$layer getArea] / $width) / 1000.0)}]
+  set inset [expr {$length / 2}]
+  set position [microns $track]
+  switch $edge {
+    top { set location [list $position [expr {$::die_height - $inset}]] }
+    bottom { set location [list $position $inset] }
+    left { set location [list $inset $position] }
+  }
+  set size [expr {$edge in {top bottom} ? [list $width $length] : [list $length $width]}]
+  place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size -force_to_die_boundary
+}
+
+# names spread from the centre outwards by steps of whole tracks
+proc pins_centred {names edge layer_name centre tracks_apart} {
+  set tracks [track_list $layer_name $edge]
+  set first [expr {[nearest_track $tracks $centre] - ([llength $names] - 1) * $tracks_apart / 2}]
+  if {$first < 0 || $first + ([llength $names] - 1) * $tracks_apart >= [llength $tracks]} {
+    error "[llength $names] pins do not fit on $edge around $centre um"
+  }
+  foreach name $names {
+    put_pin $name $edge $layer_name [lindex $tracks $first]
+    incr first $tracks_apart
+  }
+}
+
+proc pins_spread {names edge layer_name start end} {
+  set tracks [track_list $layer_name $edge]
+  set step [expr {($end - $start) / [llength $names]}]
+  set pitch [microns [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
+  if {$step < 2 * $pitch} {
+    error "[llength $names] pins do not fit on $edge between $start and $end um"
+  }
+  set position [expr {$start + $step / 2}]
+  foreach name $names {
+    put_pin $name $edge $layer_name [lindex $tracks [nearest_track $tracks $position]]
+    set position [expr {$position + $step}]
+  }
+}
+
+# north: each sch_* pin straight above the partition pin that it feeds or is fed by
+set north_tracks [track_list $pin_layer_vertical top]
+array set taken {}
+set north_count 0
+foreach name [port_names sch_*] {
+  set net [[$block findBTerm $name] getNet]
+  set target ""
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getMaster] eq $partition_master} { set target $iterm }
+  }
+  if {$target eq ""} { error "port $name does not reach a partition" }
+  set box [$target getBBox]
+  set index [nearest_track $north_tracks [microns [expr {([$box xMin] + [$box xMax]) / 2}]]]
+  while {[info exists taken($index)]} { incr index }
+  set taken($index) $name
+  put_pin $name top $pin_layer_vertical [lindex $north_tracks $index]
+  incr north_count
+}
+puts "pins: $north_count sch_* pins above their partition pins"
+
+# south: each push port centred on the cut between partitions 2p and 2p+1, in the field order of the flit
+set port_count [expr {$partition_count / 2}]
+set mesh_fields {mesh_push_valid mesh_push_flit mesh_push_slice mesh_push_channel mesh_push_addr mesh_push_data
+  mesh_credit mesh_ack_valid mesh_ack_accept mesh_ack_slice}
+for {set port 0} {$port < $port_count} {incr port} {
+  set names {}
+  foreach field $mesh_fields {
+    set bits [port_names "$field\\\[*"]
+    set width [expr {[llength $bits] / $port_count}]
+    if {$width == 0 || [llength $bits] % $port_count} { error "$field has [llength $bits] bits, not a multiple of $port_count" }
+    for {set bit 0} {$bit < $width} {incr bit} {
+      lappend names "$field\[[expr {$port * $width + $bit}]\]"
+    }
+  }
+  pins_centred $names bottom $pin_layer_vertical [cut_x [expr {2 * $port}]] $mesh_pin_tracks
+  set mesh_span [expr {[llength $names] * $mesh_pin_tracks * [microns [[$tech findLayer $pin_layer_vertical] getPitch]]}]
+  puts [format "pins: port %d, %d mesh_* pins centred on x = %.3f um" $port [llength $names] [cut_x [expr {2 * $port}]]]
+}
+
+# west: clock at mid-height of the band, scan and core reset below it, apb above
+set band_middle [expr {($core_bottom + $partition_y) / 2}]
+pins_centred $clock_port left $clock_pin_layer $band_middle 1
+set lower [concat [port_names scan_in*] [port_names scan_out*] scan_en rst_n]
+set upper [concat presetn pclk [port_names apb_*]]
+pins_spread $lower left $pin_layer_horizontal [expr {$core_bottom + 1.0}] [expr {$band_middle - 1.0}]
+pins_spread $upper left $pin_layer_horizontal [expr {$band_middle + 1.0}] [expr {$partition_y - 1.0}]
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "port [$bterm getName] has no edge in the floorplan"
+  }
+}
+
+# chains, port merges and answer wires in LVT
+proc to_lvt {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.+_ASAP7_75t)_(R|SL)$} $name -> base]} { return 0 }
+  set twin [[ord::get_db] findMaster ${base}_L]
+  if {$twin eq "NULL"} { error "$name has no LVT twin" }
+  $inst swapMaster $twin
+  return 1
+}
+proc driver_of {net} {
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+}
+# the driver behind any buffers and inverters, those included
+proc drivers_through {net} {
+  set found {}
+  set inst [driver_of $net]
+  while {$inst ne "" && [is_repeater $inst]} {
+    lappend found $inst
+    set inst [driver_of [[$inst findITerm A] getNet]]
+  }
+  if {$inst ne ""} { lappend found $inst }
+  return $found
+}
+set swapped 0
+set stage_cells 0
+foreach inst [$block getInsts] {
+  if {[string match g_stage*u_xbar_stage/* [$inst getName]]} {
+    incr stage_cells
+    incr swapped [to_lvt $inst]
+  }
+}
+foreach inst $partitions {
+  foreach iterm [$inst getITerms] {
+    if {![string match xbar_grant_* [[$iterm getMTerm] getName]]} continue
+    foreach driver [drivers_through [$iterm getNet]] {
+      if {![[$driver getMaster] isBlock]} { incr swapped [to_lvt $driver] }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {![string match mesh_push_* [$bterm getName]]} continue
+  set register [lindex [drivers_through [$bterm getNet]] end]
+  if {$register eq "" || [$register findITerm D] eq "NULL"} continue
+  foreach driver [drivers_through [[$register findITerm D] getNet]] {
+    incr swapped [to_lvt $driver]
+  }
+}
+puts "vt: $swapped cells swapped to LVT, $stage_cells in the chain stages"
+
+# placement regions
+# members are found by name, since synthesis keeps the names of registers and of the stage modules
+# a bucket's rate and burst registers and the first event register of a partition go with the partition, so
+# that the long hops to the west end run from register to register
+proc region_of {name} {
+  set name [string map {\\ ""} $name]
+  set field_width {mesh_push_valid 1 mesh_push_flit 1 mesh_push_data 256 mesh_push_addr 34 mesh_push_channel 3 mesh_push_slice 2}
+  if {[regexp {^(?:g_stage|g_bucket)\[(\d+)\]\.} $name -> index]} { return stage_$index }
+  if {[regexp {^channel_reset_n\[(\d+)\]} $name -> index]} { return stage_$index }
+  if {[regexp {^bucket_period\[(\d+)\]} $name -> bit]} { return stage_[expr {$bit / 16}] }
+  if {[regexp {^bucket_burst\[(\d+)\]} $name -> bit]} { return stage_[expr {$bit / 8}] }
+  if {[regexp {^u_regs\.evt_input\[(\d+)\]} $name -> bit]} { return stage_[expr {$bit / 6}] }
+  if {[regexp {^g_port\[(\d+)\]\.} $name -> port]} { return port_$port }
+  if {[regexp {^answer_(?:valid|drop)\[(\d+)\]} $name -> bit]} { return port_[expr {$bit / $::partition_count}] }
+  if {[regexp {^(mesh_push_\w+)\[(\d+)\]} $name -> bus bit] && [dict exists $field_width $bus]} {
+    return port_[expr {$bit / [dict get $field_width $bus]}]
+  }
+  if {[regexp {^(u_regs|u_apb_bridge|u_reset_ctrl|apb_|access_|bucket_|cfg_|regs_reset_n|core_reset_pclk_n)} $name]} { return west }
+  return ""
+}
+
+set region_of_inst {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+  set region_name [region_of [$inst getName]]
+  if {$region_name ne ""} { dict set region_of_inst $inst $region_name }
+}
+
+# the unnamed logic between them joins a region where every grouped neighbour lies in that one region
+# nets of high fanout (clock, reset, scan enable, configuration) say nothing about a cell's place
+set max_fanout 16
+for {set pass 0} {$pass < 4} {incr pass} {
+  set joined {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $region_of_inst $inst] || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+    set found {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > $max_fanout} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {[dict exists $region_of_inst $neighbour]} { dict set found [dict get $region_of_inst $neighbour] 1 }
+      }
+    }
+    if {[dict size $found] == 1} { lappend joined $inst [dict keys $found] }
+  }
+  foreach {inst region_name} $joined { dict set region_of_inst $inst $region_name }
+  puts "regions: pass $pass, [expr {[llength $joined] / 2}] cells joined"
+}
+
+set region_area {}
+dict for {inst region_name} $region_of_inst {
+  set master [$inst getMaster]
+  dict set region_area $region_name [expr {([dict exists $region_area $region_name] ? [dict get $region_area $region_name] : 0.0) \
+    + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# sizes from the grouped area at the region density, so that the band keeps room for the cells of no group
+# the ports take the lower part of the band, astride their cut and 14 um wider than their pins each side, the
+# stages the upper part against their partition, and the west group the band's height at the west end
+set region_density 0.25
+set band_split [snap [expr {$core_bottom + 0.45 * ($partition_y - $core_bottom)}] $row_height]
+set region_boxes {}
+for {set port 0} {$port < $port_count} {incr port} {
+  set centre [cut_x [expr {2 * $port}]]
+  set width [expr {$mesh_span + 28.0}]
+  set height [snap_up [expr {[dict get $region_area port_$port] / $region_density / $width}] $row_height]
+  set top [expr {min($core_bottom + $height, $band_split)}]
+  dict set region_boxes port_$port [list [expr {$centre - $width / 2}] $core_bottom [expr {$centre + $width / 2}] $top]
+}
+set west_width [snap_up [expr {[dict get $region_area west] / $region_density / ($partition_y - $core_bottom)}] $x_grid]
+set west_right [expr {min($core_left + $west_width, [lindex [dict get $region_boxes port_0] 0] - 1.0)}]
+dict set region_boxes west [list $core_left $core_bottom $west_right $partition_y]
+for {set index 0} {$index < $partition_count} {incr index} {
+  set left [expr {max([partition_left $index], $west_right)}]
+  set right [partition_right $index]
+  set height [snap_up [expr {[dict get $region_area stage_$index] / $region_density / ($right - $left)}] $row_height]
+  set bottom [expr {max($partition_y - $height, $band_split + $row_height)}]
+  dict set region_boxes stage_$index [list $left $bottom $right $partition_y]
+}
+set groups {}
+dict for {region_name box} $region_boxes {
+  lassign $box x1 y1 x2 y2
+  set region [odb::dbRegion_create $block $region_name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  dict set groups $region_name [odb::dbGroup_create $region $region_name]
+}
+set count {}
+dict for {inst region_name} $region_of_inst {
+  [dict get $groups $region_name] addInst $inst
+  dict incr count $region_name
+}
+dict for {region_name box} $region_boxes {
+  lassign $box x1 y1 x2 y2
+  puts [format "region %-8s %5d cells, %7.1f um2 in %.1f to %.1f x %.1f to %.1f um (%.0f%%)" $region_name \
+    [dict get $count $region_name] [dict get $region_area $region_name] $x1 $x2 $y1 $y2 \
+    [expr {100.0 * [dict get $region_area $region_name] / (($x2 - $x1) * ($y2 - $y1))}]]
+}

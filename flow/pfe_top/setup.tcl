@@ -1,0 +1,53 @@
+set design pfe_top
+set rtl_files [concat rtl/pfe_pkg.sv [lsort [lsearch -all -inline -not [glob rtl/*.sv] rtl/pfe_pkg.sv]]]
+set blackboxes {pfe_channel}
+set sdc_file constraints/pfe_top.sdc
+
+# synthesis
+# the first vt gives the flops and the clock buffers
+set vts {LVT RVT SLVT}
+set abc_delay_ps 1111
+
+# partition views
+# PARTITION_VIEWS names another folder with the same files, such as an abstract taken before the partition is routed
+set partition pfe_channel
+set partition_views build/pfe_channel/views
+if {[info exists ::env(PARTITION_VIEWS)]} { set partition_views $::env(PARTITION_VIEWS) }
+# synthesis takes the partition from its rtl as a blackbox, so the views join the kit only for openroad
+if {[info commands yosys] eq ""} {
+  lappend kit(macros) $partition
+  set kit(macro_lef,$partition) $partition_views/$partition.lef
+  set kit(macro_lib,$partition) $partition_views/${partition}_ss.lib
+}
+
+# floorplan
+set partition_count 8
+set channel_width 10.0
+set end_margin 6.0
+set band_height 42.0
+set strip_rows 7
+set min_layer M2
+set max_layer M7
+set clock_min_layer M4
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set clock_pin_layer M6
+set mesh_pin_tracks 3
+
+# power grid
+set bump_pitch 100.0
+set bump_x {VDD 18.0 VSS 68.0}
+set bump_y {41.0 123.0}
+set bump_columns 10
+
+# placement
+set place_density 0.30
+set scan_chains 9
+set scan_enable scan_en
+
+# clock tree
+set clock_port clk
+set clock_layer M6
+set hold_margin 10
+set hold_buffer_vt RVT
+set hold_buffer_percent 40

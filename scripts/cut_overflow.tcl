@@ -1,0 +1,212 @@
+cd [file dirname [file dirname [file normalize [info script]]]]
+
+if {[ord::get_db_block] eq "NULL"} {
+  if {![info exists ::env(DATABASE)]} {
+    puts "usage: DATABASE=build/pfe_top/5_1_grt.odb \[CONGESTION=FILE.rpt\] \[REPORT=FILE\] openroad -exit -no_init -threads 4 scripts/cut_overflow.tcl"
+    exit 2
+  }
+  if {![file exists $::env(DATABASE)]} {
+    puts "FAIL database $::env(DATABASE) does not exist"
+    exit 1
+  }
+  read_db $::env(DATABASE)
+}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+proc microns {value} { return [expr {double($value) / $::dbu}] }
+
+set failures {}
+proc fail {message} {
+  lappend ::failures $message
+  puts "FAIL $message"
+}
+
+# partitions from west to east, and the cut line in the middle of each channel
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getType] eq "BLOCK"} {
+    lappend partitions [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set partitions [lmap entry [lsort -integer -index 0 $partitions] { lindex $entry 1 }]
+if {[llength $partitions] < 2} {
+  puts "FAIL [llength $partitions] partitions found, at least 2 needed for a cut"
+  exit 1
+}
+set die [$block getDieArea]
+set band_top [tcl::mathfunc::min {*}[lmap inst $partitions { [$inst getBBox] yMin }]]
+set cuts {}
+foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+  lappend cuts [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
+}
+
+# gcell width, so that a guide of one gcell, which only reaches a pin or a via, is not taken for a crossing
+set gcell_grid [$block getGCellGrid]
+if {$gcell_grid eq "NULL"} {
+  puts "FAIL the database has no gcell grid, so it has not been routed globally"
+  exit 1
+}
+set gcell_x [$gcell_grid getGridX]
+set gcell_width [expr {[lindex $gcell_x 1] - [lindex $gcell_x 0]}]
+
+
+# used tracks: nets whose guide on a layer runs across the cut line, once per net, side of the band and layer
+array set used {}
+set guided_nets 0
+set wrong_way 0
+set guide_levels {}
+foreach net [$block getNets] {
+  set guides [$net getGuides]
+  if {[llength $guides] == 0} continue
+  incr guided_nets
+  array unset seen
+  foreach guide $guides {
+    set box [$guide getBox]
+    if {[$box dx] < 2 * $gcell_width} continue
+    set layer [$guide getLayer]
+    lappend guide_levels [$layer getRoutingLevel]
+    set area [expr {([$box yMin] + [$box yMax]) / 2 < $band_top ? "band" : "partitions"}]
+    for {set cut 0} {$cut < [llength $cuts]} {incr cut} {
+      set x [lindex $cuts $cut]
+      if {[$box xMin] < $x && [$box xMax] > $x} {
+        if {[$layer getDirection] ne "HORIZONTAL"} { incr wrong_way; continue }
+        set key "$cut,[$layer getName],$area"
+        if {![info exists seen($key)]} {
+          set seen($key) 1
+          incr used($key)
+        }
+      }
+    }
+  }
+}
+if {$guided_nets == 0} {
+  puts "FAIL no net has route guides, so the database has not been routed globally"
+  exit 1
+}
+
+# horizontal layers cross a cut, those between the lowest and the highest layer that carries a guide
+set levels [lsort -integer -unique $guide_levels]
+set layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING" || [$layer getDirection] ne "HORIZONTAL"} continue
+  if {[$layer getRoutingLevel] >= [lindex $levels 0] && [$layer getRoutingLevel] <= [lindex $levels end]} { lappend layers $layer }
+}
+
+# available tracks: the layer's tracks across the cut, less those under supply straps and obstructions on it
+proc blocked_spans {layer x} {
+  set spans {}
+  foreach net [$::block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne $layer || [$box xMin] >= $x || [$box xMax] <= $x} continue
+        lappend spans [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  foreach obstruction [$::block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $layer || [$box xMin] >= $x || [$box xMax] <= $x} continue
+    lappend spans [list [$box yMin] [$box yMax]]
+  }
+  return $spans
+}
+
+proc track_count {layer x low high} {
+  set grid [$::block findTrackGrid $layer]
+  if {$grid eq "NULL"} { return [list 0 0] }
+  set key "[$layer getName],$x"
+  if {![info exists ::spans_at($key)]} { set ::spans_at($key) [blocked_spans $layer $x] }
+  set spans $::spans_at($key)
+  set half_pitch [expr {[$layer getPitch] / 2}]
+  set tracks 0
+  set blocked 0
+  foreach y [$grid getGridY] {
+    if {$y < $low || $y >= $high} continue
+    incr tracks
+    foreach span $spans {
+      if {$y > [lindex $span 0] - $half_pitch && $y < [lindex $span 1] + $half_pitch} {
+        incr blocked
+        break
+      }
+    }
+  }
+  return [list $tracks $blocked]
+}
+
+# overflow that the router reported, by the cut whose gcells it lies in
+# the report gives a gcell's overflow by direction, not by layer
+array set overflow {}
+set congestion_read 0
+if {[info exists ::env(CONGESTION)]} {
+  if {![file exists $::env(CONGESTION)]} {
+    fail "congestion report $::env(CONGESTION) does not exist"
+  } else {
+    set channel [open $::env(CONGESTION)]
+    set text [read $channel]
+    close $channel
+    set congestion_read 1
+    set records [regexp -all -inline \
+      {violation type: (Horizontal|Vertical) congestion[^\n]*\n[^\n]*\n[^\n]*overflow:(\d+)[^\n]*\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text]
+    set entries [regexp -all {violation type:} $text]
+    if {[llength $records] / 7 != $entries} {
+      fail "read [expr {[llength $records] / 7}] of $entries entries in $::env(CONGESTION)"
+    }
+    foreach {match direction amount x1 y1 x2 y2} $records {
+      if {$direction ne "Horizontal"} continue
+      for {set cut 0} {$cut < [llength $cuts]} {incr cut} {
+        set x [microns [lindex $cuts $cut]]
+        if {$x1 <= $x && $x2 >= $x} {
+          set area [expr {($y1 + $y2) / 2 < [microns $band_top] ? "band" : "partitions"}]
+          incr overflow($cut,$area) $amount
+        }
+      }
+    }
+  }
+}
+
+# table
+set lines {}
+lappend lines [format "%-5s %-5s %-10s %7s %7s %7s %7s %6s" cut layer area tracks supply free used fill]
+set total_overflow 0
+for {set cut 0} {$cut < [llength $cuts]} {incr cut} {
+  set x [lindex $cuts $cut]
+  set name_of_cut "$cut|[expr {$cut + 1}]"
+  foreach {area low high} [list band [$die yMin] $band_top partitions $band_top [$die yMax]] {
+    set area_used 0
+    set area_free 0
+    foreach layer $layers {
+      set name [$layer getName]
+      lassign [track_count $layer $x $low $high] tracks blocked
+      set free [expr {$tracks - $blocked}]
+      set count [expr {[info exists used($cut,$name,$area)] ? $used($cut,$name,$area) : 0}]
+      if {$tracks == 0 && $count == 0} continue
+      incr area_used $count
+      incr area_free $free
+      lappend lines [format "%-5s %-5s %-10s %7d %7d %7d %7d %5.0f%%" $name_of_cut $name $area $tracks $blocked $free $count \
+        [expr {$free > 0 ? 100.0 * $count / $free : 0}]]
+    }
+    set over [expr {[info exists overflow($cut,$area)] ? $overflow($cut,$area) : 0}]
+    incr total_overflow $over
+    lappend lines [format "%-5s %-5s %-10s %7s %7s %7d %7d %5.0f%%  overflow %s" $name_of_cut all $area "" "" $area_free $area_used \
+      [expr {$area_free > 0 ? 100.0 * $area_used / $area_free : 0}] [expr {$congestion_read ? $over : "not read"}]]
+  }
+}
+if {$wrong_way > 0} {
+  lappend lines "$wrong_way guides on vertical layers cross a cut"
+}
+lappend lines [format "cuts at x = %s um, band below y = %.3f um, %d nets with guides" \
+  [join [lmap x $cuts { format %.3f [microns $x] }] ", "] [microns $band_top] $guided_nets]
+if {$congestion_read} {
+  lappend lines "router overflow across the cuts: $total_overflow"
+} else {
+  lappend lines "router overflow not read: CONGESTION names no report"
+}
+puts [join $lines "\n"]
+if {[info exists ::env(REPORT)]} {
+  set channel [open $::env(REPORT) w]
+  puts $channel [join $lines "\n"]
+  close $channel
+}
+if {[llength $failures] > 0} { exit 1 }
