@@ -178,12 +178,14 @@ of the partition.
      - R0, pins facing west
    * - ``fakeram7_64x28`` (x4)
      - stream table, ways 0 to 3
-     - stacked against the west edge above the south-west SRAM, way 0
-       lowest, 2 um apart
+     - stacked without gaps against the west edge on top of the
+       south-west SRAM, way 0 lowest
      - MY, pins facing east
 
 Each SRAM has a 2 um halo without cells on its sides that face the core.
-The 64x28 column then reaches 78.8 um above the south edge. The 46.5 um
+The 64x28 SRAMs abut each other and the 64x256 below them, because a gap
+between them would only hold rows too short to get taps. Their pins face
+east, so abutting costs no pin access. The 46.5 um
 between the two 64x256 SRAMs is kept for the flit register, the push
 scheduler and the south pins.
 
@@ -196,12 +198,12 @@ scheduler and the south pins.
    * - north
      - ``sch_dmd_*``, ``sch_ra_*`` and ``sch_ret_*`` (150), west to east
        in that order
-     - M5
+     - M3
    * - south
      - ``xbar_*``, ``bw_*``, ``evt_*``, ``cfg_*``, ``rst_n`` and
        ``scan_en`` (323) at a pitch of two tracks between the two 64x256
        SRAMs, and ``clk`` at the centre (56.5 um from the west edge)
-     - M5
+     - M3
    * - west
      - ``scan_in[7:0]``
      - M4
@@ -209,6 +211,11 @@ scheduler and the south pins.
      - ``scan_out[7:0]``, each at the height of the ``scan_in`` bit of the
        same chain
      - M4
+
+The north and south pins are on M3, the lowest vertical layer above the
+rails, so that they meet the top's buffers in the north strip and the band
+without a via stack. M5 is left to the supply straps that form the
+partition's supply pins.
 
 Because ``scan_out[j]`` and ``scan_in[j]`` lie at one height, chain ``j``
 crosses each channel on a straight M4 wire.

@@ -45,8 +45,6 @@ module pfe_channel
   input  logic [DISTANCE_W-1:0] cfg_distance
 );
 
-  localparam int LLC_SLICE_W = PORT_W + SLICE_W;
-
   logic reset_n;
   logic reset;
   logic enable;

@@ -7,6 +7,7 @@ package pfe_pkg;
   localparam int PORT_W = 2;
   localparam int SLICES_PER_PORT = 4;
   localparam int SLICE_W = 2;
+  localparam int LLC_SLICE_W = PORT_W + SLICE_W;
 
   // addresses
   localparam int LINE_ADDR_W = 34;

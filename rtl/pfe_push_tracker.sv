@@ -1,8 +1,6 @@
 module pfe_push_tracker
   import pfe_pkg::*;
-#(
-  localparam int LLC_SLICE_W = PORT_W + SLICE_W
-) (
+(
   input  logic clk,
   input  logic reset,
   input  logic scan_en,

@@ -1,8 +1,6 @@
 module pfe_stream_detector
   import pfe_pkg::*;
-#(
-  localparam int LLC_SLICE_W = PORT_W + SLICE_W
-) (
+(
   input  logic clk,
   input  logic reset,
 

@@ -36,7 +36,7 @@ switch $level {
       west {scan_in*}
       east {scan_out*}
     }
-    set edge_layers {north M5 south M5 west M4 east M4}
+    set edge_layers {north M3 south M3 west M4 east M4}
   }
   pfe_top {
     set target_utilization ""
@@ -269,19 +269,19 @@ if {$level eq "pfe_channel"} {
 
   set stacked {}
   if {$south_west ne ""} {
-    set expected [expr {[lindex [box_um $south_west] 3] + 2.0}]
+    set expected [lindex [box_um $south_west] 3]
     foreach inst $table_rams {
       lassign [box_um $inst] left bottom right top
       if {![near $left $core_left] || ![near $bottom $expected] || [$inst getOrient] ne "MY"} {
         lappend stacked [format "%s %s at %.2f %.2f, not MY at %.2f %.2f" [$inst getName] [$inst getOrient] $left $bottom $core_left $expected]
       }
-      set expected [expr {$top + 2.0}]
+      set expected $top
     }
   } else {
     lappend stacked "no south-west fakeram7_64x256 to stack on"
   }
   item macros/table_column [expr {[llength $stacked] == 0}] \
-    [expr {[llength $stacked] ? [some $stacked] : "fakeram7_64x28 ways 0 to 3 in MY on the west edge, 2 um apart above the south-west SRAM"}]
+    [expr {[llength $stacked] ? [some $stacked] : "fakeram7_64x28 ways 0 to 3 in MY on the west edge, stacked on the south-west SRAM"}]
 
   # south pins between the two 64x256
   if {$south_west ne "" && $south_east ne ""} {
