@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 read_constraints
 stop_on_errors route
 
+set_thread_count $route_threads
 detailed_route -output_drc $out/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 source flow/$level/eco.tcl

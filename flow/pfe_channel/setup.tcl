@@ -22,7 +22,9 @@ set abc_delay_ps 1111
 
 # floorplan
 set utilization 0.52
-set aspect_ratio [expr {120.0 / 113.0}]
+# core height over width, so that eight partitions, their channels and the
+# band give the strip its 6:1 outline
+set aspect_ratio 1.02
 set min_layer M2
 set max_layer M5
 set clock_min_layer M4
@@ -46,3 +48,7 @@ set port_register_reach 40
 set hold_margin 10
 set hold_buffer_vt RVT
 set hold_buffer_percent 40
+
+# detailed route
+# the router alone runs wider, pinned so that its result repeats
+set route_threads 12

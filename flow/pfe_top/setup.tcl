@@ -51,3 +51,7 @@ set clock_layer M6
 set hold_margin 10
 set hold_buffer_vt RVT
 set hold_buffer_percent 40
+
+# detailed route
+# the router alone runs wider, pinned so that its result repeats
+set route_threads 12
