@@ -36,6 +36,14 @@ if {[llength $partitions] < 2} {
 }
 set die [$block getDieArea]
 set band_top [tcl::mathfunc::min {*}[lmap inst $partitions { [$inst getBBox] yMin }]]
+# over the partitions only the layers above their obstructions carry wires
+set covered {}
+foreach inst $partitions {
+  foreach obstruction [[$inst getMaster] getObstructions] {
+    set layer [$obstruction getTechLayer]
+    if {$layer ne "NULL"} { dict set covered [$layer getName] 1 }
+  }
+}
 set cuts {}
 foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
   lappend cuts [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
@@ -178,6 +186,7 @@ for {set cut 0} {$cut < [llength $cuts]} {incr cut} {
     set area_free 0
     foreach layer $layers {
       set name [$layer getName]
+      if {$area eq "partitions" && [dict exists $covered $name]} continue
       lassign [track_count $layer $x $low $high] tracks blocked
       set free [expr {$tracks - $blocked}]
       set count [expr {[info exists used($cut,$name,$area)] ? $used($cut,$name,$area) : 0}]

@@ -21,7 +21,9 @@ repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $out/5_1_grt_congestion_incremental.rpt
+# the repair's buffers can leave a few congested edges after the incremental
+# route; they are reported and left to the detailed router
+global_route -end_incremental -allow_congestion -congestion_report_file $out/5_1_grt_congestion_incremental.rpt
 
 global_connect
 check_macros

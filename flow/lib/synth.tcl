@@ -21,9 +21,21 @@ set slang_args [list -D SYNTHESIS --ignore-assertions --top $design]
 foreach module $blackboxes {
   lappend slang_args --blackboxed-module $module
 }
+# a level may keep the modules marked keep_hierarchy, which slang otherwise inlines
+if {[info exists keep_hierarchy] && $keep_hierarchy} {
+  lappend slang_args --best-effort-hierarchy
+}
 read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
+
+# replicated registers that a level keeps apart, which wreduce would merge
+if {[info exists keep_registers]} {
+  foreach module $keep_registers {
+    techmap $module
+    setattr -set keep 1 "$module/t:\$_DFF_P_"
+  }
+}
 
 synth -flatten -top $design -run :fine -extra-map +/choices/kogge-stone.v
 synth -top $design -run fine:check -noabc -extra-map +/choices/kogge-stone.v

@@ -5,8 +5,13 @@ set sdc_file constraints/pfe_top.sdc
 
 # synthesis
 # the first vt gives the flops and the clock buffers
-set vts {LVT RVT SLVT}
+# the chains are planned in LVT, and the top needs no SLVT at its depth of logic
+set vts {LVT RVT}
 set abc_delay_ps 1111
+# each crossbar stage keeps its hierarchy, so a chain bit stays one AO21 a stage
+set keep_hierarchy 1
+# one reset register per destination, as the reset pipeline intends
+set keep_registers {pfe_reset_ctrl}
 
 # partition views
 # PARTITION_VIEWS names another folder with the same files, such as an abstract taken before the partition is routed
