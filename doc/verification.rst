@@ -1,0 +1,264 @@
+Verification
+============
+
+The top level is verified by one self-checking testbench, ``pfe_tb``
+(``tb/pfe_tb.sv``), written from the Interface specification and not from
+the RTL. It holds one instance of ``pfe_top`` named ``dut``, drives only its
+ports and looks at nothing inside it. Partner models stand at every port, a
+transaction-level reference model (``tb/pfe_ref_model.sv``) predicts the
+read-aheads and the placement of every line, and a scoreboard compares what
+leaves the pins with both. The bench is built by Verilator with
+``--binary --timing`` and runs once for each entry of the run table below,
+with ``+period_ns=1.111`` added last. A run passes when its last line is
+``BENCH PASS``. Every run has a watchdog of 400 us of simulated time.
+
+Clocks and resets
+-----------------
+
+``clk`` takes its period from ``+period_ns`` (1.111 ns by default). ``pclk``
+runs at 10 ns with its first edge at 3.7 ns, so the two clocks never keep
+one phase. ``rst_n`` and ``presetn`` are driven at times unrelated to either
+clock. The bench drives its inputs a tenth of a period after the rising
+edge and samples the outputs at the edge, so no input races an edge in RTL
+or in a netlist without delays.
+
+Partner models
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Model
+     - Behaviour
+   * - Demand source, one per channel
+     - Drives ``sch_dmd_*`` with valid held until the transfer. It makes
+       interleaved ascending or descending streams, runs of five demands
+       whose read-aheads never meet a later demand, random mixes of reads,
+       writes and addresses that share bits [23:0] with a pending line, or
+       scripted lists. A timed demand is placed on a given edge after the
+       last beat of a chosen line, and the source keeps the two cycles
+       before it free so that ``sch_dmd_ready`` is high there.
+   * - Scheduler, one per channel
+     - Drives ``sch_ra_ready`` held high, toggled every cycle, random, low,
+       or high while fewer than a set number of lines are owed. It returns
+       eight beats for every accepted read-ahead, in order of acceptance,
+       after a latency, with the read-ahead's tag and without interleaving.
+       Idle cycles between beats are inserted where a run asks for them.
+       Beat b of line a carries a mixing function of a, b and the number of
+       writes to a that the scheduler has accepted on ``sch_dmd``, counted
+       when the read-ahead is accepted, so a write accepted before the
+       read-ahead is ordered ahead of it. At the rise of ``rst_n`` it drops
+       every accepted read-ahead. It can also send beats for free entries.
+   * - Mesh stop and slice, one per port
+     - Returns one ``mesh_credit`` pulse per flit after a latency, or holds
+       them back, and answers every line once on ``mesh_ack_*``. Each line
+       address has a slice state. A write demand starts a write-back that
+       stays outstanding for 24 cycles, which is longer than any push
+       committed before it takes to arrive. The slice refuses a push for a
+       line with a write-back outstanding, drops a push for a line that it
+       holds and answers accept, and otherwise installs the line. A run can
+       refuse chosen lines or hold back an answer. The model empties its
+       queues when ``rst_n`` falls.
+   * - APB master
+     - APB3 on ``pclk``, one transfer at a time, abandoned when
+       ``presetn`` falls.
+
+The reference model keeps the stream table of every channel as the section
+Stream detector states it, with tree pseudo-LRU over the four ways (the
+pair bit and the bit of the pair both point away from the way last used).
+It gives the slice fold and port of a line and the memory content of every
+beat.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Port or rule
+     - Check
+   * - ``sch_dmd_*``
+     - After the table walk ``sch_dmd_ready`` is high exactly when no
+       demand was accepted in the previous cycle. After a core reset it
+       stays low for at least 64 cycles and is high by 80 cycles after
+       ``rst_n`` rises.
+   * - ``sch_ra_*``
+     - Every read-ahead lies in the page of a read demand of its channel.
+       The read-aheads of a channel are a subsequence of the predicted ones,
+       in order, and no read-ahead is offered earlier than three cycles
+       after its demand. Where resources are ample (ready held high, no
+       cap, at most 56 entries possibly busy and no write to ``CTRL`` or
+       ``STREAM`` within 12 cycles) every predicted read-ahead must be made.
+       Address and tag hold while valid is high and ready low, and valid
+       never falls before the transfer.
+   * - Tracker entries
+     - A tag is not offered again before all beats of its last line have
+       returned and two cycles have passed, nor before that line's commit.
+       After a demand at E0 to E4 of an uncontended line, whose request was
+       sent at E1, the tag is not offered again before c+5.
+   * - Reset
+     - ``sch_dmd_ready``, ``sch_ra_valid`` and ``mesh_push_valid`` are low
+       from the seventh edge after ``rst_n`` falls until five edges after it
+       rises.
+   * - ``mesh_push_*``
+     - Flit 1 follows flit 0 in the next cycle with the same address,
+       channel and slice. The port and ``mesh_push_slice`` follow the slice
+       fold of the address. The channel has returned that line, and both
+       flits equal the memory content at the time the read-ahead was
+       accepted. No more than 16 flits are unanswered by credits.
+   * - Kill
+     - No line is pushed in cycle p when a demand of its channel matching
+       bits [23:0] was accepted from its allocation up to cycle p-3 (the
+       cycle before the commit).
+   * - Latency
+     - An uncontended line whose last beat is in cycle c gives flit 0 in
+       cycle c+7 or c+8, and is pushed unless a demand killed it by E4.
+   * - LLC coherence
+     - A push that a slice installs carries the current memory content.
+   * - Counters
+     - After each run drains, every ``EVENT_c_e`` is compared with the
+       bench's own count (demands, read-aheads, pushes and stray beats
+       exactly, kills and drops within the bounds that the demands allow),
+       the drop counters of the ports sum to the drop events of the
+       channels, ``REFUSALS_p`` equals the refusals sent, and
+       ``PORT_STATUS_p`` shows 16 free credits and no throttle that has run
+       out.
+   * - Tracker capacity
+     - After the traffic of a run has drained, a channel holds exactly 64
+       read-aheads while no line returns, so no entry has leaked.
+
+A line counts as uncontended when, seen from the pins, no other line for its
+port completed from six cycles before to one cycle after it, no line that may
+still wait for a grant is at its port or in its channel, the credits in
+flight leave room, and its slice cannot be throttled. The wait of a
+contended line is bounded by the time-out and the number of lines ahead of
+it. The bound is the bench's own estimate, and a push that comes after it is
+reported as a note.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 30 18
+
+   * - Run
+     - Drives
+     - Checks in addition
+     - Covers
+   * - ``workload``
+     - All channels, four staggered ascending streams each, a demand every
+       4 cycles, distance 8, schedulers returning one beat per cycle back to
+       back, caps of one token per 2 cycles that never bind, APB reads
+       throughout. 1,200 cycles of warm-up, then a 3,000-cycle window.
+     - Prints ``FIGURE push_lines_per_kcycle`` (lines leaving the four
+       ports per 1,000 cycles, goal 950). Fails if the schedulers returned
+       less than 98% of one beat per cycle per channel.
+     - throughput, activity for power
+   * - ``saturate``
+     - Runs of demands whose lines all belong to port 0, ``sch_dmd_valid``
+       held high in every channel.
+     - Port 0 sends a flit in every cycle, the other ports stay idle, and
+       each channel accepts one demand every two cycles.
+     - Mesh push ports, Demand tap
+   * - ``latency``
+     - Isolated lines, then bursts of eight back-to-back lines one channel
+       at a time, then six channels into port 0 and two into port 1 with
+       back-to-back lines.
+     - Latency of every uncontended line. Lines with a back-to-back
+       successor must be seen with grant delays of 1 to 8 cycles, so the
+       delayed flit-1 read lands on the next line's half-line writes, with
+       data compared line by line.
+     - R1, R14
+   * - ``kill``
+     - Fills all 64 entries of every tracker, then returns one line at a
+       time with a demand write or read at each edge E0 to E6 after its
+       last beat.
+     - Exactly 64 read-aheads with none returned. A demand at E0 to E4
+       suppresses the push, at E5 or E6 the push goes ahead. At least four
+       uncontended lines for every edge and kind. A late write's push is
+       refused by its slice.
+     - R2, M1, M2, M3, S1, the ordering rules for a demand against a busy
+       entry
+   * - ``ra_ready``
+     - Ready held low, then held high with scripted stream-table cases
+       (one stream, two streams in one set, five streams in one set,
+       descending, reversing, random steps, aliased tags, interleaved
+       writes), then toggled every cycle, then random at 50% and 20%.
+     - The queue holds exactly four read-aheads. Every read-ahead predicted
+       with ample resources is made. One read per accepted read-ahead.
+     - R4, two demands to one set
+   * - ``tokens``
+     - Eight caps at once in two settings, among them one token per 64
+       cycles with a burst of 1, every demand making a candidate.
+     - At most burst + 1 + elapsed/period read-aheads after a load, and
+       the long-run count within two of the window divided by the period.
+     - R5
+   * - ``credits``
+     - Workload traffic, then port 0's credits withheld with
+       ``WAIT_TIMEOUT`` at 8, then demand writes at E2 to E4 on lines for
+       port 1.
+     - Ports 1 to 3 keep at least 90% of their rate, port 0 pushes
+       nothing, ``TIMEOUT_DROPS_0`` equals the port-0 lines that no demand
+       could kill, and all credits are free after the kills.
+     - R7, the ordering rules for a kill between request and grant and a
+       request without credits
+   * - ``throttle``
+     - Refusals on three slices, released by ``THROTTLE_TIME`` (150) or by
+       an accepting answer held back for the purpose.
+     - No push to the slice from eight cycles after the refusal until the
+       release, ``PORT_STATUS_p`` shows it throttled, and pushes resume
+       within 250 cycles of the release.
+     - R15, a request for a throttled slice
+   * - ``core_reset``
+     - ``rst_n`` alone at 36 ns in mid-traffic with credits owed and beats
+       arriving during the reset, an APB read during it and a write at
+       once after it, stray beats during and after the walk, then three
+       resets from random traffic.
+     - APB answers an error during the reset, registers take their reset
+       values, 16 free credits, stray beats counted only after the reset,
+       and the trained streams are predicted exactly after the walk, so the
+       table is clean.
+     - R3, APB access against a core reset
+   * - ``apb_reset``
+     - Power-on at the minimum lengths, ``presetn`` alone at 40 ns at each
+       cycle of a write and a read with traffic running, ``rst_n`` at 36 ns
+       at each ``pclk`` cycle from two before a transfer to ten after its
+       start, both resets together from random traffic.
+     - A transfer that starts in the core reset answers an error. A
+       register written against a core reset reads its reset value
+       afterwards. The access at once after each reset is executed exactly
+       when it was answered without an error.
+     - R6
+   * - ``registers``
+     - Every register and unmapped addresses, configuration writes during
+       traffic, random traffic with time-outs, refusals and stray beats,
+       and credits held at one port.
+     - Reset values, read and write with unused bits 0, errors for
+       read-only writes and unmapped accesses without effect, predictions
+       around configuration writes, all counters, free credits in
+       ``PORT_STATUS``.
+     - configuration write during traffic
+   * - ``random`` with ``+seed=7``
+     - Five epochs of random modes, configuration, caps, held credits,
+       refusals, kills after the grant and stray beats.
+     - All checks.
+     - all rules together
+
+The numbers that the checks use come from the Interface specification:
+latency bound c+8, 16 credits, four queue entries, 64 tracker entries, a
+64-set walk with ready by 80 cycles, the seventh-edge reset rule, and the
+reset minimums of 36 ns and 40 ns.
+
+Limits
+------
+
+The bench reads contention only at the pins, so the exact latency and the
+exact outcome of a kill are checked only for lines it can show to be
+uncontended. It checks the tree form of pseudo-LRU, which the Interface
+specification names without defining. It does not check scan, which the
+scan shift simulation covers, and it does not simulate netlists by itself.
+All twelve runs take about 16 s of wall time on RTL together, and
+about 25,000 cycles at most in one run.
