@@ -469,7 +469,8 @@ APB3, 12-bit byte address, 32-bit data, word aligned. Every transfer has
 wait states while it crosses to the core clock and back, typically five to
 seven ``pclk`` cycles. Unused bits read 0. A write to a read-only register,
 and any access to an unmapped address, completes with ``apb_pslverr`` high
-and has no effect.
+and has no effect. ``apb_prdata`` is 0 at the end of a write and of every
+transfer answered with ``apb_pslverr``.
 
 .. list-table::
    :header-rows: 1

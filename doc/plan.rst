@@ -157,6 +157,14 @@ The shape of the partition follows from the strip (see Strip floorplan).
 The outline is rounded to the row height (0.27 um) and the site width
 (0.054 um) by the floorplan script.
 
+The first synthesis measured less than the estimate (runs S1 and P2 of the
+runs records), so the floorplan script sizes the core from the measured
+area. With 2,366 um2 of cells and 3,463 um2 of macros at 52% the core is
+104.976 x 108.000 um and the die 107.136 x 110.160 um. Its aspect of 1.02
+is chosen by the same rule as above, so the strip comes to 938.7 x 156.3
+um, a ratio of 6.0. These figures replace the estimates below until the
+outline is frozen.
+
 The SRAMs obstruct M1 to M4 and have their pins and supply straps on M4
 along one long edge. They are placed with their pin edges facing the middle
 of the partition.
