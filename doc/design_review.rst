@@ -26,8 +26,9 @@ against the Interface specification.
      - high
      - One assembly register per half, a write that loses to a read waits
        one cycle, and flit 0 is preloaded at request time.
-     - bench run ``saturate`` (back-to-back lines in every channel, grants
-       delayed onto each half's write edge, data compared line by line)
+     - bench runs ``latency`` and ``saturate`` (back-to-back lines in every
+       channel, grants delayed onto each half's write edge, data compared
+       line by line)
    * - R2
      - A write kills an entry after its request was sent. The entry is freed
        at once, taken by a new read-ahead, and the late grant pushes the old
@@ -72,7 +73,7 @@ against the Interface specification.
      - After a core reset the core half answers a request that is already
        high with an error and does not execute it. The minimum core reset
        is given in both clocks.
-     - bench run ``core_reset`` (a core reset at each cycle of an APB read
+     - bench run ``apb_reset`` (a core reset at each cycle of an APB read
        and write)
    * - R7
      - One port returns no credits. The single outstanding request of each

@@ -1,0 +1,90 @@
+Runs
+====
+
+Each run of the flow or of the bench that decided something has a row here
+and, where it changed the design or the flow, a record of its own. Slack is
+at SS in ``func`` (setup) and at SS and FF (hold), in ns, from the stage's
+own report. Area is standard-cell area in um2 without macros. A dash marks
+a figure that the run did not produce.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level and stage reached
+     - RTL
+     - WNS
+     - TNS
+     - Hold SS / FF
+     - Overflow
+     - DRC
+     - Area
+     - Cells
+   * - S1
+     - ``pfe_channel`` synthesis
+     - 6119ebd
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2,366
+     - 15,294 (6 macros)
+   * - S2
+     - ``pfe_top`` synthesis, partition as a blackbox
+     - 6119ebd
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,919
+     - 28,550
+   * - P1
+     - ``pfe_channel`` placement, clock tree, global route, detailed route
+       stopped after four passes (Record P1)
+     - a96bb10
+     - 0.000 (placed), 0.000 (global route)
+     - 0.000
+     - -0.014 / -0.025
+     - 0
+     - 1,540 (pass 4, stopped)
+     - 2,694 (placed)
+     - 15,586 placed, about 22,800 after the tree
+   * - P1a
+     - ``pfe_channel`` clock tree with delay cells freed for hold
+       (Record P1)
+     - 6119ebd
+     - 0.000
+     - 0.000
+     - -0.070 / -0.040
+     - crash (GRT-0229)
+     - -
+     - -
+     - 2,891 hold buffers
+   * - T1
+     - ``pfe_top`` placement and clock tree on a provisional abstract of
+       the placed partition (Record T1)
+     - 54595a3
+     - -5.679 (placed), -6.183 (tree)
+     - -19.49
+     - 0.008 / 0.002
+     - -
+     - -
+     - 7,741
+     - 57,639
+   * - B1
+     - bench, twelve runs on the RTL (``signoff run --only
+       lock,design,bench``)
+     - 6119ebd
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 11 of 12 runs pass
+
+Figures of B1: ``bench_push_lines_per_kcycle`` 999, all runs together
+about 33 s of simulation after a 2.5 minute build. The run ``random
++seed=7`` fails (Record B1).
