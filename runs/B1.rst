@@ -14,8 +14,8 @@ seconds of simulation.
    figures: bench_push_lines_per_kcycle=999 bench_cycles=9442
 
 The workload run measures 999 lines per 1,000 cycles against the goal of
-950. The random run's miss was the bench's: its count of possibly busy
-tracker entries was wrong, and the RTL was not changed. On the next
+950. The random run's miss was a fault of the bench, which was fixed there,
+and the RTL was not changed. On the next
 version of the bench (commit 751ddb7) all sixteen bench items pass in 185
 seconds, build included, and the workload figure is unchanged.
 
