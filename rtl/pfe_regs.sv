@@ -158,6 +158,32 @@ module pfe_regs
     read_error <= access && (!mapped || (access_write && !writable));
   end
 
+  // port figures
+  // the ports sit up to 800 um east, so their figures are copied at the access
+  // edge and the multiplexer reads the copies, which gives those wires a cycle
+  // of their own
+  logic port_copy_clock;
+  logic [PORTS-1:0][CREDIT_W-1:0] port_credits_copy;
+  logic [PORTS-1:0][SLICES_PER_PORT-1:0] port_throttled_copy;
+  logic [PORTS-1:0][COUNTER_W-1:0] timeout_drops_copy;
+  logic [PORTS-1:0][COUNTER_W-1:0] throttle_drops_copy;
+  logic [PORTS-1:0][COUNTER_W-1:0] refusals_copy;
+
+  pfe_clock_gate u_port_copy_gate (
+    .clk(clk),
+    .enable(read),
+    .scan_en(scan_en),
+    .gated_clk(port_copy_clock)
+  );
+
+  always_ff @(posedge port_copy_clock) begin
+    port_credits_copy <= port_credits;
+    port_throttled_copy <= port_throttled;
+    timeout_drops_copy <= timeout_drops;
+    throttle_drops_copy <= throttle_drops;
+    refusals_copy <= refusals;
+  end
+
   // read multiplexer
   always_comb begin
     read_data = {APB_DATA_W{select_id}} & ID_VALUE;
@@ -171,11 +197,11 @@ module pfe_regs
       read_data[16 +: BURST_W] = read_data[16 +: BURST_W] | ({BURST_W{select_bucket[channel]}} & bucket_burst[channel]);
     end
     for (int port = 0; port < PORTS; port++) begin
-      read_data[CREDIT_W-1:0] = read_data[CREDIT_W-1:0] | ({CREDIT_W{select_port_status[port]}} & port_credits[port]);
-      read_data[8 +: SLICES_PER_PORT] = read_data[8 +: SLICES_PER_PORT] | ({SLICES_PER_PORT{select_port_status[port]}} & port_throttled[port]);
-      read_data = read_data | ({APB_DATA_W{select_timeout_drops[port]}} & timeout_drops[port]);
-      read_data = read_data | ({APB_DATA_W{select_throttle_drops[port]}} & throttle_drops[port]);
-      read_data = read_data | ({APB_DATA_W{select_refusals[port]}} & refusals[port]);
+      read_data[CREDIT_W-1:0] = read_data[CREDIT_W-1:0] | ({CREDIT_W{select_port_status[port]}} & port_credits_copy[port]);
+      read_data[8 +: SLICES_PER_PORT] = read_data[8 +: SLICES_PER_PORT] | ({SLICES_PER_PORT{select_port_status[port]}} & port_throttled_copy[port]);
+      read_data = read_data | ({APB_DATA_W{select_timeout_drops[port]}} & timeout_drops_copy[port]);
+      read_data = read_data | ({APB_DATA_W{select_throttle_drops[port]}} & throttle_drops_copy[port]);
+      read_data = read_data | ({APB_DATA_W{select_refusals[port]}} & refusals_copy[port]);
     end
     for (int channel = 0; channel < CHANNELS; channel++) begin
       for (int event_number = 0; event_number < EVENTS; event_number++) begin
