@@ -84,6 +84,9 @@ if {$timing_mode eq "shift"} {
 
 # resets
 # rst_n and presetn are asynchronous at the pins and enter only two-stage synchronizers, so each is bounded to one core period and has no hold check
+# the zero input delays only give the ports a clock for check_setup, since the bound below replaces them
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

@@ -18,7 +18,11 @@ stop_on_errors place
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
 # chains by location
-set lengths [scan_stitch $scan_chains $scan_in_port $scan_out_port $scan_column_width]
+if {[info exists scan_stitch_script]} {
+  source $scan_stitch_script
+} else {
+  set lengths [scan_stitch $scan_chains $scan_in_port $scan_out_port $scan_column_width]
+}
 puts "scan: [llength $lengths] chains of [join $lengths {, }] flops"
 
 # electrical repair and legalization

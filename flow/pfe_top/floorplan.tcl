@@ -34,8 +34,8 @@ set partition_y [snap_up $band_height $y_grid]
 set partition_top [expr {$partition_y + $partition_height}]
 set die_width [expr {2 * $margin + $partition_count * $partition_width + ($partition_count - 1) * $channel}]
 set die_height [expr {$partition_top + $strip_rows * $row_height + $core_margin}]
-puts [format "floorplan: partition %.3f x %.3f um, channels %.3f um, band %.3f um, die %.3f x %.3f um" \
-  $partition_width $partition_height $channel $partition_y $die_width $die_height]
+puts [format "floorplan: partition %.3f x %.3f um, channels %.3f um, band %.3f um, die %.3f x %.3f um, ratio %.2f:1" \
+  $partition_width $partition_height $channel $partition_y $die_width $die_height [expr {$die_width / $die_height}]]
 
 initialize_floorplan -site $kit(site) \
   -die_area [list 0 0 $die_width $die_height] \

@@ -49,6 +49,12 @@ set bump_columns 10
 set place_density 0.30
 set scan_chains 9
 set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_column_width 5.0
+# chains 0 to 7 run through the partitions before the band, so the top has its own stitch
+set scan_stitch_script flow/lib/scan_top.tcl
+set scan_lockup_cell DLLx1_ASAP7_75t_R
 
 # clock tree
 set clock_port clk
