@@ -39,5 +39,57 @@ the longest of the new stages. The scan stitch of the top is open.
    * - Register read path
      - -0.460 ns, 28 cells (before the change)
 
-Not checked: the top after the change, global and detailed route, and the
-per-cut overflow.
+A first global route of T1 (stock clock tree, 14,569 hold buffers) reported
+the band's fill at each cut, with cut 0|1 overfilled by the west-end
+units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - 0|1
+     - 1|2
+     - 2|3
+     - 3|4
+     - 4|5
+     - 5|6
+     - 6|7
+   * - Band fill
+     - 155%
+     - 89%
+     - 70%
+     - 61%
+     - 64%
+     - 58%
+     - 59%
+   * - Overflow
+     - 218
+     - 31
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+
+Run T2 placed the top again on an abstract of the partition at its new
+size, with the top's own scan stitch: chains 0 to 7 through partitions 0
+to 7 with a DLLx1 lockup latch after each (73 latches, ``scan_lockup_*``),
+and chain 8 with the 83 ``pclk`` flops alone. The outline is 938.736 x
+156.330 um, 6.00:1.
+
+.. code-block:: text
+
+   WNS -0.764 ns, TNS -17.997 ns at SS, func
+   register read   -764 ps, 18 cells, from g_port[3].u_arbiter.throttle_drops
+   chain 0 to port 3  -72.1 ps; chain 7 to port 0  -40.9 ps
+   latch to scan_out  -131 ps (func)
+
+The read still failed, now from the ports' counters, which sit up to 800
+um east of the answer register. Commit f94d0c8 copies the ports' figures
+next to the register block at the access edge. The chains miss by 41 to
+72 ps because repair put RVT buffers on legs that the plan builds in LVT,
+and the latch in front of each ``scan_out`` meets a 50% output delay in
+half a cycle. Both are open.
+
+Not checked: the top's clock tree as planned (the stock tree gave 816 ps of
+skew), routing and the per-cut overflow after T2.

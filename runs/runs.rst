@@ -73,6 +73,28 @@ a figure that the run did not produce.
      - -
      - 7,741
      - 57,639
+   * - P2
+     - ``pfe_channel`` at aspect 1.02 with the scan enable buffered,
+       placement to global route, detailed route running (Record P1)
+     - 6119ebd
+     - 0.000 (placed), -0.004 (global route)
+     - -0.012
+     - -0.020 / -0.025
+     - 0 before repair, congested edges left after it
+     - 11,102, 2,480 (passes 0 and 1)
+     - 2,743 (placed)
+     - 15,665 placed, 5,555 hold buffers at the tree
+   * - T2
+     - ``pfe_top`` placement on an abstract of P2's global route, with
+       the top's own scan stitch (Record T1)
+     - 5dc45ca
+     - -0.764
+     - -18.00
+     - 0.021 / 0.003
+     - -
+     - -
+     - 7,776 in the band (19.7% of its rows)
+     - 56,563
    * - B1
      - bench, twelve runs on the RTL (``signoff run --only
        lock,design,bench``)
