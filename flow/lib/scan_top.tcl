@@ -152,8 +152,7 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set band [lrange $core_flops [expr {$chain * $count / $core_chains}] [expr {($chain + 1) * $count / $core_chains - 1}]]
   set previous [link_flops $previous [column_order $band $scan_column_width 1]]
   set port [$block findBTerm "$scan_out_port\[$chain\]"]
-  set pin_y [expr {([[$port getBBox] yMin] + [[$port getBBox] yMax]) / 2.0 / $dbu}]
-  drive_scan_out $port [add_lockup scan_lockup_${chain}_out [dict get $clock_nets clk] $previous [expr {$core_left + 1.0}] $pin_y]
+  drive_scan_out $port $previous
   lappend lengths [llength $band]
 }
 
@@ -166,8 +165,7 @@ if {$previous eq "NULL"} {
 }
 set previous [link_flops $previous $order]
 set port [$block findBTerm "$scan_out_port\[$core_chains\]"]
-set pin_y [expr {([[$port getBBox] yMin] + [[$port getBBox] yMax]) / 2.0 / $dbu}]
-drive_scan_out $port [add_lockup scan_lockup_${core_chains}_out [dict get $clock_nets pclk] $previous [expr {$core_left + 1.0}] $pin_y]
+drive_scan_out $port $previous
 lappend lengths [llength $order]
 puts "scan: $lockups lockup latches, [llength [dict get $clock_flops clk]] clk and [llength $order] pclk flops in the band"
 stop_on_errors place
