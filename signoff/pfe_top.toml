@@ -115,3 +115,8 @@ reason = "held in pclk from before the request rises until its acknowledge is se
 scheme = "qualified"
 from = ["*answer_data", "*answer_error"]
 reason = "held in clk from the access until the next request, and taken into pclk only when the synchronized acknowledge is seen"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches that the top's scan stitch places after each partition's chain, where the chain passes to the next partition or to the band"
