@@ -15,7 +15,10 @@ read_constraints
 stop_on_errors place
 
 # global placement
-global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+if {![info exists global_place_options]} {
+  set global_place_options {}
+}
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1 {*}$global_place_options
 
 # chains by location
 if {[info exists scan_stitch_script]} {
