@@ -48,7 +48,7 @@ set bump_columns 10
 # placement
 # a smaller step than the default 1.04, since the strip's placement once
 # diverged (GPL-0307) with the partitions as fixed blocks
-set global_place_options {-max_phi_cof 1.03}
+set global_place_options {-max_phi_coef 1.03}
 set place_density 0.30
 set scan_chains 9
 set scan_enable scan_en
