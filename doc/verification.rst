@@ -125,6 +125,9 @@ Checks in every run
        channels, ``REFUSALS_p`` equals the refusals sent, and
        ``PORT_STATUS_p`` shows 16 free credits and no throttle that has run
        out.
+   * - ``apb_prdata``
+     - Reads 0 at the end of every write and of every transfer answered
+       with ``apb_pslverr``.
    * - Tracker capacity
      - After the traffic of a run has drained, a channel holds exactly 64
        read-aheads while no line returns, so no entry has leaked.
@@ -162,7 +165,7 @@ Runs
        held high in every channel.
      - Port 0 sends a flit in every cycle, the other ports stay idle, and
        each channel accepts one demand every two cycles.
-     - Mesh push ports, Demand tap
+     - R1, Mesh push ports, Demand tap
    * - ``latency``
      - Isolated lines, then bursts of eight back-to-back lines one channel
        at a time, then six channels into port 0 and two into port 1 with
@@ -175,18 +178,24 @@ Runs
    * - ``kill``
      - Fills all 64 entries of every tracker, then returns one line at a
        time with a demand write or read at each edge E0 to E6 after its
-       last beat.
+       last beat. Then, with ``WAIT_TIMEOUT`` at 8 and the credits of all
+       four ports used up, fills every tracker again, writes to the line of
+       each of the 64 entries before any beat returns, and returns all
+       lines.
      - Exactly 64 read-aheads with none returned. A demand at E0 to E4
        suppresses the push, at E5 or E6 the push goes ahead. At least four
        uncontended lines for every edge and kind. A late write's push is
-       refused by its slice.
+       refused by its slice. Entries killed before their data make no push,
+       no drop and no time-out, and all 64 are free again afterwards.
      - R2, M1, M2, M3, S1, the ordering rules for a demand against a busy
        entry
    * - ``ra_ready``
      - Ready held low, then held high with scripted stream-table cases
        (one stream, two streams in one set, five streams in one set,
        descending, reversing, random steps, aliased tags, interleaved
-       writes), then toggled every cycle, then random at 50% and 20%.
+       writes), then four descending streams in the four ways of one set
+       in every channel, then toggled every cycle, then random at 50% and
+       20%.
      - The queue holds exactly four read-aheads. Every read-ahead predicted
        with ample resources is made. One read per accepted read-ahead.
      - R4, two demands to one set
@@ -236,7 +245,8 @@ Runs
      - Every register and unmapped addresses, configuration writes during
        traffic, random traffic with time-outs, refusals and stray beats,
        and credits held at one port.
-     - Reset values, read and write with unused bits 0, errors for
+     - Reset values, read and write of all ones, all zeros and two
+       complementary patterns with unused bits 0, errors for
        read-only writes and unmapped accesses without effect, predictions
        around configuration writes, all counters, free credits in
        ``PORT_STATUS``.
@@ -258,7 +268,9 @@ Limits
 The bench reads contention only at the pins, so the exact latency and the
 exact outcome of a kill are checked only for lines it can show to be
 uncontended. It checks the tree form of pseudo-LRU, which the Interface
-specification names without defining. It does not check scan, which the
+specification names without defining. The order in which a port
+serves the partitions is free, so the starting point of each port
+arbiter's round robin is not checked. It does not check scan, which the
 scan shift simulation covers, and it does not simulate netlists by itself.
-All twelve runs take about 16 s of wall time on RTL together, and
-about 25,000 cycles at most in one run.
+All twelve runs take about 26 s of wall time on RTL together, and
+about 26,000 cycles at most in one run.

@@ -8,7 +8,6 @@ package pfe_tb_records;
     int tag;
     int version;
     longint appear;
-    longint accepted;
     longint demand_cycle;
     longint start_early;
     longint start_late;
@@ -23,7 +22,6 @@ package pfe_tb_records;
     bit settled;
     bit abandoned;
     bit back_to_back_next;
-    bit refused;
     bit killed_early;
     longint resolve_by;
     int kill_offset;
@@ -35,7 +33,6 @@ package pfe_tb_records;
       tag = 0;
       version = 0;
       appear = 0;
-      accepted = -1;
       demand_cycle = -1;
       start_early = 0;
       start_late = 0;
@@ -50,7 +47,6 @@ package pfe_tb_records;
       settled = 0;
       abandoned = 0;
       back_to_back_next = 0;
-      refused = 0;
       killed_early = 0;
       resolve_by = 64'sh3fff_ffff_ffff_ffff;
       kill_offset = -1;
@@ -270,7 +266,6 @@ module pfe_tb;
   int cfg_wait_timeout = DEFAULT_WAIT_TIMEOUT;
   int cfg_throttle_time = DEFAULT_THROTTLE_TIME;
   int bucket_period [8];
-  int bucket_burst [8];
 
   stream_table_model streams;
 
@@ -331,7 +326,6 @@ module pfe_tb;
   int kill_sweep [8];
   int kill_index [8];
   int kill_port = -1;
-  longint ra_stall_cycles = 0;
 
   // mesh stop and slice models
   int credit_latency [4];
@@ -481,7 +475,6 @@ module pfe_tb;
       walk_done[c] = 0;
       dmd_timed[c].delete();
       bucket_period[c] = 0;
-      bucket_burst[c] = DEFAULT_BURST;
       last_line[c] = null;
     end
     for (int p = 0; p < 4; p++) begin
@@ -515,7 +508,7 @@ module pfe_tb;
     demand_pages.delete();
   endtask
 
-  task automatic track_reset(longint now);
+  task automatic track_reset();
     if (!rst_n) begin
       low_edges = low_edges + 1;
       high_edges = 0;
@@ -539,7 +532,7 @@ module pfe_tb;
     end
   endtask
 
-  task automatic check_reset_outputs(longint now);
+  task automatic check_reset_outputs();
     bit quiet;
     // outputs are low from the seventh edge after the fall, so the eighth samples them low
     quiet = (!rst_n && low_edges >= 8) || (rst_n && high_edges <= 5 && resets_seen > 0);
@@ -777,7 +770,6 @@ module pfe_tb;
         ra_transfers[c] = ra_transfers[c] + 1;
       end
       if (valid && ready && entry != null) begin
-        entry.accepted = now;
         entry.version = version_now(address);
         entry.ready_time = now + sched_latency[c];
         sched_queue[c].push_back(entry);
@@ -913,7 +905,6 @@ module pfe_tb;
       fail($sformatf("slice %0d of port %0d accepted stale data of %h (write %0d, memory %0d)", slice, port,
                      entry.address, entry.version, version_now(entry.address)));
     end
-    entry.refused = !answer.accept;
     if (hold_next_ack[port][slice] && answer.accept) begin
       hold_next_ack[port][slice] = 0;
       held_ack[port][slice] = answer;
@@ -1109,7 +1100,7 @@ module pfe_tb;
     sch_dmd_write <= #(drive_delay) write_bus;
   endtask
 
-  task automatic drive_readahead_ready(longint n);
+  task automatic drive_readahead_ready();
     logic [7:0] ready;
     int backlog;
     for (int c = 0; c < 8; c++) begin
@@ -1471,8 +1462,8 @@ module pfe_tb;
   always @(posedge clk) begin
     longint now;
     now = cycle;
-    track_reset(now);
-    check_reset_outputs(now);
+    track_reset();
+    check_reset_outputs();
     if (rst_n && high_edges > 1) begin
       monitor_demand(now);
       monitor_readahead(now);
@@ -1480,15 +1471,13 @@ module pfe_tb;
     end
     cycle = now + 1;
     drive_demand(cycle);
-    drive_readahead_ready(cycle);
+    drive_readahead_ready();
     drive_returns(cycle);
     drive_mesh(cycle);
     housekeeping(cycle);
   end
 
   // APB master
-  longint apb_start_cycle = 0;
-  longint apb_end_cycle = 0;
   event apb_setup;
 
   always @(negedge presetn) begin
@@ -1521,7 +1510,6 @@ module pfe_tb;
         apb_pwrite <= #0.5 apb_request_write;
         apb_paddr <= #0.5 apb_request_address;
         apb_pwdata <= #0.5 apb_request_data;
-        apb_start_cycle = cycle;
         -> apb_setup;
         @(posedge pclk);
         if (!presetn) begin
@@ -1538,6 +1526,10 @@ module pfe_tb;
             if (apb_pready) begin
               apb_response_data = apb_prdata;
               apb_response_error = apb_pslverr;
+              if ((apb_request_write || apb_pslverr) && apb_prdata !== '0) begin
+                fail($sformatf("APB %s of %h ends with prdata %h (pslverr %b)", apb_request_write ? "write" : "read",
+                               apb_request_address, apb_prdata, apb_pslverr));
+              end
               break;
             end
             waits = waits + 1;
@@ -1551,7 +1543,6 @@ module pfe_tb;
         apb_psel <= #0.5 1'b0;
         apb_penable <= #0.5 1'b0;
       end
-      apb_end_cycle = cycle;
       apb_request = 0;
     end
   end
@@ -1611,7 +1602,6 @@ module pfe_tb;
       end
       if (address >= REG_BUCKET && address < REG_BUCKET + 32) begin
         bucket_period[(address - REG_BUCKET) / 4] = int'(data[15:0]);
-        bucket_burst[(address - REG_BUCKET) / 4] = int'(data[23:16]);
       end
     end
   endtask
@@ -2133,7 +2123,7 @@ module pfe_tb;
     end
     drain();
 
-    // four channels per port, grants delayed onto the next line's half writes
+    // six channels into port 0 and two into port 1, grants delayed onto the next line's half writes
     for (int i = 0; i < 64; i++) begin
       b2b_histogram[i] = 0;
     end
@@ -2235,6 +2225,118 @@ module pfe_tb;
     drain();
     check_accounting(0);
     check_tracker_free("the kill sweep");
+    kill_waiting_entries();
+    check_accounting(0);
+  endtask
+
+  // every entry killed before its data, while no port can grant
+  // a killed entry that requested would be dropped by the time-out and counted
+  task automatic kill_waiting_entries();
+    int ports [8];
+    int made_start [8];
+    int guard;
+    bit full;
+    logic [31:0] value;
+    logic [31:0] pushes_before [8];
+    logic [31:0] drops_before [8];
+    logic [31:0] timeouts_before [4];
+    write_ok(REG_WAIT_TIMEOUT, 32'd8);
+    write_ok(REG_STREAM, {18'd0, 6'd11, 5'd0, 3'd1});
+
+    // use up the credits of every port
+    for (int c = 0; c < 8; c++) begin
+      ports[c] = c % 4;
+      ready_mode[c] = READY_HIGH;
+    end
+    for (int p = 0; p < 4; p++) begin
+      credit_withhold[p] = 1;
+    end
+    start_runs(2, 4, ports);
+    guard = 0;
+    while ((flits_out[0] < MESH_CREDITS - 1 || flits_out[1] < MESH_CREDITS - 1 || flits_out[2] < MESH_CREDITS - 1 ||
+            flits_out[3] < MESH_CREDITS - 1) && guard < 4000) begin
+      cycles(10);
+      guard = guard + 10;
+    end
+    if (guard >= 4000) begin
+      fail($sformatf("credits not used up, flits unanswered %0d %0d %0d %0d", flits_out[0], flits_out[1],
+                     flits_out[2], flits_out[3]));
+    end
+    stop_demands();
+    cycles(600);
+
+    // fill every tracker with no line returned
+    for (int c = 0; c < 8; c++) begin
+      ports[c] = -1;
+      ret_hold[c] = 1;
+      made_start[c] = made[c];
+    end
+    start_runs(2, 2, ports);
+    guard = 0;
+    full = 0;
+    while (!full && guard < 1500) begin
+      cycles(20);
+      guard = guard + 20;
+      full = 1;
+      for (int c = 0; c < 8; c++) begin
+        if (made[c] - made_start[c] < TRACKER_ENTRIES) begin
+          full = 0;
+        end
+      end
+    end
+    stop_demands();
+    cycles(20);
+    for (int c = 0; c < 8; c++) begin
+      if (made[c] - made_start[c] != TRACKER_ENTRIES) begin
+        fail($sformatf("channel %0d: %0d of %0d entries filled before the kills", c, made[c] - made_start[c],
+                       TRACKER_ENTRIES));
+      end
+      read_ok(event_address(c, 3), pushes_before[c]);
+      read_ok(event_address(c, 4), drops_before[c]);
+    end
+    for (int p = 0; p < 4; p++) begin
+      read_ok(REG_TIMEOUT_DROPS + 12'(4 * p), timeouts_before[p]);
+    end
+
+    // a write to every busy line, then all data
+    for (int c = 0; c < 8; c++) begin
+      dmd_interval[c] = 2;
+      for (int t = 0; t < TRACKER_ENTRIES; t++) begin
+        if (by_tag[c][t] != null) begin
+          script_address[c].push_back(by_tag[c][t].address);
+          script_write[c].push_back(1'b1);
+        end
+      end
+    end
+    cycles(2 * TRACKER_ENTRIES + 40);
+    for (int c = 0; c < 8; c++) begin
+      ret_hold[c] = 0;
+    end
+    guard = 0;
+    while (traffic_busy() && guard < 3000) begin
+      cycles(10);
+      guard = guard + 10;
+    end
+    cycles(40);
+
+    for (int c = 0; c < 8; c++) begin
+      read_ok(event_address(c, 3), value);
+      if (value != pushes_before[c]) begin
+        fail($sformatf("channel %0d: %0d lines pushed after every entry was killed", c, value - pushes_before[c]));
+      end
+      read_ok(event_address(c, 4), value);
+      if (value != drops_before[c]) begin
+        fail($sformatf("channel %0d: %0d requests of killed entries dropped", c, value - drops_before[c]));
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      read_ok(REG_TIMEOUT_DROPS + 12'(4 * p), value);
+      if (value != timeouts_before[p]) begin
+        fail($sformatf("port %0d: %0d time-outs while every entry was killed", p, value - timeouts_before[p]));
+      end
+    end
+    drain();
+    check_tracker_free("kills on waiting entries");
   endtask
 
   task automatic test_ra_ready();
@@ -2322,6 +2424,20 @@ module pfe_tb;
       end
     end
     cycles(1400);
+
+    // descending streams in all four ways of one set
+    for (int c = 0; c < 8; c++) begin
+      dmd_interval[c] = 4;
+      for (int s = 0; s < 4; s++) begin
+        pages[s] = fresh_page(c, 0, -1);
+        pages[s][5:0] = 6'(48 + c);
+      end
+      for (int i = 0; i < 96; i++) begin
+        script_address[c].push_back({pages[i % 4], 6'(60 - i / 4)});
+        script_write[c].push_back(1'b0);
+      end
+    end
+    cycles(500);
     $display("exactly predicted read-aheads: %0d", exact_candidates);
     if (exact_candidates < 300) begin
       fail($sformatf("only %0d read-aheads predicted with ample resources", exact_candidates));
@@ -2874,6 +2990,10 @@ module pfe_tb;
       read_expect(address, mask, "register written with ones");
       write_ok(address, 32'h5a5a_a5a5);
       read_expect(address, 32'h5a5a_a5a5 & mask, "register written with a pattern");
+      write_ok(address, 32'ha5a5_5a5a);
+      read_expect(address, 32'ha5a5_5a5a & mask, "register written with the inverse pattern");
+      write_ok(address, 32'h0);
+      read_expect(address, 32'h0, "register written with zeros");
     end
     write_ok(REG_CTRL, 32'h0);
     write_ok(REG_STREAM, 32'h0000_0402);
@@ -3155,7 +3275,6 @@ module pfe_tb;
     streams = new;
     for (int c = 0; c < 8; c++) begin
       bucket_period[c] = 0;
-      bucket_burst[c] = DEFAULT_BURST;
       dmd_next[c] = 0;
       dmd_pending[c] = 0;
       dmd_is_timed[c] = 0;
