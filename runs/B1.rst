@@ -27,3 +27,15 @@ seconds, build included, and the workload figure is unchanged.
 The first mutant run of the top (``--only mutants``) caught 23 of the 30
 mutants of the first draw, where 26 are needed, and passed the draw in
 control logic. Its seven survivors are the next bench work.
+
+The partition's configuration, which tests ``u_channel_0`` where it stands
+by the same bench, caught 27 of 30 and 14 of 20 on that bench version, and
+passed. After commit bc3c08b, which added checks of error read data,
+register patterns, descending streams in every channel and a kill phase
+over all 64 tracker entries, the top caught 28 of 30 (one of them by a
+hang) and passed its control draw. Two survivors of the top's first draw
+remain. One changes the round-robin start of a port arbiter after reset,
+which the specification leaves free. The other changes ``apb_prdata`` only
+in idle cycles between transfers, which the specification does not
+define.
+

@@ -91,5 +91,42 @@ next to the register block at the access edge. The chains miss by 41 to
 and the latch in front of each ``scan_out`` meets a 50% output delay in
 half a cycle. Both are open.
 
+Run T3 placed the top with both changes. The register read now meets
+timing (+0.38 ns), and the scan outputs no longer fail, but the port
+arbiters' own logic failed by up to 1.94 ns, where it had met in T2:
+
+.. code-block:: text
+
+   place: setup_wns_ss_ns -1.943
+   -1.943  31  g_port[3].u_arbiter.throttled[1] -> g_port[3].u_arbiter.pointer[1]
+   -1.802  26  g_port[3].u_arbiter.throttle_answer[4] -> g_port[3].u_arbiter.throttle_drops[3]
+    0.381   8  u_apb_bridge.hold_wdata[20] -> access_wdata[20]
+
+The arbiter's grant decision is 31 cells deep, and its counters now each
+feed a copy register at the west end, so placement stretched the arbiter
+of port 3 towards the register block. The likely cure is to keep each
+arbiter in a region at its port through detailed placement, or to send
+the ports' figures west through a register placed at the port. Neither
+has been run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T2
+     - T3
+   * - WNS / TNS at SS (ns)
+     - -0.764 / -18.00
+     - -1.943 / -450.0
+   * - Register read path (ns)
+     - -0.764
+     - +0.381
+   * - Worst arbiter path (ns)
+     - met
+     - -1.943
+   * - Placed cells
+     - 56,563
+     - 61,661
+
 Not checked: the top's clock tree as planned (the stock tree gave 816 ps of
-skew), routing and the per-cut overflow after T2.
+skew), routing and the per-cut overflow after T1.

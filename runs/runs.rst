@@ -95,6 +95,17 @@ a figure that the run did not produce.
      - -
      - 7,776 in the band (19.7% of its rows)
      - 56,563
+   * - T3
+     - ``pfe_top`` placement as T2, with the ports' figures copied next to
+       the register block and no latch before ``scan_out`` (Record T1)
+     - fe484c3
+     - -1.943
+     - -450.0
+     - 0.027 / 0.006
+     - -
+     - -
+     - 8,415 (core figure less macros and taps)
+     - 61,661
    * - B1
      - bench, twelve runs on the RTL (``signoff run --only
        lock,design,bench``)
