@@ -1639,7 +1639,7 @@ module pfe_tb;
     $display("cycle %0d: %s", cycle, message);
   endfunction
 
-  // sequencing helpers
+  // sequencing tasks
   task automatic cycles(int count);
     repeat (count) @(posedge clk);
   endtask
