@@ -12,10 +12,10 @@ ci:
 	exit $$status
 
 ci-function-top:
-	$(SIGNOFF) signoff/pfe_top.toml --only lock,design,bench,mutants --out build/ci/top
+	$(SIGNOFF) signoff/pfe_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top
 
 ci-function-channel:
-	$(SIGNOFF) signoff/pfe_channel.toml --only lock,design,bench,mutants --out build/ci/channel
+	$(SIGNOFF) signoff/pfe_channel.toml --only lock,design,bench,mutants,coverage --out build/ci/channel
 
 ci-place-channel:
 	$(MAKE) --no-print-directory place-pfe_channel
