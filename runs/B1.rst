@@ -39,3 +39,6 @@ which the specification leaves free. The other changes ``apb_prdata`` only
 in idle cycles between transfers, which the specification does not
 define.
 
+Coverage (``--only coverage``) passes at both levels on the bench of
+commit bc3c08b: at the top 547 of 547 lines and 166 of 167 branches, the
+missed one being an else arm of the APB bridge's state machine.
