@@ -29,9 +29,27 @@ repair alone. Hold buffers fell from 6,350 to 2,891, but hold after the
 tree was left at -70 ps (SS), and the incremental global route of the
 following stage stopped on GRT-0229. The change was taken back.
 
-The next run builds the scan enable's buffer tree under the ``shift``
-constraints during placement, routes on twelve threads, and sets the
-partition's aspect so that the strip comes to 6:1.
+Run P2 builds the scan enable's buffer tree under the ``shift``
+constraints during placement (188 buffers), routes on twelve threads, and
+sets the partition's aspect so that the strip comes to 6:1. Its hold
+repair at the tree still added 5,555 buffers, and the repair after global
+route left congested edges, which the incremental route now passes on to
+the detailed router. Detailed routing fell much faster than in P1 but
+stalled near 86 violations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 11102.
+   [INFO DRT-0199]   Number of violations = 2480.
+   [INFO DRT-0199]   Number of violations = 2038.
+   [INFO DRT-0199]   Number of violations = 331.
+   [INFO DRT-0199]   Number of violations = 98.
+       Completing 90% with 86 violations.
+
+The remaining markers have not been located yet. The hold buffers remain
+the first thing to reduce: a clock tree that balances the clock-gated
+registers against the free ones, and the SRAM clocks taken earlier than
+their input registers, would each remove most of them.
 
 .. list-table::
    :header-rows: 1
@@ -39,15 +57,19 @@ partition's aspect so that the strip comes to 6:1.
    * - Figure
      - P1
      - P1a
+     - P2
    * - Hold buffers after the tree
      - 6,350
      - 2,891
+     - 5,555
    * - Hold SS / FF after the tree (ns)
      - -0.018 / -0.027
      - -0.070 / -0.040
+     - -0.019 / -0.026
    * - Detailed-route violations
      - 12,063, 2,472, 2,034, 1,540 (partial)
      - not reached
+     - 11,102, 2,480, 2,038, 331, 98, about 86
 
-Not checked in this run: GDS, the partition's views and any sign-off
+Not checked in these runs: GDS, the partition's views and any sign-off
 check after placement.

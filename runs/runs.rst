@@ -75,13 +75,13 @@ a figure that the run did not produce.
      - 57,639
    * - P2
      - ``pfe_channel`` at aspect 1.02 with the scan enable buffered,
-       placement to global route, detailed route running (Record P1)
+       placement to global route, detailed route not converged (Record P1)
      - 6119ebd
      - 0.000 (placed), -0.004 (global route)
      - -0.012
      - -0.020 / -0.025
      - 0 before repair, congested edges left after it
-     - 11,102, 2,480 (passes 0 and 1)
+     - 11,102, 2,480, 2,038, 331, 98, then about 86 in pass 5
      - 2,743 (placed)
      - 15,665 placed, 5,555 hold buffers at the tree
    * - T2
