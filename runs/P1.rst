@@ -35,7 +35,7 @@ sets the partition's aspect so that the strip comes to 6:1. Its hold
 repair at the tree still added 5,555 buffers, and the repair after global
 route left congested edges, which the incremental route now passes on to
 the detailed router. Detailed routing fell much faster than in P1 but
-stalled near 86 violations:
+stalled above 80 violations, and it was stopped during pass 6:
 
 .. code-block:: text
 
@@ -44,7 +44,7 @@ stalled near 86 violations:
    [INFO DRT-0199]   Number of violations = 2038.
    [INFO DRT-0199]   Number of violations = 331.
    [INFO DRT-0199]   Number of violations = 98.
-       Completing 90% with 86 violations.
+   [INFO DRT-0199]   Number of violations = 82.
 
 The remaining markers have not been located yet. The hold buffers remain
 the first thing to reduce: a clock tree that balances the clock-gated
@@ -69,7 +69,7 @@ their input registers, would each remove most of them.
    * - Detailed-route violations
      - 12,063, 2,472, 2,034, 1,540 (partial)
      - not reached
-     - 11,102, 2,480, 2,038, 331, 98, about 86
+     - 11,102, 2,480, 2,038, 331, 98, 82
 
 Not checked in these runs: GDS, the partition's views and any sign-off
 check after placement.

@@ -81,7 +81,7 @@ a figure that the run did not produce.
      - -0.012
      - -0.020 / -0.025
      - 0 before repair, congested edges left after it
-     - 11,102, 2,480, 2,038, 331, 98, then about 86 in pass 5
+     - 11,102, 2,480, 2,038, 331, 98, 82 (stopped in pass 6)
      - 2,743 (placed)
      - 15,665 placed, 5,555 hold buffers at the tree
    * - T2
