@@ -33,6 +33,26 @@ proc scan_swap {suffix scan_enable} {
 
 # chain k takes the k-th band of flops from the bottom and walks it west to east in columns that alternate
 # up and down, so that it runs from its scan input on the west edge to its scan output on the east edge
+# a net left without loads or ports loses its driver, and so on back through buffers to the tie cell
+proc remove_dead_net {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} return
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+    set driver [$iterm getInst]
+  }
+  set inputs {}
+  if {$driver ne ""} {
+    if {![string match TIE* [[$driver getMaster] getName]] && ![string match BUF* [[$driver getMaster] getName]]} return
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs { remove_dead_net $input }
+}
+
 proc scan_stitch {chains scan_in scan_out column_width} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -77,22 +97,11 @@ proc scan_stitch {chains scan_in scan_out column_width} {
       set previous [$output getNet]
     }
 
-    # the RTL ties scan_out low, so the tie cell goes and the port takes the last flop
+    # the RTL ties scan_out low, so the tie cell and any buffer behind it go and the port takes the last flop
     set port [$block findBTerm "$scan_out\[$chain\]"]
     set tie_net [$port getNet]
     $port disconnect
-    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
-      foreach iterm [$tie_net getITerms] {
-        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-          set tie [$iterm getInst]
-          if {[llength [$tie_net getITerms]] == 1} {
-            odb::dbInst_destroy $tie
-            odb::dbNet_destroy $tie_net
-          }
-          break
-        }
-      }
-    }
+    remove_dead_net $tie_net
     $port connect $previous
     lappend lengths [llength $order]
   }

@@ -100,21 +100,11 @@ proc link_flops {previous order} {
   return $previous
 }
 
-# the RTL ties scan_out low, so the tie cell goes and the port takes the chain
+# the RTL ties scan_out low, so the tie cell and any buffer behind it go and the port takes the chain
 proc drive_scan_out {port net} {
   set tie_net [$port getNet]
   $port disconnect
-  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
-    foreach iterm [$tie_net getITerms] {
-      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        if {[llength [$tie_net getITerms]] == 1} {
-          odb::dbInst_destroy [$iterm getInst]
-          odb::dbNet_destroy $tie_net
-        }
-        break
-      }
-    }
-  }
+  remove_dead_net $tie_net
   $port connect $net
 }
 
