@@ -127,9 +127,19 @@ build/%/7_abstract.done: build/%/.abstract.sum
 	  $(stage_env) VIEW_CORNER=$$corner $(OPENROAD) flow/lib/abstract.tcl > build/$*/logs/7_abstract_$$corner.log 2>&1 || \
 	    { tail -40 build/$*/logs/7_abstract_$$corner.log; exit 1; }; \
 	done
+	cp build/$*/6_final.v build/$*/views/$*.v
+	cp build/$*/6_final.gds build/$*/views/$*.gds
+	cp constraints/$*.sdc build/$*/views/$*.sdc
 	@touch $@
 
 model:
 	$(MAKE) -C model
 
 include ci.mk
+
+# scan shift on the final netlists, then with chain 3 broken in a copy, which must fail on that chain
+.PHONY: scan-shift-pfe_channel scan-shift-pfe_top
+scan-shift-pfe_channel scan-shift-pfe_top: scan-shift-%:
+	scripts/scan_shift.sh --level $*
+	! scripts/scan_shift.sh --level $* --break 3 > build/scan_shift/$*_break_3.log 2>&1
+	grep -qE "^3 .* FAIL " build/scan_shift/$*_break_3/report.txt

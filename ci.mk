@@ -1,5 +1,5 @@
 # ci groups, each reported as 'ci: NAME passed' or 'ci: NAME failed'
-CI_GROUPS := function-top function-channel place-channel early-channel early-top floorplan four-state
+CI_GROUPS := function-top function-channel place-channel early-channel early-top floorplan four-state scan-shift
 SIGNOFF := signoff run
 
 .PHONY: ci $(addprefix ci-,$(CI_GROUPS))
@@ -38,3 +38,10 @@ ci-floorplan: ci-place-channel
 ci-four-state:
 	scripts/four_state_reset.sh
 	! scripts/four_state_reset.sh --skip-reset --out build/ci/four_state_skip
+
+# the scan shift check on a small netlist of two chains, and again with chain 0 broken, which must fail
+ci-scan-shift:
+	scripts/scan_shift.sh --level scan_shift_small --netlist tests/cases/scan_shift_small.v --out build/ci/scan_shift_small
+	! scripts/scan_shift.sh --level scan_shift_small --netlist tests/cases/scan_shift_small.v --break 0 \
+	  --out build/ci/scan_shift_small_break > build/ci/scan_shift_small_break.log 2>&1
+	grep -qE "^0 .* FAIL " build/ci/scan_shift_small_break/report.txt
