@@ -44,9 +44,16 @@ build/%/1_synth.v: build/%/.synth.sum
 # floorplan and power grid
 floorplan-%: build/%/2_floorplan.odb ;
 
+# the top places the partition from its views, which a changed partition writes anew
+PARTITION_VIEWS ?= build/pfe_channel/views
+views_pfe_top := $(addprefix $(PARTITION_VIEWS)/pfe_channel,.lef _ss.lib _tt.lib _ff.lib)
+ifeq ($(PARTITION_VIEWS),build/pfe_channel/views)
+build/pfe_top/.floorplan.sum: build/pfe_channel/7_abstract.done
+endif
+
 build/%/.floorplan.sum: build/%/1_synth.v FORCE
 	@$(STAMP) $@ flow/lib/common.tcl flow/lib/floorplan.tcl flow/$*/setup.tcl flow/$*/floorplan.tcl flow/$*/pdn.tcl \
-	  $(KIT)/kit.tcl constraints/$*.sdc scripts/utilization.tcl build/$*/1_synth.v
+	  $(KIT)/kit.tcl constraints/$*.sdc scripts/utilization.tcl build/$*/1_synth.v $(views_$*)
 
 build/%/2_floorplan.odb: build/%/.floorplan.sum
 	$(log_dir)
@@ -143,3 +150,30 @@ scan-shift-pfe_channel scan-shift-pfe_top: scan-shift-%:
 	scripts/scan_shift.sh --level $*
 	! scripts/scan_shift.sh --level $* --break 3 > build/scan_shift/$*_break_3.log 2>&1
 	grep -qE "^3 .* FAIL " build/scan_shift/$*_break_3/report.txt
+
+# flat timing and clock skew over both levels from the final netlists and spef, one sta session per corner and mode
+FLAT_STA := sta -no_init -exit -threads 2
+.PHONY: flat-timing clock-skew clock-skew-channel check-flat-inputs
+
+flat-timing:
+	$(FLAT_STA) scripts/flat_timing.tcl
+
+clock-skew:
+	$(FLAT_STA) scripts/clock_skew.tcl
+
+clock-skew-channel:
+	FLAT_LEVEL=pfe_channel $(FLAT_STA) scripts/clock_skew.tcl
+
+# the flat load must fail on a cell without liberty, a foreign spef, an sdc pattern that matches nothing and a clock slew limit
+FLAT_CASE := FLAT_LEVEL=pfe_channel FLAT_CORNER=ss FLAT_MODE=func FLAT_OUT=build/flat/cases
+check-flat-inputs:
+	@mkdir -p build/flat/cases
+	! $(FLAT_CASE) FLAT_CHANNEL_NETLIST=tests/cases/flat_unlinked.v FLAT_CHANNEL_SPEF=tests/cases/flat_foreign.spef \
+	  $(FLAT_STA) scripts/clock_skew.tcl > build/flat/cases/unlinked.log 2>&1
+	grep -q "INVx1_ASAP7_75t_Q is not linked" build/flat/cases/unlinked.log
+	! $(FLAT_CASE) FLAT_CHANNEL_SPEF=tests/cases/flat_foreign.spef $(FLAT_STA) scripts/clock_skew.tcl > build/flat/cases/foreign.log 2>&1
+	grep -q "not fully annotated" build/flat/cases/foreign.log
+	! $(FLAT_CASE) FLAT_SDC=tests/cases/flat_unmatched.sdc $(FLAT_STA) scripts/clock_skew.tcl > build/flat/cases/unmatched.log 2>&1
+	grep -q "matches nothing" build/flat/cases/unmatched.log
+	! $(FLAT_CASE) FLAT_SDC=tests/cases/skew_clock_slew.sdc $(FLAT_STA) scripts/clock_skew.tcl > build/flat/cases/slew.log 2>&1
+	grep -q "tree have a slew over" build/flat/cases/slew.log

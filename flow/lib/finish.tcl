@@ -13,6 +13,9 @@ stop_on_errors finish
 write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog $out/6_final.v
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
+write_spef $out/6_final.spef
 source scripts/utilization.tcl
 
 # inputs of the gds merge, with absolute lef paths, since the layer map's own lef list counts from the def's folder
