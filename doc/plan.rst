@@ -186,14 +186,15 @@ of the partition.
      - R0, pins facing west
    * - ``fakeram7_64x28`` (x4)
      - stream table, ways 0 to 3
-     - stacked without gaps against the west edge on top of the
+     - stacked 0.48 um apart against the west edge on top of the
        south-west SRAM, way 0 lowest
      - MY, pins facing east
 
 Each SRAM has a 2 um halo without cells on its sides that face the core.
-The 64x28 SRAMs abut each other and the 64x256 below them, because a gap
-between them would only hold rows too short to get taps. Their pins face
-east, so abutting costs no pin access. The 46.5 um
+The 64x28 SRAMs stand 0.48 um apart and 0.48 um above the 64x256 below
+them. The gap holds no rows. It is there because the lowest pin of each
+SRAM lies 48 nm above its edge, and with the macros abutted the router
+could not reach those pins without a spacing violation (run P3). The 46.5 um
 between the two 64x256 SRAMs is kept for the flit register, the push
 scheduler and the south pins.
 
@@ -656,6 +657,25 @@ west end.
      - 25 ps
    * - Crossings between a partition and the band
      - 40 ps
+
+The partition tree starts at the south-edge clock pin and is built on M4
+and M5, where M5 has a fraction of the platform's average clock-wire
+resistance. The tree builder treats the 79 clock gates as sinks of a tree
+of their own and delays the free registers to match, but its estimate
+leaves the gated and free leaves up to 50 ps apart, and the two kinds of
+branch scale differently between SS and FF. After the tree is built, every
+clock-gate branch and every free leaf whose registers arrive early at FF,
+where hold binds, is delayed at its root by BUFx4 cells until it lies
+within 8 ps of the 90th percentile of all branches.
+
+The SRAMs are taken off the clock before the tree is built, since the tree
+builder would give them a tree of their own. Each is then fed by a BUFx4
+beside its clock pin from the nearest free leaf or one of its ancestors,
+chosen so that the SRAM is clocked about 45 ps (FF) ahead of the registers
+that drive its inputs. The SRAMs need 50 ps of hold on every input, and the
+lead replaces about 2,900 hold buffers that the same-time clock needed (run
+P2 against run P3 of the runs records). Registers on port paths are moved
+to the tree net that brings them nearest the mean arrival at both corners.
 
 Reset distribution
 ------------------

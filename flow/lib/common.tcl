@@ -47,8 +47,13 @@ proc read_corners {corners} {
         read_liberty -corner $corner $lib
       }
     }
+    # a hardened partition has a view for each corner, an sram only a typical one
     foreach macro $kit(macros) {
-      read_liberty -corner $corner $kit(macro_lib,$macro)
+      if {[info exists kit(macro_lib,$macro,$corner)]} {
+        read_liberty -corner $corner $kit(macro_lib,$macro,$corner)
+      } else {
+        read_liberty -corner $corner $kit(macro_lib,$macro)
+      }
     }
   }
 }

@@ -10,7 +10,11 @@ read_constraints
 stop_on_errors route
 
 set_thread_count $route_threads
-detailed_route -output_drc $out/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+set route_options {}
+if {[info exists route_end_iteration]} {
+  lappend route_options -droute_end_iter $route_end_iteration
+}
+detailed_route -output_drc $out/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$route_options
 
 source flow/$level/eco.tcl
 

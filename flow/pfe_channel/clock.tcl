@@ -12,10 +12,11 @@ foreach inst [$block getInsts] {
 }
 
 # tree from the south-edge clock pin
+# without the double-spaced rules, since those nets held most of the last routing violations in the push tracker
 set clock_buffers [lmap cell $kit(clock_cells) { string cat $cell _ $flop_suffix }]
 clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -balance_levels \
-  -dont_use_dummy_load
+  -dont_use_dummy_load -apply_ndr none
 repair_clock_nets
 
 proc clock_leaves {net} {
@@ -38,46 +39,78 @@ proc clock_leaves {net} {
   return $leaves
 }
 
-# each sram gets a buffer of its own beside its clock pin, fed from the net ahead of the nearest register leaf of
-# its root that no clock gate lies behind, so that it is clocked with the flops and not after a long leaf wire
-set sram_buffer [[ord::get_db] findMaster [lindex $clock_buffers 0]]
-set index 0
-foreach entry $sram_clocks {
-  lassign $entry pin root
-  lassign [$pin getAvgXY] found x y
-  set best ""
-  set best_distance 0
-  foreach leaf [clock_leaves $root] {
-    set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+# the tree builder leaves about 50 ps between its early and late leaves, gated or free, and the scan chains and
+# sram inputs then need thousands of hold buffers, so every early gated branch and free leaf is delayed at its
+# root by a chain of small buffers until its registers' mean lies within a window below the latest leaves
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set sinks [concat $sinks [clock_sinks [$output getNet]]]
+        }
+      }
+    } elseif {[string match *DF* $master]} {
+      lappend sinks $iterm
     }
   }
-  set feed [[[[$best getFirstOutput] getInst] findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
-  set net [odb::dbNet_create $block sram_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation [expr {$x - [$sram_buffer getWidth] / 2}] $y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clock from %s through %s" [[$pin getInst] getName] [$feed getName] [$buffer getName]]
-  incr index
+  return $sinks
 }
 
-# port registers onto the tree net nearest the mean arrival, since port budgets count from the mean
-# and a late input register cannot meet both the 85% input budget and hold from a delay of 0
+proc pin_arrival {iterm {property arrival_max_rise}} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $property]
+}
+
+proc mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms { set total [expr {$total + [pin_arrival $iterm $::clock_balance_arrival]}] }
+  return [expr {$total / [llength $iterms]}]
+}
+
+# clock pins that root a gated branch or a free leaf, each with its registers
+proc clock_groups {root} {
+  set groups {}
+  foreach net [clock_nets $root] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set direct 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match *DF* [[[$iterm getInst] getMaster] getName]]} { set direct 1 }
+    }
+    if {[string match ICG* $master]} {
+      lappend groups [list [$inst findITerm CLK] [clock_sinks $net]]
+    } elseif {$direct && [string match BUF* $master] && ![clock_gated $net]} {
+      lappend groups [list [$inst findITerm A] [clock_sinks $net]]
+    }
+  }
+  return $groups
+}
+
+proc clock_gated {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return 1 }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+    set net [$input getNet]
+  }
+}
+
 proc clock_nets {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match ICG* $master]} continue
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
         set nets [concat $nets [clock_nets [$output getNet]]]
@@ -87,13 +120,116 @@ proc clock_nets {net} {
   return $nets
 }
 
-proc pin_arrival {iterm} {
-  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+set delay_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set delay_count 0
+proc delay_clock_pin {iterm} {
+  global block delay_master delay_count
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set buffer [odb::dbInst_create $block $delay_master clock_delay_$delay_count]
+  set delayed [odb::dbNet_create $block clock_delay_$delay_count]
+  incr delay_count
+  $delayed setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  $iterm connect $delayed
+  $buffer setLocation [expr {$x - [$delay_master getWidth]}] $y
+  $buffer setPlacementStatus PLACED
 }
 
 set_propagated_clock [all_clocks]
+set clock_root [[$block findBTerm $clock_port] getNet]
 estimate_parasitics -placement
-set mean [mean_clock_arrival $clock_port ss]
+set groups [lsearch -all -inline -not -index 1 [clock_groups $clock_root] {}]
+set group_means [lsort -real [lmap group $groups { mean_arrival [lindex $group 1] }]]
+set target [lindex $group_means [expr {int([llength $group_means] * $clock_balance_percentile / 100.0)}]]
+for {set round 0} {$round < 6} {incr round} {
+  set delayed 0
+  foreach group $groups {
+    lassign $group pin sinks
+    if {[mean_arrival $sinks] < $target - $clock_balance_window} {
+      delay_clock_pin $pin
+      incr delayed
+    }
+  }
+  estimate_parasitics -placement
+  set arrivals [lmap iterm [clock_sinks $clock_root] { pin_arrival $iterm $clock_balance_arrival }]
+  puts [format "cts: balance round %d, %d of %d groups delayed towards %.1f ps, registers from %.1f to %.1f ps" \
+    $round $delayed [llength $groups] $target [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  if {$delayed == 0} break
+}
+
+# each sram gets a buffer of its own beside its clock pin, fed from the nearest free register leaf or one of its
+# ancestors, whichever clocks it a set lead ahead of the registers that drive its inputs, since the sram needs
+# 50 ps of hold at every corner and a lead costs fewer cells than hold buffers on 300 inputs
+set sram_buffer [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+estimate_parasitics -placement
+set index 0
+foreach entry $sram_clocks {
+  lassign $entry pin root
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf [clock_leaves $root] {
+    if {[clock_gated $leaf]} continue
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+
+  set sram [[$pin getInst] getName]
+  set inputs [get_pins -of_objects [get_cells $sram] -filter "direction == input && name != clk"]
+  set launch_pins [get_pins -quiet -of_objects [get_fanin -to $inputs -startpoints_only -only_cells -flat] -filter "name == CLK"]
+  set launch [expr {[tcl::mathop::+ {*}[lmap launch_pin $launch_pins { get_property $launch_pin $clock_balance_arrival }]] \
+    / max(1, [llength $launch_pins])}]
+  set target [expr {$launch - $sram_clock_lead}]
+
+  set feed [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+  while {1} {
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL"} break
+    set feed_arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] $clock_balance_arrival]
+    if {$feed_arrival + $sram_buffer_delay <= $target} break
+    set upper [[$driver getInst] findITerm A]
+    if {$upper eq "NULL" || [$upper getNet] eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set feed [$upper getNet]
+  }
+
+  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {$x - [$sram_buffer getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  lappend sram_launch [list $pin $launch]
+  incr index
+}
+
+estimate_parasitics -placement
+foreach entry $sram_launch {
+  lassign $entry pin launch
+  puts [format "cts: %s clocked at %.1f ps, %.1f ps ahead of its input registers" [[$pin getInst] getName] \
+    [pin_arrival $pin $clock_balance_arrival] [expr {$launch - [pin_arrival $pin $clock_balance_arrival]}]]
+}
+
+# port registers onto the tree net nearest the mean arrival at both corners, since port budgets count from the
+# mean and a late input register cannot meet both the 85% input budget and hold from a delay of 0
+estimate_parasitics -placement
+set all_sinks [clock_sinks $clock_root]
+set mean_late [expr {[tcl::mathop::+ {*}[lmap iterm $all_sinks { pin_arrival $iterm arrival_max_rise }]] / [llength $all_sinks]}]
+set mean_early [expr {[tcl::mathop::+ {*}[lmap iterm $all_sinks { pin_arrival $iterm arrival_min_rise }]] / [llength $all_sinks]}]
+proc port_register_error {late early} {
+  return [expr {max(abs($late - $::mean_late), abs($early - $::mean_early))}]
+}
+
 set port_pins {}
 foreach path [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 100000 -endpoint_path_count 1] {
   lappend port_pins [get_property $path endpoint]
@@ -109,30 +245,35 @@ foreach pin $port_pins {
     lappend port_registers $inst
   }
 }
+set port_registers [lsort -unique $port_registers]
 
+# candidates are free tree nets, never a gated branch or an sram's own buffer
 set candidates {}
-foreach net [lrange [clock_nets [[$block findBTerm $clock_port] getNet]] 1 end] {
+foreach net [lrange [clock_nets $clock_root] 1 end] {
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
+  if {$driver eq "NULL" || [clock_gated $net] || [string match sram_clock_* [$net getName]]} continue
   lassign [$driver getAvgXY] found x y
-  lappend candidates [list $net [pin_arrival $driver] $x $y]
+  lappend candidates [list $net [pin_arrival $driver arrival_max_rise] [pin_arrival $driver arrival_min_rise] $x $y]
 }
+set candidate_nets [lmap entry $candidates { lindex $entry 0 }]
 
 set moved 0
-foreach inst [lsort -unique $port_registers] {
+foreach inst $port_registers {
   set clock_pin [$inst findITerm CLK]
-  set arrival [pin_arrival $clock_pin]
-  if {abs($arrival - $mean) <= $port_register_window} continue
+  set late [pin_arrival $clock_pin arrival_max_rise]
+  set early [pin_arrival $clock_pin arrival_min_rise]
+  set best_error [port_register_error $late $early]
+  if {$best_error <= $port_register_window} continue
   set net [$clock_pin getNet]
-  if {[lsearch -exact [lmap entry $candidates { lindex $entry 0 }] $net] < 0} continue
-  set wire_delay [expr {$arrival - [pin_arrival [$net getFirstOutput]]}]
+  if {[lsearch -exact $candidate_nets $net] < 0} continue
+  set wire_late [expr {$late - [pin_arrival [$net getFirstOutput] arrival_max_rise]}]
+  set wire_early [expr {$early - [pin_arrival [$net getFirstOutput] arrival_min_rise]}]
   lassign [$clock_pin getAvgXY] found x y
   set best $net
-  set best_error [expr {abs($arrival - $mean)}]
   foreach entry $candidates {
-    lassign $entry candidate driver_arrival driver_x driver_y
+    lassign $entry candidate driver_late driver_early driver_x driver_y
     if {abs($driver_x - $x) + abs($driver_y - $y) > $port_register_reach * $dbu} continue
-    set error [expr {abs($driver_arrival + $wire_delay - $mean)}]
+    set error [port_register_error [expr {$driver_late + $wire_late}] [expr {$driver_early + $wire_early}]]
     if {$error < $best_error} {
       set best $candidate
       set best_error $error
@@ -143,14 +284,16 @@ foreach inst [lsort -unique $port_registers] {
     incr moved
   }
 }
+
 estimate_parasitics -placement
 set worst 0
-foreach inst [lsort -unique $port_registers] {
-  set offset [expr {[pin_arrival [$inst findITerm CLK]] - $mean}]
-  if {abs($offset) > $port_register_window} {
-    puts [format "cts: port register %s stays %.1f ps from the mean" [$inst getName] $offset]
+foreach inst $port_registers {
+  set clock_pin [$inst findITerm CLK]
+  set error [port_register_error [pin_arrival $clock_pin arrival_max_rise] [pin_arrival $clock_pin arrival_min_rise]]
+  if {$error > $port_register_window} {
+    puts [format "cts: port register %s stays %.1f ps from the mean" [$inst getName] $error]
   }
-  set worst [expr {max($worst, abs($offset))}]
+  set worst [expr {max($worst, $error)}]
 }
-puts [format "cts: %d of %d port registers moved, worst %.1f ps from the mean of %.1f ps at ss" \
-  $moved [llength [lsort -unique $port_registers]] $worst $mean]
+puts [format "cts: %d of %d port registers moved, worst %.1f ps from the mean of %.1f ps late and %.1f ps early" \
+  $moved [llength $port_registers] $worst $mean_late $mean_early]

@@ -71,10 +71,12 @@ place_macro -macro_name [$east_ram getName] -location [list [expr {$core_right -
 
 set table_height [microns [[[lindex $table_rams 0] getMaster] getHeight]]
 set table_width [microns [[[lindex $table_rams 0] getMaster] getWidth]]
-set table_y [round_up [expr {$ram_bottom + $buffer_height}] $m4_pitch]
+# the lowest sram pin lies 48 nm above the macro's edge, so a macro abutting from below leaves it no access
+set stack_gap 0.48
+set table_y [round_up [expr {$ram_bottom + $buffer_height + $stack_gap}] $m4_pitch]
 foreach inst $table_rams {
   place_macro -macro_name [$inst getName] -location [list $core_left $table_y] -orientation MY
-  set table_y [round_up [expr {$table_y + $table_height}] $m4_pitch]
+  set table_y [round_up [expr {$table_y + $table_height + $stack_gap}] $m4_pitch]
 }
 set table_top $table_y
 

@@ -43,6 +43,14 @@ set scan_column_width 3.0
 set clock_port clk
 set clock_layer M5
 set port_register_window 15
+# ps below the mean at which a gated branch or free leaf gets another delay buffer
+set clock_balance_window 8
+set clock_balance_percentile 90
+# balanced at the fast corner, where hold binds
+set clock_balance_arrival arrival_min_rise
+# ps at the fast corner by which an sram clock leads the registers that drive its inputs
+set sram_clock_lead 45
+set sram_buffer_delay 12
 set port_register_reach 40
 # ps, since hold inside a block reads a few ps worse in flat timing of the top
 set hold_margin 10
@@ -51,4 +59,6 @@ set hold_buffer_percent 40
 
 # detailed route
 # the router alone runs wider, pinned so that its result repeats
-set route_threads 12
+set route_threads 8
+# the last passes clear a few markers each, so the route stops after a fixed count and reports what is left
+set route_end_iteration 20
