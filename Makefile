@@ -177,3 +177,10 @@ check-flat-inputs:
 	grep -q "matches nothing" build/flat/cases/unmatched.log
 	! $(FLAT_CASE) FLAT_SDC=tests/cases/skew_clock_slew.sdc $(FLAT_STA) scripts/clock_skew.tcl > build/flat/cases/slew.log 2>&1
 	grep -q "tree have a slew over" build/flat/cases/slew.log
+
+# rc fit and stage correlation of a routed level
+rcfit-%:
+	python3 scripts/rc_fit.py --level $* $(if $(RUN),--run $(RUN))
+
+correlation-%:
+	python3 scripts/correlation.py --level $*

@@ -1,5 +1,5 @@
 # ci groups, each reported as 'ci: NAME passed' or 'ci: NAME failed'
-CI_GROUPS := function-top function-channel place-channel early-channel early-top floorplan four-state scan-shift
+CI_GROUPS := function-top function-channel place-channel early-channel early-top floorplan four-state scan-shift rc-fit
 SIGNOFF := signoff run
 
 .PHONY: ci $(addprefix ci-,$(CI_GROUPS))
@@ -45,3 +45,18 @@ ci-scan-shift:
 	! scripts/scan_shift.sh --level scan_shift_small --netlist tests/cases/scan_shift_small.v --break 0 \
 	  --out build/ci/scan_shift_small_break > build/ci/scan_shift_small_break.log 2>&1
 	grep -qE "^0 .* FAIL " build/ci/scan_shift_small_break/report.txt
+
+# the fit and the correlation must fail on a bad spef, a missing database and an unparsed report line
+ci-rc-fit:
+	@mkdir -p build/ci
+	! python3 scripts/rc_fit.py --level pfe_channel --spef tests/cases/rc_fit_bad.spef > build/ci/rc_fit_bad.log 2>&1
+	grep -q "FAIL tests/cases/rc_fit_bad.spef line 37" build/ci/rc_fit_bad.log
+	! python3 scripts/rc_fit.py --level pfe_channel --spef tests/cases/rc_fit_small.spef --routed tests/cases/rc_fit_missing.odb \
+	  > build/ci/rc_fit_missing.log 2>&1
+	grep -q "rc_fit: 3 nets in tests/cases/rc_fit_small.spef" build/ci/rc_fit_missing.log
+	grep -q "FAIL tests/cases/rc_fit_missing.odb does not exist" build/ci/rc_fit_missing.log
+	python3 scripts/correlation.py --level pfe_channel --reports tests/cases/correlation_reports \
+	  --signoff tests/cases/correlation_signoff --out build/ci/correlation.rst
+	! python3 scripts/correlation.py --level pfe_channel --reports tests/cases/correlation_unparsed \
+	  --signoff tests/cases/correlation_signoff --out build/ci/correlation_unparsed.rst > build/ci/correlation_unparsed.log 2>&1
+	grep -q "FAIL tests/cases/correlation_unparsed/grt_report.txt line 3" build/ci/correlation_unparsed.log

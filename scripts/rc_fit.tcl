@@ -1,0 +1,182 @@
+cd [file dirname [file dirname [file normalize [info script]]]]
+
+foreach name {STEP DATABASE OUT} {
+  if {![info exists ::env($name)]} {
+    puts "usage: STEP=routed|estimate DATABASE=FILE.odb OUT=FILE.tsv \[KIT_DIR=build/kit\] \[FRAGMENT=FILE.tcl\]\
+      openroad -exit -no_init -threads 2 scripts/rc_fit.tcl"
+    exit 2
+  }
+}
+set step $::env(STEP)
+set kit_dir build/kit
+if {[info exists ::env(KIT_DIR)]} { set kit_dir $::env(KIT_DIR) }
+foreach file [list $::env(DATABASE) $kit_dir/kit.tcl] {
+  if {![file exists $file]} {
+    puts "FAIL $file does not exist"
+    exit 1
+  }
+}
+source $kit_dir/kit.tcl
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set layers {M1 M2 M3 M4 M5 M6 M7}
+set cuts {V1 V2 V3 V4 V5 V6 V7}
+
+proc signal_nets {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc cut_of {shape} {
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} { set via [$shape getVia] }
+  return [[[$via getBottomLayer] getUpperLayer] getName]
+}
+
+# routed length per layer and vias per cut, along the wire's centre line
+proc dump_routed {file} {
+  global dbu layers cuts
+  set channel [open $file w]
+  puts $channel [join [concat net type $layers $cuts] "\t"]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set unrouted 0
+  set nets [signal_nets]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      incr unrouted
+      continue
+    }
+    array unset length
+    array unset vias
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      set point [$path cget -point]
+      set x [$point getX]
+      set y [$point getY]
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set point [$path_shape cget -point]
+        if {[$shape isVia]} {
+          incr vias([cut_of $shape])
+        } else {
+          set layer [[$path_shape cget -layer] getName]
+          set run [expr {abs([$point getX] - $x) + abs([$point getY] - $y)}]
+          set length($layer) [expr {[info exists length($layer)] ? $length($layer) + $run : $run}]
+        }
+        set x [$point getX]
+        set y [$point getY]
+      }
+    }
+    set row [list [$net getName] [$net getSigType]]
+    foreach layer $layers {
+      lappend row [format %.3f [expr {[info exists length($layer)] ? double($length($layer)) / $dbu : 0.0}]]
+    }
+    foreach cut $cuts {
+      lappend row [expr {[info exists vias($cut)] ? $vias($cut) : 0}]
+    }
+    puts $channel [join $row "\t"]
+  }
+  close $channel
+  puts "rc_fit: [llength $nets] nets, $unrouted without a routed wire"
+}
+
+proc set_kit_rc {} {
+  global kit
+  foreach {layer rc} $kit(layer_rc) {
+    set_layer_rc -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
+  }
+  foreach {via resistance} $kit(via_rc) {
+    set_layer_rc -via $via -resistance $resistance
+  }
+}
+
+proc wire_caps {} {
+  estimate_parasitics -global_routing
+  set scene [sta::cmd_scene]
+  set caps {}
+  foreach net $::sta_nets {
+    lappend caps [expr {[$net wire_capacitance $scene max] * 1e15}]
+  }
+  return $caps
+}
+
+# global-route estimate with the kit's values, with FRAGMENT's, and the
+# estimator's own length per layer
+proc dump_estimate {file} {
+  global kit layers
+  suppress_message STA 1111
+  suppress_message STA 1212
+  define_corners ss
+  foreach vt $kit(vts) {
+    foreach lib $kit(lib,ss,$vt) { read_liberty -corner ss $lib }
+  }
+  foreach macro $kit(macros) {
+    read_liberty -corner ss $kit(macro_lib,$macro)
+  }
+  if {[$::block getGCellGrid] eq "NULL"} {
+    puts "FAIL $::env(DATABASE) has no global route"
+    exit 1
+  }
+
+  set ::sta_nets {}
+  set names {}
+  foreach net [signal_nets] {
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} continue
+    lappend ::sta_nets $sta_net
+    lappend names [$net getName]
+  }
+  set columns [list net kit_ff]
+
+  set_kit_rc
+  set estimates [list [wire_caps]]
+
+  # a layer's capacitance of 1 fF/um makes the estimate its length in um
+  foreach layer $layers {
+    foreach other $layers {
+      set_layer_rc -layer $other -resistance 1e-3 -capacitance [expr {$other eq $layer ? 1.0 : 0.0}]
+    }
+    lappend estimates [wire_caps]
+    lappend columns grt_$layer
+  }
+
+  if {[info exists ::env(FRAGMENT)]} {
+    set_kit_rc
+    source $::env(FRAGMENT)
+    lappend estimates [wire_caps]
+    lappend columns fit_ff
+  }
+
+  set channel [open $file w]
+  puts $channel [join $columns "\t"]
+  for {set index 0} {$index < [llength $names]} {incr index} {
+    set row [list [lindex $names $index]]
+    foreach column $estimates {
+      lappend row [format %.4f [lindex $column $index]]
+    }
+    puts $channel [join $row "\t"]
+  }
+  close $channel
+  puts "rc_fit: [llength $names] nets estimated"
+}
+
+switch $step {
+  routed {
+    dump_routed $::env(OUT)
+  }
+  estimate {
+    dump_estimate $::env(OUT)
+  }
+  default {
+    puts "FAIL STEP is $step, neither routed nor estimate"
+    exit 2
+  }
+}
