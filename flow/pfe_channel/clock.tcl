@@ -247,33 +247,32 @@ foreach pin $port_pins {
 }
 set port_registers [lsort -unique $port_registers]
 
-# candidates are free tree nets, never a gated branch or an sram's own buffer
-set candidates {}
+# candidate taps are the clock pins of free registers and buffers, never on a gated branch or an sram's own net,
+# each with its arrival, so that a register takes the net of the nearby tap whose time suits it best
+set taps {}
 foreach net [lrange [clock_nets $clock_root] 1 end] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [clock_gated $net] || [string match sram_clock_* [$net getName]]} continue
-  lassign [$driver getAvgXY] found x y
-  lappend candidates [list $net [pin_arrival $driver arrival_max_rise] [pin_arrival $driver arrival_min_rise] $x $y]
+  if {[clock_gated $net] || [string match sram_clock_* [$net getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend taps [list $net [pin_arrival $iterm arrival_max_rise] [pin_arrival $iterm arrival_min_rise] $x $y]
+  }
 }
-set candidate_nets [lmap entry $candidates { lindex $entry 0 }]
+set tap_nets [lsort -unique [lmap entry $taps { lindex $entry 0 }]]
 
 set moved 0
 foreach inst $port_registers {
   set clock_pin [$inst findITerm CLK]
-  set late [pin_arrival $clock_pin arrival_max_rise]
-  set early [pin_arrival $clock_pin arrival_min_rise]
-  set best_error [port_register_error $late $early]
+  set best_error [port_register_error [pin_arrival $clock_pin arrival_max_rise] [pin_arrival $clock_pin arrival_min_rise]]
   if {$best_error <= $port_register_window} continue
   set net [$clock_pin getNet]
-  if {[lsearch -exact $candidate_nets $net] < 0} continue
-  set wire_late [expr {$late - [pin_arrival [$net getFirstOutput] arrival_max_rise]}]
-  set wire_early [expr {$early - [pin_arrival [$net getFirstOutput] arrival_min_rise]}]
+  if {[lsearch -exact -sorted $tap_nets $net] < 0} continue
   lassign [$clock_pin getAvgXY] found x y
   set best $net
-  foreach entry $candidates {
-    lassign $entry candidate driver_late driver_early driver_x driver_y
-    if {abs($driver_x - $x) + abs($driver_y - $y) > $port_register_reach * $dbu} continue
-    set error [port_register_error [expr {$driver_late + $wire_late}] [expr {$driver_early + $wire_early}]]
+  foreach entry $taps {
+    lassign $entry candidate tap_late tap_early tap_x tap_y
+    if {abs($tap_x - $x) + abs($tap_y - $y) > $port_register_reach * $dbu} continue
+    set error [port_register_error $tap_late $tap_early]
     if {$error < $best_error} {
       set best $candidate
       set best_error $error
