@@ -4,7 +4,12 @@ read_db $out/5_2_route.odb
 read_corners ss
 
 # fill after routing, decaps would break spacing to the wires
-filler_placement [list FILLERxp5_ASAP7_75t_$flop_suffix FILLER_ASAP7_75t_$flop_suffix]
+# each vt needs its own fillers, since the placer keeps implants apart
+set fillers {}
+foreach vt $vts {
+  lappend fillers FILLERxp5_ASAP7_75t_$kit(suffix,$vt) FILLER_ASAP7_75t_$kit(suffix,$vt)
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 check_supplies

@@ -127,7 +127,7 @@ proc delay_clock_pin {iterm} {
   set net [$iterm getNet]
   lassign [$iterm getAvgXY] found x y
   set buffer [odb::dbInst_create $block $delay_master clock_delay_$delay_count]
-  set delayed [odb::dbNet_create $block clock_delay_$delay_count]
+  set delayed [odb::dbNet_create $block clock_delayed_$delay_count]
   incr delay_count
   $delayed setSigType CLOCK
   $iterm disconnect
@@ -221,31 +221,35 @@ foreach entry $sram_launch {
 }
 
 # port registers onto the tree net nearest the mean arrival at both corners, since port budgets count from the
-# mean and a late input register cannot meet both the 85% input budget and hold from a delay of 0
+# mean, and input registers a little ahead of it, since an input with a delay of 0 from the mean must meet hold
+# at FF with only its port buffer, where a hold buffer would cost nearly twice its delay in setup at SS
 estimate_parasitics -placement
 set all_sinks [clock_sinks $clock_root]
 set mean_late [expr {[tcl::mathop::+ {*}[lmap iterm $all_sinks { pin_arrival $iterm arrival_max_rise }]] / [llength $all_sinks]}]
 set mean_early [expr {[tcl::mathop::+ {*}[lmap iterm $all_sinks { pin_arrival $iterm arrival_min_rise }]] / [llength $all_sinks]}]
-proc port_register_error {late early} {
-  return [expr {max(abs($late - $::mean_late), abs($early - $::mean_early))}]
+proc port_register_error {late early lead} {
+  return [expr {max(abs($late - $::mean_late + $lead), abs($early - $::mean_early + $lead))}]
 }
 
-set port_pins {}
+set input_registers {}
 foreach path [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 100000 -endpoint_path_count 1] {
-  lappend port_pins [get_property $path endpoint]
-}
-foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
-  lappend port_pins [get_property $path startpoint]
-}
-set port_registers {}
-foreach pin $port_pins {
+  set pin [get_property $path endpoint]
   if {[get_property $pin is_port]} continue
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  if {[string match *DF* [[$inst getMaster] getName]]} {
-    lappend port_registers $inst
-  }
+  lappend input_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]]
 }
-set port_registers [lsort -unique $port_registers]
+set output_registers {}
+foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $path startpoint]
+  if {[get_property $pin is_port]} continue
+  lappend output_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+}
+set output_registers [lsort -unique $output_registers]
+set port_registers {}
+foreach inst [lsort -unique [concat $input_registers $output_registers]] {
+  if {![string match *DF* [[$inst getMaster] getName]]} continue
+  set lead [expr {[lsearch -exact -sorted $output_registers $inst] < 0 ? $input_register_lead : 0.0}]
+  lappend port_registers [list $inst $lead]
+}
 
 # candidate taps are the clock pins of free registers and buffers, never on a gated branch or an sram's own net,
 # each with its arrival, so that a register takes the net of the nearby tap whose time suits it best
@@ -261,18 +265,19 @@ foreach net [lrange [clock_nets $clock_root] 1 end] {
 set tap_nets [lsort -unique [lmap entry $taps { lindex $entry 0 }]]
 
 set moved 0
-foreach inst $port_registers {
+foreach entry $port_registers {
+  lassign $entry inst lead
   set clock_pin [$inst findITerm CLK]
-  set best_error [port_register_error [pin_arrival $clock_pin arrival_max_rise] [pin_arrival $clock_pin arrival_min_rise]]
+  set best_error [port_register_error [pin_arrival $clock_pin arrival_max_rise] [pin_arrival $clock_pin arrival_min_rise] $lead]
   if {$best_error <= $port_register_window} continue
   set net [$clock_pin getNet]
   if {[lsearch -exact -sorted $tap_nets $net] < 0} continue
   lassign [$clock_pin getAvgXY] found x y
   set best $net
-  foreach entry $taps {
-    lassign $entry candidate tap_late tap_early tap_x tap_y
+  foreach tap $taps {
+    lassign $tap candidate tap_late tap_early tap_x tap_y
     if {abs($tap_x - $x) + abs($tap_y - $y) > $port_register_reach * $dbu} continue
-    set error [port_register_error $tap_late $tap_early]
+    set error [port_register_error $tap_late $tap_early $lead]
     if {$error < $best_error} {
       set best $candidate
       set best_error $error
@@ -286,13 +291,13 @@ foreach inst $port_registers {
 
 estimate_parasitics -placement
 set worst 0
-foreach inst $port_registers {
-  set clock_pin [$inst findITerm CLK]
-  set error [port_register_error [pin_arrival $clock_pin arrival_max_rise] [pin_arrival $clock_pin arrival_min_rise]]
-  if {$error > $port_register_window} {
-    puts [format "cts: port register %s stays %.1f ps from the mean" [$inst getName] $error]
+foreach entry $port_registers {
+  set clock_pin [[lindex $entry 0] findITerm CLK]
+  set offset [port_register_error [pin_arrival $clock_pin arrival_max_rise] [pin_arrival $clock_pin arrival_min_rise] 0.0]
+  if {$offset > $port_register_limit} {
+    puts [format "cts: port register %s stays %.1f ps from the mean" [[lindex $entry 0] getName] $offset]
   }
-  set worst [expr {max($worst, $error)}]
+  set worst [expr {max($worst, $offset)}]
 }
 puts [format "cts: %d of %d port registers moved, worst %.1f ps from the mean of %.1f ps late and %.1f ps early" \
   $moved [llength $port_registers] $worst $mean_late $mean_early]

@@ -42,7 +42,10 @@ set scan_column_width 3.0
 # clock tree
 set clock_port clk
 set clock_layer M5
-set port_register_window 15
+# ps from its target within which a port register stays on its net, and the plan's limit from the mean
+set port_register_window 8
+set port_register_limit 25
+set input_register_lead 10
 # ps below the mean at which a gated branch or free leaf gets another delay buffer
 set clock_balance_window 8
 set clock_balance_percentile 90
