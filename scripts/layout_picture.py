@@ -90,17 +90,28 @@ def placement_layout(table):
     return layout, {layers[kind]: colours for kind, colours in KINDS.items()}
 
 
-def gds_layout(path):
+# layer numbers of the metals, from the layer map of the kit's technology file
+def metal_numbers(technology):
+    numbers = {}
+    if technology:
+        with open(technology) as handle:
+            for name, layer in re.findall(r"'?(M[2-9]) : (\d+)/0'?", handle.read()):
+                numbers[int(layer)] = name
+    return numbers
+
+
+def gds_layout(path, technology):
     layout = db.Layout()
     layout.read(path)
+    numbers = metal_numbers(technology)
     colours = {}
     for layer in layout.layer_indexes():
         info = layout.get_info(layer)
-        name = info.name or ""
-        if re.fullmatch(r"M[2-9]", name):
+        name = info.name or (numbers.get(info.layer, "") if info.datatype == 0 else "")
+        if re.fullmatch(r"M[3-9]", name):
             colours[layer] = (METALS[name], METALS[name])
     if not colours:
-        sys.exit(f"layout_picture: {path} has no named metal layer M2 to M9")
+        sys.exit(f"layout_picture: {path} has no named metal layer M3 to M9")
     return layout, colours
 
 
@@ -109,6 +120,7 @@ def main():
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--odb", help="placed database, drawn as blocks and cells by placement group")
     source.add_argument("--gds", help="stream with named layers, drawn as metals")
+    parser.add_argument("--layer-map", help="technology file whose layer map names the metals of an unnamed stream")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1200)
     arguments = parser.parse_args()
@@ -117,7 +129,7 @@ def main():
         if arguments.odb:
             layout, colours = placement_layout(dump_placement(arguments.odb, folder))
         else:
-            layout, colours = gds_layout(arguments.gds)
+            layout, colours = gds_layout(arguments.gds, arguments.layer_map)
         top = layout.top_cell()
 
         view = lay.LayoutView()
