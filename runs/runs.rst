@@ -106,6 +106,28 @@ a figure that the run did not produce.
      - -
      - 8,415 (core figure less macros and taps)
      - 61,661
+   * - P3
+     - ``pfe_channel`` with the tree balanced at FF and the SRAMs clocked
+       ahead, detailed route stopped (Record P3)
+     - 9677878
+     - 0.000 (placed), -0.034 (global route)
+     - -0.276
+     - -0.019 / -0.026
+     - 0
+     - 10,654 to 24 (stopped in pass 9)
+     - 2,743 (placed)
+     - 15,657 placed, 2,843 hold buffers at the tree
+   * - P4
+     - ``pfe_channel`` from RTL to GDS and views, LVT clock gate, SRAM
+       stack gap, full sign-off run (Record P4)
+     - 5bd0294
+     - 0.000 (placed), -0.002 (global route), -0.009 (sign-off)
+     - -0.031 (sign-off)
+     - -0.002 / -0.011 (sign-off)
+     - 0
+     - 0 after pass 7 and after the hold ECO
+     - 3,163 (routed)
+     - 19,606 routed, 3,088 hold buffers at the tree
    * - B1
      - bench, twelve runs on the RTL (``signoff run --only
        lock,design,bench``)
