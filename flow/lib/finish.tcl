@@ -40,6 +40,13 @@ puts $inputs "def [file normalize $out/6_final.def]"
 puts $inputs "gds_out [file normalize $out/6_final.gds]"
 foreach lef $lefs { puts $inputs "lef $lef" }
 foreach file $gds { puts $inputs "gds $file" }
-foreach macro $kit(macros) { puts $inputs "empty $macro" }
+# a hardened partition brings its own stream, an sram has none in the kit
+foreach macro $kit(macros) {
+  if {[info exists kit(macro_gds,$macro)]} {
+    puts $inputs "gds $kit(macro_gds,$macro)"
+  } else {
+    puts $inputs "empty $macro"
+  }
+}
 close $inputs
 puts "finish: [llength [[ord::get_db_block] getInsts]] instances with fill"

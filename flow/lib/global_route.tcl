@@ -11,7 +11,11 @@ stop_on_errors grt
 
 # global route with the congestion map
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
-global_route -congestion_iterations 30 -congestion_report_file $out/5_1_grt_congestion.rpt -verbose
+set grt_options {}
+if {![info exists grt_congestion_iterations]} { set grt_congestion_iterations 30 }
+if {[info exists grt_allow_congestion] && $grt_allow_congestion} { lappend grt_options -allow_congestion }
+global_route -congestion_iterations $grt_congestion_iterations -congestion_report_file $out/5_1_grt_congestion.rpt -verbose \
+  {*}$grt_options
 
 # repair on the routed estimate, rerouting only what changed
 estimate_parasitics -global_routing

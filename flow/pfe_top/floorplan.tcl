@@ -218,10 +218,15 @@ proc drivers_through {net} {
 }
 set swapped 0
 set stage_cells 0
+set upsized 0
 foreach inst [$block getInsts] {
   if {[string match g_stage*u_xbar_stage/* [$inst getName]]} {
     incr stage_cells
     incr swapped [to_lvt $inst]
+    if {[string match AO21x1_* [[$inst getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster AO21x2_ASAP7_75t_L]
+      incr upsized
+    }
   }
 }
 foreach inst $partitions {
@@ -240,26 +245,70 @@ foreach bterm [$block getBTerms] {
     incr swapped [to_lvt $driver]
   }
 }
-puts "vt: $swapped cells swapped to LVT, $stage_cells in the chain stages"
+puts "vt: $swapped cells swapped to LVT, $stage_cells in the chain stages, $upsized chain gates at x2"
+
+# chain stages keep their own buffers, and the wires from stage to stage get none
+# the nets are marked rather than the cells, since the supply connection passes over cells that may not be touched
+# repair in global placement replaced the stages' buffers and buffered the hops with RVT cells of no region, which
+# the placer pushed to the foot of the band, 30 um off the chain, so a hop took 160 ps where the bare AO21 takes 105
+proc stage_index {inst} {
+  if {[regexp {^g_stage\[(\d+)\]\.u_xbar_stage/} [string map {\\ ""} [$inst getName]] -> index]} { return $index }
+  return -1
+}
+set kept_buffers 0
+set bare_hops 0
+foreach inst [$block getInsts] {
+  set index [stage_index $inst]
+  if {$index < 0} continue
+  if {[is_repeater $inst]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+    }
+    incr kept_buffers
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set outside 1
+    foreach load [$net getITerms] {
+      if {$load ne $iterm && [stage_index [$load getInst]] == $index} { set outside 0 }
+    }
+    if {$outside && [llength [$net getBTerms]] == 0} {
+      $net setDoNotTouch 1
+      incr bare_hops
+    }
+  }
+}
+puts "chain: $kept_buffers stage buffers kept, $bare_hops nets between stages left unbuffered"
+
+# scan flops
+# flops take their scan twin here, ahead of the groups, because the swap recreates each flop, and a flop swapped
+# later in placement has lost its group, so every register of the band was placed without its region
+source flow/lib/scan.tcl
+puts "scan: [scan_swap $flop_suffix $scan_enable] flops swapped to SDFH ahead of the placement groups"
 
 # placement regions
 # members are found by name, since synthesis keeps the names of registers and of the stage modules
-# a bucket's rate and burst registers and the first event register of a partition go with the partition, so
-# that the long hops to the west end run from register to register
+# the first event register of a partition goes with the partition, so that the long hop to the west end runs from
+# register to register
+# configuration that is used across the band (bucket rates, wait time-out, throttle time) stands at its centre
+# with its clock gates, so that no hop to or from it is longer than half the strip
 proc region_of {name} {
   set name [string map {\\ ""} $name]
   set field_width {mesh_push_valid 1 mesh_push_flit 1 mesh_push_data 256 mesh_push_addr 34 mesh_push_channel 3 mesh_push_slice 2}
   if {[regexp {^(?:g_stage|g_bucket)\[(\d+)\]\.} $name -> index]} { return stage_$index }
   if {[regexp {^channel_reset_n\[(\d+)\]} $name -> index]} { return stage_$index }
-  if {[regexp {^bucket_period\[(\d+)\]} $name -> bit]} { return stage_[expr {$bit / 16}] }
-  if {[regexp {^bucket_burst\[(\d+)\]} $name -> bit]} { return stage_[expr {$bit / 8}] }
+  if {[regexp {^bucket_(?:period|burst)\[} $name]} { return centre }
+  if {[regexp {^u_regs\.(?:g_bucket\[\d+\]\.u_gate|u_wait_timeout_gate|u_throttle_time_gate)\.} $name]} { return centre }
   if {[regexp {^u_regs\.evt_input\[(\d+)\]} $name -> bit]} { return stage_[expr {$bit / 6}] }
+  # synthesis names these configuration registers after the port inputs that they feed
+  if {[regexp {^g_port\[\d+\]\.(?:u_arbiter\.wait_timeout|u_throttle\.throttle_time)\[} $name]} { return centre }
   if {[regexp {^g_port\[(\d+)\]\.} $name -> port]} { return port_$port }
   if {[regexp {^answer_(?:valid|drop)\[(\d+)\]} $name -> bit]} { return port_[expr {$bit / $::partition_count}] }
   if {[regexp {^(mesh_push_\w+)\[(\d+)\]} $name -> bus bit] && [dict exists $field_width $bus]} {
     return port_[expr {$bit / [dict get $field_width $bus]}]
   }
-  if {[regexp {^(u_regs|u_apb_bridge|u_reset_ctrl|apb_|access_|bucket_|cfg_|regs_reset_n|core_reset_pclk_n)} $name]} { return west }
+  if {[regexp {^(u_regs|u_apb_bridge|u_reset_ctrl|apb_|access|read_error|bucket_|cfg_|regs_reset_n|core_reset_pclk_n)} $name]} { return west }
   return ""
 }
 
@@ -270,27 +319,121 @@ foreach inst [$block getInsts] {
   if {$region_name ne ""} { dict set region_of_inst $inst $region_name }
 }
 
-# the unnamed logic between them joins a region where every grouped neighbour lies in that one region
-# nets of high fanout (clock, reset, scan enable, configuration) say nothing about a cell's place
+# synthesis merges the copies of the last reset stages into one register each, which then serves every unit
+# a lone copy stands at the centre of the band, where the plan has the middle stage of the reset pipeline
+set reset_copies {}
+dict for {inst region_name} $region_of_inst {
+  if {[regexp {^(channel_reset_n|g_bucket\[\d+\]\.u_bucket\.rst_n)} [string map {\\ ""} [$inst getName]] -> kind]} {
+    dict lappend reset_copies [regsub {\d+} $kind N] $inst
+  }
+}
+dict for {kind copies} $reset_copies {
+  if {[llength $copies] == 1} { dict set region_of_inst [lindex $copies 0] centre }
+}
+
+# the unnamed logic joins a region through its loads, once all of them are settled
+# a cell whose loads lie in one region joins it, and one that feeds several regions, or only partitions and
+# ports, is left to the placer, since joining by any neighbour let one early pick spread along a whole cone
+# loads on nets of high fanout (clock, reset, scan enable, configuration) say nothing about a cell's place
+# the copy registers of the port figures take their inputs across the band, so they draw no logic west, where
+# they once pulled the arbiters' credit and grant logic 700 um from its port
 set max_fanout 16
-for {set pass 0} {$pass < 4} {incr pass} {
-  set joined {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $region_of_inst $inst] || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+set settled {}
+set no_pull {}
+set pending {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+  if {[dict exists $region_of_inst $inst]} {
+    dict set settled $inst [list [dict get $region_of_inst $inst]]
+    if {[regexp {^u_regs\.\w+_copy\[} [string map {\\ ""} [$inst getName]]]} { dict set no_pull $inst 1 }
+  } else {
+    lappend pending $inst
+  }
+}
+
+set pass 0
+while {[llength $pending] > 0} {
+  set waiting {}
+  set done {}
+  foreach inst $pending {
     set found {}
+    set ready 1
     foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > $max_fanout} continue
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {[dict exists $region_of_inst $neighbour]} { dict set found [dict get $region_of_inst $neighbour] 1 }
+      foreach load [$net getITerms] {
+        set other [$load getInst]
+        if {$other eq $inst || [dict exists $no_pull $other]} continue
+        if {[dict exists $settled $other]} {
+          foreach region_name [dict get $settled $other] { dict set found $region_name 1 }
+        } elseif {![[$other getMaster] isBlock]} {
+          set ready 0
+        }
       }
     }
-    if {[dict size $found] == 1} { lappend joined $inst [dict keys $found] }
+    if {$ready} { lappend done $inst [dict keys $found] } else { lappend waiting $inst }
   }
-  foreach {inst region_name} $joined { dict set region_of_inst $inst $region_name }
-  puts "regions: pass $pass, [expr {[llength $joined] / 2}] cells joined"
+  if {[llength $done] == 0} break
+  set joined 0
+  foreach {inst found} $done {
+    dict set settled $inst $found
+    if {[llength $found] == 1} {
+      dict set region_of_inst $inst [lindex $found 0]
+      incr joined
+    }
+  }
+  set pending $waiting
+  incr pass
 }
+
+# a cell left over goes with its drivers where they lie in one region, and the logic under a partition's pins
+# goes with that partition's stage, so that a signal for several regions fans out from its source
+set stage_of {}
+for {set index 0} {$index < $partition_count} {incr index} { dict set stage_of [lindex $partitions $index] stage_$index }
+set loose {}
+foreach inst $pending { if {![dict exists $region_of_inst $inst]} { lappend loose $inst } }
+dict for {inst found} $settled {
+  if {[llength $found] != 1} { lappend loose $inst }
+}
+set decided {}
+foreach inst $loose { dict set decided $inst 0 }
+set followed 0
+while {[llength $loose] > 0} {
+  set waiting {}
+  set done {}
+  foreach inst $loose {
+    set found {}
+    set ready 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > $max_fanout} continue
+      foreach source [$net getITerms] {
+        if {![$source isOutputSignal]} continue
+        set other [$source getInst]
+        if {[dict exists $stage_of $other]} {
+          dict set found [dict get $stage_of $other] 1
+        } elseif {[dict exists $region_of_inst $other]} {
+          dict set found [dict get $region_of_inst $other] 1
+        } elseif {[dict exists $decided $other] && ![dict get $decided $other]} {
+          set ready 0
+        }
+      }
+    }
+    if {$ready} { lappend done $inst [dict keys $found] } else { lappend waiting $inst }
+  }
+  if {[llength $done] == 0} break
+  foreach {inst found} $done {
+    dict set decided $inst 1
+    if {[llength $found] == 1} {
+      dict set region_of_inst $inst [lindex $found 0]
+      incr followed
+    }
+  }
+  set loose $waiting
+}
+puts "regions: $pass passes by loads, $followed cells by drivers, [dict size $region_of_inst] cells grouped"
 
 set region_area {}
 dict for {inst region_name} $region_of_inst {
@@ -301,7 +444,9 @@ dict for {inst region_name} $region_of_inst {
 
 # sizes from the grouped area at the region density, so that the band keeps room for the cells of no group
 # the ports take the lower part of the band, astride their cut and 14 um wider than their pins each side, the
-# stages the upper part against their partition, and the west group the band's height at the west end
+# stages the upper part against their partition, and the centre group the middle rows at the centre of the strip
+# stage 0 starts at the west end of its partition's south pins, and the west group takes the band's height west
+# of it and the rows below it
 set region_density 0.25
 set band_split [snap [expr {$core_bottom + 0.45 * ($partition_y - $core_bottom)}] $row_height]
 set region_boxes {}
@@ -310,24 +455,39 @@ for {set port 0} {$port < $port_count} {incr port} {
   set width [expr {$mesh_span + 28.0}]
   set height [snap_up [expr {[dict get $region_area port_$port] / $region_density / $width}] $row_height]
   set top [expr {min($core_bottom + $height, $band_split)}]
-  dict set region_boxes port_$port [list [expr {$centre - $width / 2}] $core_bottom [expr {$centre + $width / 2}] $top]
+  dict lappend region_boxes port_$port [list [expr {$centre - $width / 2}] $core_bottom [expr {$centre + $width / 2}] $top]
 }
-set west_width [snap_up [expr {[dict get $region_area west] / $region_density / ($partition_y - $core_bottom)}] $x_grid]
-set west_right [expr {min($core_left + $west_width, [lindex [dict get $region_boxes port_0] 0] - 1.0)}]
-dict set region_boxes west [list $core_left $core_bottom $west_right $partition_y]
+set south_pins {}
+foreach iterm [[lindex $partitions 0] getITerms] {
+  if {![string match xbar_* [[$iterm getMTerm] getName]]} continue
+  lassign [$iterm getAvgXY] found x y
+  lappend south_pins [microns $x]
+}
+set stage_0_left [snap [expr {[tcl::mathfunc::min {*}$south_pins] - 2.0}] $x_grid]
 for {set index 0} {$index < $partition_count} {incr index} {
-  set left [expr {max([partition_left $index], $west_right)}]
+  set left [expr {$index == 0 ? $stage_0_left : [partition_left $index]}]
   set right [partition_right $index]
   set height [snap_up [expr {[dict get $region_area stage_$index] / $region_density / ($right - $left)}] $row_height]
   set bottom [expr {max($partition_y - $height, $band_split + $row_height)}]
-  dict set region_boxes stage_$index [list $left $bottom $right $partition_y]
+  dict lappend region_boxes stage_$index [list $left $bottom $right $partition_y]
+  if {$index == 0} { set stage_0_bottom $bottom }
 }
+set west_right [expr {[lindex [dict get $region_boxes port_0] 0 0] - 1.0}]
+dict lappend region_boxes west [list $core_left $core_bottom $west_right $stage_0_bottom] \
+  [list $core_left $stage_0_bottom $stage_0_left $partition_y]
+set middle [expr {$die_width / 2}]
+set bottom [expr {$band_split + $row_height}]
+set height [expr {[lindex [dict get $region_boxes stage_1] 0 1] - $row_height - $bottom}]
+set width [snap_up [expr {[dict get $region_area centre] / $region_density / $height}] $x_grid]
+dict lappend region_boxes centre [list [expr {$middle - $width / 2}] $bottom [expr {$middle + $width / 2}] [expr {$bottom + $height}]]
 set groups {}
-dict for {region_name box} $region_boxes {
-  lassign $box x1 y1 x2 y2
+dict for {region_name boxes} $region_boxes {
   set region [odb::dbRegion_create $block $region_name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  }
   dict set groups $region_name [odb::dbGroup_create $region $region_name]
 }
 set count {}
@@ -335,9 +495,14 @@ dict for {inst region_name} $region_of_inst {
   [dict get $groups $region_name] addInst $inst
   dict incr count $region_name
 }
-dict for {region_name box} $region_boxes {
-  lassign $box x1 y1 x2 y2
-  puts [format "region %-8s %5d cells, %7.1f um2 in %.1f to %.1f x %.1f to %.1f um (%.0f%%)" $region_name \
-    [dict get $count $region_name] [dict get $region_area $region_name] $x1 $x2 $y1 $y2 \
-    [expr {100.0 * [dict get $region_area $region_name] / (($x2 - $x1) * ($y2 - $y1))}]]
+dict for {region_name boxes} $region_boxes {
+  set area 0.0
+  set spans {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set area [expr {$area + ($x2 - $x1) * ($y2 - $y1)}]
+    lappend spans [format "%.1f to %.1f x %.1f to %.1f" $x1 $x2 $y1 $y2]
+  }
+  puts [format "region %-8s %5d cells, %7.1f um2 in %s um (%.0f%%)" $region_name [dict get $count $region_name] \
+    [dict get $region_area $region_name] [join $spans ", "] [expr {100.0 * [dict get $region_area $region_name] / $area}]]
 }

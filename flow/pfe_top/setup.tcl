@@ -23,6 +23,13 @@ if {[info commands yosys] eq ""} {
   lappend kit(macros) $partition
   set kit(macro_lef,$partition) $partition_views/$partition.lef
   set kit(macro_lib,$partition) $partition_views/${partition}_ss.lib
+  set kit(macro_gds,$partition) $partition_views/$partition.gds
+  # a provisional abstract may hold the slow view alone, which then serves every corner
+  foreach corner {ss tt ff} {
+    if {[file exists $partition_views/${partition}_$corner.lib]} {
+      set kit(macro_lib,$partition,$corner) $partition_views/${partition}_$corner.lib
+    }
+  }
 }
 
 # floorplan
@@ -49,7 +56,8 @@ set bump_columns 10
 # a smaller step than the default 1.04, since the strip's placement once
 # diverged (GPL-0307) with the partitions as fixed blocks
 set global_place_options {-max_phi_coef 1.03}
-set place_density 0.30
+# above the 25% at which the regions are sized, so that their rows keep room for the buffers of their nets
+set place_density 0.45
 set scan_chains 9
 set scan_enable scan_en
 set scan_in_port scan_in
@@ -68,4 +76,9 @@ set hold_buffer_percent 40
 
 # detailed route
 # the router alone runs wider, pinned so that its result repeats
-set route_threads 12
+set route_threads 8
+
+# first pass through the band's overflow at the partitions' south edges, reported per cut and left to the router
+set grt_allow_congestion 1
+set grt_congestion_iterations 5
+set route_end_iteration 4
