@@ -184,3 +184,18 @@ rcfit-%:
 
 correlation-%:
 	python3 scripts/correlation.py --level $*
+
+# every level from the checkout to GDS, then sign-off and the project's own scripts, each run even when one fails
+SIGNOFF_STEPS := "signoff run signoff/pfe_channel.toml" "signoff run signoff/pfe_top.toml" \
+  "$(MAKE) scan-shift-pfe_channel" "$(MAKE) scan-shift-pfe_top" "$(MAKE) clock-skew-channel" "$(MAKE) clock-skew" \
+  "$(MAKE) flat-timing" "$(MAKE) check-flat-inputs" "$(MAKE) rcfit-pfe_channel" "$(MAKE) rcfit-pfe_top" \
+  "$(MAKE) correlation-pfe_channel"
+.PHONY: signoff
+signoff:
+	$(MAKE) abstract-pfe_channel finish-pfe_top
+	@status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $$step || { echo "signoff: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
