@@ -20,14 +20,16 @@ global_route -congestion_iterations $grt_congestion_iterations -congestion_repor
 # repair on the routed estimate, rerouting only what changed
 estimate_parasitics -global_routing
 report_stage grt_before_repair
-global_route -start_incremental
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
-# the repair's buffers can leave a few congested edges after the incremental
-# route; they are reported and left to the detailed router
-global_route -end_incremental -allow_congestion -congestion_report_file $out/5_1_grt_congestion_incremental.rpt
+if {![info exists grt_repair] || $grt_repair} {
+  global_route -start_incremental
+  repair_timing -setup -skip_pin_swap
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement -verbose
+  # the repair's buffers can leave a few congested edges after the incremental
+  # route; they are reported and left to the detailed router
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/5_1_grt_congestion_incremental.rpt
+}
 
 global_connect
 check_macros

@@ -78,7 +78,10 @@ set hold_buffer_percent 40
 # the router alone runs wider, pinned so that its result repeats
 set route_threads 8
 
-# first pass through the band's overflow at the partitions' south edges, reported per cut and left to the router
+# first pass through the band's overflow at the partitions' south edges, reported rather than cleared
+# repair on an estimate of detoured wires (WNS -0.671 ns over 3,747 endpoints in run T4) would only chase the detours,
+# so the pass has no repair after global route or detailed route, and one pass of the detailed router
 set grt_allow_congestion 1
 set grt_congestion_iterations 5
-set route_end_iteration 4
+set grt_repair 0
+set route_end_iteration 1
