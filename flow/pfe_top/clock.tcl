@@ -171,6 +171,8 @@ foreach inst [$block getInsts] {
 lappend leaf_nets [[[$block findBTerm pclk] getNet] getName]
 # the names go as one string, because a list escapes the backslashes of bused names and the tree builder then finds
 # none of them (CTS-0056)
+# the roots take no non-default rule, since the congested band made the global router drop those rules one net at a
+# time, with a new round of iterations for each (GRT-0273)
 clock_tree_synthesis -clk_nets [join $leaf_nets] -root_buf $tap_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -dont_use_dummy_load -apply_ndr none
