@@ -267,21 +267,23 @@ if {$level eq "pfe_channel"} {
   item macros/south_west [expr {$south_west ne ""}] "a fakeram7_64x256 in MY flush with the core's south-west corner"
   item macros/south_east [expr {$south_east ne ""}] "a fakeram7_64x256 in R0 flush with the core's south-east corner"
 
+  # each 64x28 stands one stack gap above the macro below it
+  set stack_gap 0.48
   set stacked {}
   if {$south_west ne ""} {
-    set expected [lindex [box_um $south_west] 3]
+    set expected [expr {[lindex [box_um $south_west] 3] + $stack_gap}]
     foreach inst $table_rams {
       lassign [box_um $inst] left bottom right top
       if {![near $left $core_left] || ![near $bottom $expected] || [$inst getOrient] ne "MY"} {
         lappend stacked [format "%s %s at %.2f %.2f, not MY at %.2f %.2f" [$inst getName] [$inst getOrient] $left $bottom $core_left $expected]
       }
-      set expected $top
+      set expected [expr {$top + $stack_gap}]
     }
   } else {
     lappend stacked "no south-west fakeram7_64x256 to stack on"
   }
   item macros/table_column [expr {[llength $stacked] == 0}] \
-    [expr {[llength $stacked] ? [some $stacked] : "fakeram7_64x28 ways 0 to 3 in MY on the west edge, stacked on the south-west SRAM"}]
+    [expr {[llength $stacked] ? [some $stacked] : "fakeram7_64x28 ways 0 to 3 in MY on the west edge, 0.48 um apart above the south-west SRAM"}]
 
   # south pins between the two 64x256
   if {$south_west ne "" && $south_east ne ""} {

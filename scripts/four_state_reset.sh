@@ -25,7 +25,7 @@ done
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 sequential_models=$kit/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 primitive_models=$kit/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
-sequential_lib=$kit/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+sequential_lib=$kit/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
 for file in "$sequential_models" "$primitive_models" "$sequential_lib"; do
   [ -f "$file" ] || fail "$file is missing"
 done
@@ -48,11 +48,16 @@ END
 TMPDIR=/tmp yosys -q -l "$out/elaborate.log" "$out/elaborate.ys" >/dev/null ||
   { tail -n 20 "$out/elaborate.log" >&2; fail "yosys could not elaborate the rtl"; }
 
+# the kit has verilog models of RVT cells only, so the LVT clock gate takes the RVT model under its own name
+sed -n '/^module ICGx1_ASAP7_75t_R/,/^endmodule/p' "$sequential_models" | sed 's/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_L/' \
+  >"$out/clock_gate_lvt.v"
+grep -q "^module ICGx1_ASAP7_75t_L" "$out/clock_gate_lvt.v" || fail "no ICGx1 model in $sequential_models"
+
 # the kit's models come in as libraries, so only the ICG and the primitives that it needs are compiled
 # icarus notes "sorry" on their specify blocks, which it skips
 iverilog -g2012 -o "$out/four_state_reset.vvp" -s four_state_reset_tb \
   rtl/pfe_pkg.sv "$out/pfe_top_elaborated.v" scripts/four_state_reset_tb.sv \
-  -l "$sequential_models" -l "$primitive_models" >"$out/compile.log" 2>&1 ||
+  -l "$out/clock_gate_lvt.v" -l "$sequential_models" -l "$primitive_models" >"$out/compile.log" 2>&1 ||
   { grep -v "sorry: ifnone" "$out/compile.log" >&2; fail "the compile stopped"; }
 
 vvp -n "$out/four_state_reset.vvp" "${plusargs[@]}" | tee "$out/run.log"
