@@ -15,6 +15,16 @@ check_placement -verbose
 check_supplies
 stop_on_errors finish
 
+# a net that shares an instance's name would be one name for two objects in the netlist and the spef
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed apart from instances"
+
 write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog $out/6_final.v

@@ -32,7 +32,7 @@ puts [format "cts: partition insertion %.1f to %.1f ps, top registers aim at %.1
 proc clock_buffer {name master x y input} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
