@@ -4,7 +4,13 @@ Run T4: the top on the partition's views, first pass to GDS
 Run T4 placed the top on the views of the routed partition (run P4), built
 its planned clock trunk, and took it through global and detailed routing
 to GDS in one pass that reports the band's overflow rather than clears it.
-The top's own RTL is that of the RTL freeze.
+The top's own RTL is that of the RTL freeze. Synthesis, floorplan and
+placement ran through ``make`` at bef9061. The clock tree, global route,
+detailed route and finish were then run stage by stage with the flow's
+own scripts as the settings of this pass were added (bef9061 for the
+tree, 7058f17 for the routes, 45b5f54 for the finish). A ``make`` of the
+committed flow redoes the top from placement, with the trunk's nets named
+apart from their buffers from the start rather than renamed at the finish.
 
 Placement
 ---------

@@ -128,6 +128,18 @@ a figure that the run did not produce.
      - 0 after pass 7 and after the hold ECO
      - 3,163 (routed)
      - 19,606 routed, 3,088 hold buffers at the tree
+   * - T4
+     - ``pfe_top`` on the views of P4 with its clock trunk, first pass to
+       GDS through the band's overflow (Record T4)
+     - bef9061 to 45b5f54
+     - -0.090 (placed), -0.167 (tree), -0.671 (global route), -0.808
+       (detailed route)
+     - -969.3 (detailed route)
+     - -0.010 / -0.032 (detailed route)
+     - 113,994 (6 across the cuts)
+     - 171,997, 42,423 (two passes)
+     - 6,919 (tree)
+     - 46,227 placed, 49,583 after the tree
    * - B1
      - bench, twelve runs on the RTL (``signoff run --only
        lock,design,bench``)
