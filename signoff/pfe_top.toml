@@ -120,3 +120,8 @@ reason = "held in clk from the access until the next request, and taken into pcl
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches that the top's scan stitch places after each partition's chain, where the chain passes to the next partition or to the band"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable field lies above bit 23 (Interface specification, section APB registers), so write data bits 31 to 24 are never stored"
