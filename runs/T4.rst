@@ -91,6 +91,32 @@ signoff/pfe_top.toml`` was run in full on the result. Its figures and the
 items that it failed are given in the runs table and in
 ``signoff/pending``.
 
+Own scripts on the final netlists of P4 and T4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift, chains 0 to 7 (4,690 or 4,691 flops, 8 lockup
+       latches each) and chain 8 (83 ``pclk`` flops)
+     - pass (Verilator), and chain 3 broken in a copy fails
+   * - Flat timing, SS ``func`` / ``shift``
+     - setup -0.900 / -2.175 ns, hold -0.056 / -0.197 ns, fail
+   * - Flat timing, FF ``func`` / ``shift``
+     - setup -0.339 / 0.000 ns, hold -0.070 / -0.331 ns, fail
+   * - Worst crossing between partitions and band, SS ``func``
+     - setup -0.900 ns, hold -0.007 ns
+   * - Skew over both levels, SS / FF
+     - 144.1 / 101.1 ps (band 144.1 / 101.1, partitions 92.4 / 71.7),
+       fail
+   * - Port-path registers from the mean, SS / FF
+     - 70.1 / 51.1 ps, fail
+   * - RC fit at global route, nets over 20 um within 10%
+     - 66.5% fitted, 13.7% with the kit's values, fail (90% needed)
+
+Every SPEF annotated 100% of the drivers in the flat sessions.
+
 The cure for the overflow has not been run. The next pass should route the
 chain legs on reserved M6 tracks over the partitions, as the plan
 intends, with the pin rows of each partition's south edge spread over the

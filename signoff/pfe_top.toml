@@ -108,7 +108,8 @@ gated_by = ["scan_en"]
 
 [[crossing]]
 scheme = "qualified"
-from = ["*access_write", "*access_addr", "*access_wdata"]
+from = ["u_apb_bridge*hold_write", "u_apb_bridge*hold_addr", "u_apb_bridge*hold_wdata"]
+to = ["access_write", "access_addr", "access_wdata"]
 reason = "held in pclk from before the request rises until its acknowledge is seen, and used in clk only while the synchronized request starts an access"
 
 [[crossing]]
