@@ -117,6 +117,13 @@ Own scripts on the final netlists of P4 and T4:
 
 Every SPEF annotated 100% of the drivers in the flat sessions.
 
+The top's stage correlation (``runs/correlation_pfe_top.rst``) sets the
+stages against a sign-off slack of -0.775 ns that comes from an
+unfinished, unrepaired route, so its proposed margins of 600 ps and more
+are no basis for the frozen margins. They are recorded only to show the
+gap. The sign-off run on this pass ran every check; those that fail stand
+in ``signoff/pending``.
+
 The cure for the overflow has not been run. The next pass should route the
 chain legs on reserved M6 tracks over the partitions, as the plan
 intends, with the pin rows of each partition's south edge spread over the
