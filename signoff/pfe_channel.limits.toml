@@ -25,3 +25,8 @@ uncertainty_ns = [0.008, 0.035]
 [power]
 macro_mw.fakeram7_64x256 = 4.0
 macro_mw.fakeram7_64x28 = 1.0
+
+# outline frozen at RTL freeze: 107.136 x 110.160 um from 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11803

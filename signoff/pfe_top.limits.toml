@@ -64,3 +64,8 @@ load_ff = 4
 [[goal]]
 figure = "bench_push_lines_per_kcycle"
 min = 950
+
+# outline frozen at RTL freeze: a 6:1 strip of 938.736 x 156.330 um with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 146753
