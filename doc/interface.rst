@@ -359,8 +359,8 @@ Ordering rules at one address or resource
      - The read has priority. The half-line write waits one cycle. The
        beats are held in the half's own assembly register, so none is lost
    * - Two partitions requesting one port
-     - Round robin among the requests latched at the port. Order among
-       partitions is otherwise free
+     - Round robin in order of partition number among the requests latched
+       at the port (see Mesh push ports)
    * - A kill between request and grant
      - The grant or drop is still awaited. No flit leaves. The port
        releases the two credits that it reserved when the flit does not
@@ -433,6 +433,13 @@ credits, 16 after reset. A grant reserves two credits. Each
 ``mesh_credit`` pulse returns one. If no flit 0 arrives at the port output
 three cycles after a grant (the line was killed), the two credits are
 released. A port grants only with two or more credits free.
+
+A port grants the requests latched at it in round-robin order of partition
+number. Its search starts at the partition after the one granted last, and
+at partition 0 after a core reset. A request answered with drop leaves the
+starting point where it is. Eight requests latched in one cycle at a port
+that has granted nothing since a core reset are granted in the order 0
+to 7.
 
 A request that has waited ``WAIT_TIMEOUT`` cycles at a port without a grant
 is answered with drop and counted.

@@ -225,12 +225,16 @@ Runs
      - ``rst_n`` alone at 36 ns in mid-traffic with credits owed and beats
        arriving during the reset, an APB read during it and a write at
        once after it, stray beats during and after the walk, then three
-       resets from random traffic.
+       resets from random traffic. Then lines of channels 1 to 4 on ports
+       0 to 3, so that a turn kept through a reset would not start at
+       channel 0, a core reset, and at each port in turn one held line
+       from every channel, all eight released in the same cycle.
      - APB answers an error during the reset, registers take their reset
        values, 16 free credits, stray beats counted only after the reset,
        and the trained streams are predicted exactly after the walk, so the
-       table is clean.
-     - R3, APB access against a core reset
+       table is clean. The eight lines of each port are pushed from
+       channels 0 to 7 in that order.
+     - R3, APB access against a core reset, the round robin after reset
    * - ``apb_reset``
      - Power-on at the minimum lengths, ``presetn`` alone at 40 ns at each
        cycle of a write and a read with traffic running, ``rst_n`` at 36 ns
@@ -268,9 +272,10 @@ Limits
 The bench reads contention only at the pins, so the exact latency and the
 exact outcome of a kill are checked only for lines it can show to be
 uncontended. It checks the tree form of pseudo-LRU, which the Interface
-specification names without defining. The order in which a port
-serves the partitions is free, so the starting point of each port
-arbiter's round robin is not checked. It does not check scan, which the
-scan shift simulation covers, and it does not simulate netlists by itself.
-All twelve runs take about 26 s of wall time on RTL together, and
-about 26,000 cycles at most in one run.
+specification names without defining. The round robin of a port is
+checked only where all eight requests are latched in one cycle after a
+core reset, because elsewhere the pins do not show which requests a port
+held together. It does not check scan, which the scan shift simulation
+covers, and it does not simulate netlists by itself.
+All twelve runs take about 27 s of wall time on RTL together, and
+about 29,000 cycles at most in one run.

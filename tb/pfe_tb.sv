@@ -356,6 +356,8 @@ module pfe_tb;
   int late_write_refusals = 0;
   int late_pushes = 0;
   int contention_reasons [6];
+  int order_port = -1;
+  int order_seen [$];
 
   // memory and demand history
   int version_of [bit [33:0]];
@@ -950,6 +952,9 @@ module pfe_tb;
           pair_address[p] = address;
           pair_channel[p] = channel;
           pair_slice[p] = slice;
+          if (p == order_port) begin
+            order_seen.push_back(channel);
+          end
           line_start(p, address, channel, slice, data, now);
         end
       end
@@ -2736,10 +2741,77 @@ module pfe_tb;
     end
   endtask
 
+  // one held line per listed channel, released together
+  task automatic release_together(int port_of_channel [8], int record_port);
+    int guard;
+    bit loaded;
+    for (int c = 0; c < 8; c++) begin
+      ret_hold[c] = 1;
+      ready_mode[c] = READY_HIGH;
+      beat_gap_percent[c] = 0;
+    end
+    start_runs(1, 4, port_of_channel);
+    for (int c = 0; c < 8; c++) begin
+      if (port_of_channel[c] < 0) begin
+        dmd_mode[c] = DMD_OFF;
+      end
+    end
+    guard = 0;
+    loaded = 0;
+    while (!loaded && guard < 400) begin
+      cycles(10);
+      guard = guard + 10;
+      loaded = 1;
+      for (int c = 0; c < 8; c++) begin
+        if (port_of_channel[c] >= 0 && (sched_queue[c].size() == 0 || sched_queue[c][0].ready_time > cycle)) begin
+          loaded = 0;
+        end
+      end
+    end
+    stop_demands();
+    if (!loaded) begin
+      fail("held lines for a release in one cycle not ready");
+    end
+    cycles(20);
+    order_seen.delete();
+    order_port = record_port;
+    for (int c = 0; c < 8; c++) begin
+      if (port_of_channel[c] >= 0) begin
+        ret_burst[c] = 1;
+        ret_hold[c] = 0;
+      end
+    end
+    cycles(60);
+    order_port = -1;
+  endtask
+
+  task automatic check_round_robin(int port);
+    int ports [8];
+    string order;
+    bit wrong;
+    for (int c = 0; c < 8; c++) begin
+      ports[c] = port;
+    end
+    release_together(ports, port);
+    order = "";
+    wrong = order_seen.size() != 8;
+    foreach (order_seen[i]) begin
+      order = {order, $sformatf(" %0d", order_seen[i])};
+      if (order_seen[i] != i) begin
+        wrong = 1;
+      end
+    end
+    if (wrong) begin
+      fail($sformatf("port %0d granted eight requests of one cycle after a core reset to channels%s", port, order));
+    end
+    drain();
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] value;
     bit error;
     real length;
+    int ports [8];
     power_on(60.0, 60.0);
     write_ok(REG_STREAM, {18'd0, 6'd8, 5'd0, 3'd2});
     write_ok(REG_CTRL, 32'h1);
@@ -2820,6 +2892,22 @@ module pfe_tb;
       check_accounting(0);
     end
     beats_in_reset = 0;
+
+    // round robin after a core reset
+    // lines of channels 1 to 4 first move each port's turn off channel 0, so that a turn kept through
+    // the reset is seen
+    write_ok(REG_STREAM, {18'd0, 6'd11, 5'd0, 3'd1});
+    write_ok(REG_CTRL, 32'h1);
+    ports = '{-1, 0, 1, 2, 3, -1, -1, -1};
+    release_together(ports, -1);
+    drain();
+    core_reset_pulse(36.0);
+    wait_walk();
+    write_ok(REG_STREAM, {18'd0, 6'd11, 5'd0, 3'd1});
+    write_ok(REG_CTRL, 32'h1);
+    for (int p = 0; p < 4; p++) begin
+      check_round_robin(p);
+    end
   endtask
 
   task automatic sweep_core_reset(bit write, int k);
