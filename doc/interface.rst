@@ -477,7 +477,10 @@ wait states while it crosses to the core clock and back, typically five to
 seven ``pclk`` cycles. Unused bits read 0. A write to a read-only register,
 and any access to an unmapped address, completes with ``apb_pslverr`` high
 and has no effect. ``apb_prdata`` is 0 at the end of a write and of every
-transfer answered with ``apb_pslverr``.
+transfer answered with ``apb_pslverr``. It changes only at the ``pclk``
+edge that raises ``apb_pready``, so between transfers and during wait
+states it holds the value with which the last transfer ended. An APB reset
+sets it to 0.
 
 .. list-table::
    :header-rows: 1

@@ -127,7 +127,9 @@ Checks in every run
        out.
    * - ``apb_prdata``
      - Reads 0 at the end of every write and of every transfer answered
-       with ``apb_pslverr``.
+       with ``apb_pslverr``. Sampled at every ``pclk`` edge, it differs from
+       the previous sample only where ``apb_pready`` is seen high, and it is
+       0 at the first edge at which ``presetn`` is seen high again.
    * - Tracker capacity
      - After the traffic of a run has drained, a channel holds exactly 64
        read-aheads while no line returns, so no entry has leaked.

@@ -1552,6 +1552,24 @@ module pfe_tb;
     end
   end
 
+  // apb_prdata between transfers
+  logic [31:0] prdata_seen = '0;
+  bit prdata_known = 0;
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      prdata_known = 0;
+    end else begin
+      if (!prdata_known && apb_prdata !== '0) begin
+        fail($sformatf("apb_prdata %h after an APB reset, before any transfer", apb_prdata));
+      end else if (prdata_known && apb_prdata !== prdata_seen && !apb_pready) begin
+        fail($sformatf("apb_prdata changed from %h to %h without apb_pready", prdata_seen, apb_prdata));
+      end
+      prdata_seen = apb_prdata;
+      prdata_known = 1;
+    end
+  end
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error, output bit aborted);
     apb_request_write = write;
