@@ -359,8 +359,8 @@ Ordering rules at one address or resource
      - The read has priority. The half-line write waits one cycle. The
        beats are held in the half's own assembly register, so none is lost
    * - Two partitions requesting one port
-     - Round robin among the requests latched at the port. Order among
-       partitions is otherwise free
+     - Round robin in order of partition number among the requests latched
+       at the port (see Mesh push ports)
    * - A kill between request and grant
      - The grant or drop is still awaited. No flit leaves. The port
        releases the two credits that it reserved when the flit does not
@@ -434,6 +434,13 @@ credits, 16 after reset. A grant reserves two credits. Each
 three cycles after a grant (the line was killed), the two credits are
 released. A port grants only with two or more credits free.
 
+A port grants the requests latched at it in round-robin order of partition
+number. Its search starts at the partition after the one granted last, and
+at partition 0 after a core reset. A request answered with drop leaves the
+starting point where it is. Eight requests latched in one cycle at a port
+that has granted nothing since a core reset are granted in the order 0
+to 7.
+
 A request that has waited ``WAIT_TIMEOUT`` cycles at a port without a grant
 is answered with drop and counted.
 
@@ -470,7 +477,10 @@ wait states while it crosses to the core clock and back, typically five to
 seven ``pclk`` cycles. Unused bits read 0. A write to a read-only register,
 and any access to an unmapped address, completes with ``apb_pslverr`` high
 and has no effect. ``apb_prdata`` is 0 at the end of a write and of every
-transfer answered with ``apb_pslverr``.
+transfer answered with ``apb_pslverr``. It changes only at the ``pclk``
+edge that raises ``apb_pready``, so between transfers and during wait
+states it holds the value with which the last transfer ended. An APB reset
+sets it to 0.
 
 .. list-table::
    :header-rows: 1
