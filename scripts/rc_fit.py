@@ -15,6 +15,7 @@ TOLERANCE = 0.10
 REQUIRED_SHARE = 0.90
 MIN_NETS = 50
 MIN_LAYER_SHARE = 0.01
+ROBUST_PASSES = 20
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CAP_UNITS = {"FF": 1.0, "PF": 1e3, "NF": 1e6}
@@ -30,7 +31,7 @@ def name_of(text):
 
 
 def read_spef(path):
-    """{net: (wire capacitance fF, summed resistance kOhm)}"""
+    """{net: (wire capacitance fF, summed resistance kOhm, coupling capacitance fF)}"""
     nets = {}
     names = {}
     cap_scale = res_scale = None
@@ -65,8 +66,12 @@ def read_spef(path):
                 except ValueError:
                     raise Failure(f"{where}: the total capacitance {fields[2]} is not a number")
                 net = name_of(names.get(fields[1], fields[1]))
-                nets[net] = [total, 0.0]
+                nets[net] = [total, 0.0, 0.0]
                 section = None
+            elif keyword == "*CAP":
+                if net is None:
+                    raise Failure(f"{where}: *CAP outside a *D_NET")
+                section = "cap"
             elif keyword == "*RES":
                 if net is None:
                     raise Failure(f"{where}: *RES outside a *D_NET")
@@ -80,6 +85,11 @@ def read_spef(path):
                 if len(fields) != 2:
                     raise Failure(f"{where}: cannot read the name map entry {line.strip()}")
                 names[fields[0]] = fields[1]
+            elif section == "cap" and len(fields) == 4:
+                try:
+                    nets[net][2] += float(fields[3]) * cap_scale
+                except ValueError:
+                    raise Failure(f"{where}: cannot read the coupling capacitor {line.strip()}")
             elif section == "res":
                 try:
                     nets[net][1] += float(fields[3]) * res_scale
@@ -106,6 +116,21 @@ def read_table(path):
     return rows
 
 
+def read_terms(text, variable):
+    """The per-net terms, zero where the file has none."""
+    terms = {"coupling_c": {}, "coupling_usage": {}, "pin_c": 0.0}
+    for name in terms:
+        match = re.search(rf"^set {re.escape(variable(name))} (\{{.*\}}|\S+)$", text, re.M)
+        if not match:
+            continue
+        if name == "pin_c":
+            terms[name] = float(match[1])
+        else:
+            fields = match[1].strip("{}").split()
+            terms[name] = {fields[index]: float(fields[index + 1]) for index in range(0, len(fields), 2)}
+    return terms
+
+
 def read_kit(path):
     with open(path) as kit:
         text = kit.read()
@@ -116,53 +141,136 @@ def read_kit(path):
     layers = {layer: (float(r), float(c)) for layer, r, c in re.findall(r"(\S+) \{(\S+) (\S+)\}", layer_match[1])}
     fields = via_match[1].split()
     vias = {fields[index]: float(fields[index + 1]) for index in range(0, len(fields), 2)}
-    return layers, vias
+    terms = read_terms(text, lambda name: f"kit({name})")
+    return layers, vias, terms
 
 
 def read_fragment(path):
     layers = {}
     vias = {}
     with open(path) as fragment:
-        for line in fragment:
-            if match := re.match(r"set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)", line):
-                layers[match[1]] = (float(match[2]), float(match[3]))
-            elif match := re.match(r"set_layer_rc -via (\S+) -resistance (\S+)", line):
-                vias[match[1]] = float(match[2])
+        text = fragment.read()
+    for line in text.splitlines():
+        if match := re.match(r"set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)", line):
+            layers[match[1]] = (float(match[2]), float(match[3]))
+        elif match := re.match(r"set_layer_rc -via (\S+) -resistance (\S+)", line):
+            vias[match[1]] = float(match[2])
     if not layers:
         raise Failure(f"{path} sets no layer rc")
-    return layers, vias
+    return layers, vias, read_terms(text, lambda name: name)
 
 
-def fit(rows, targets, columns):
-    """Non-negative least squares on the relative error, by coordinate descent on the normal equations."""
+def solve(matrix, vector):
+    """Gaussian elimination with partial pivoting."""
+    size = len(vector)
+    augmented = [list(matrix[i]) + [vector[i]] for i in range(size)]
+    for column in range(size):
+        pivot = max(range(column, size), key=lambda row: abs(augmented[row][column]))
+        augmented[column], augmented[pivot] = augmented[pivot], augmented[column]
+        if abs(augmented[column][column]) < 1e-300:
+            raise Failure("the fit's normal equations are singular")
+        for row in range(column + 1, size):
+            factor = augmented[row][column] / augmented[column][column]
+            for index in range(column, size + 1):
+                augmented[row][index] -= factor * augmented[column][index]
+    solution = [0.0] * size
+    for row in reversed(range(size)):
+        rest = sum(augmented[row][index] * solution[index] for index in range(row + 1, size))
+        solution[row] = (augmented[row][size] - rest) / augmented[row][row]
+    return solution
+
+
+def fit(rows, targets, columns, weights=None):
+    """Non-negative least squares on the relative error, by Lawson and Hanson's active set on the normal equations."""
     size = len(columns)
     normal = [[0.0] * size for _ in range(size)]
     right = [0.0] * size
-    for row, target in zip(rows, targets):
-        weight = 1.0 / target ** 2
+    for index, (row, target) in enumerate(zip(rows, targets)):
+        weight = (weights[index] if weights else 1.0) / target ** 2
         values = [row[column] for column in columns]
         for i in range(size):
             right[i] += weight * values[i] * target
             for j in range(size):
                 normal[i][j] += weight * values[i] * values[j]
+    present = [i for i in range(size) if normal[i][i] > 0]
+    # a column and its negative must never be active together, their system would be singular
+    opposite = {i: columns.index(columns[i][:-len(end)] + other) for i in range(size)
+                for end, other in (("_up", "_down"), ("_down", "_up"))
+                if columns[i].endswith(end) and columns[i][:-len(end)] + other in columns}
     solution = [0.0] * size
-    for _ in range(20000):
-        largest_step = 0.0
-        for i in range(size):
-            if normal[i][i] <= 0:
-                continue
-            rest = sum(normal[i][j] * solution[j] for j in range(size) if j != i)
-            value = max(0.0, (right[i] - rest) / normal[i][i])
-            largest_step = max(largest_step, abs(value - solution[i]) / max(abs(value), 1e-12))
-            solution[i] = value
-        if largest_step < 1e-10:
+    active = []
+    for _ in range(10 * size):
+        gradient = [right[i] - sum(normal[i][j] * solution[j] for j in range(size)) for i in range(size)]
+        candidates = [i for i in present if i not in active and opposite.get(i) not in active
+                      and gradient[i] > 1e-12 * max(abs(right[i]), 1e-30)]
+        if not candidates:
             break
-    return {column: solution[index] for index, column in enumerate(columns) if normal[index][index] > 0}
+        active.append(max(candidates, key=lambda i: gradient[i]))
+        while True:
+            trial = [0.0] * size
+            values = solve([[normal[i][j] for j in active] for i in active], [right[i] for i in active])
+            for i, value in zip(active, values):
+                trial[i] = value
+            if all(trial[i] > 0 for i in active):
+                solution = trial
+                break
+            step = min(solution[i] / (solution[i] - trial[i]) for i in active if trial[i] <= 0)
+            solution = [solution[i] + step * (trial[i] - solution[i]) for i in range(size)]
+            active = [i for i in active if solution[i] > 1e-15]
+            for i in range(size):
+                if i not in active:
+                    solution[i] = 0.0
+    return {columns[i]: solution[i] for i in present}
+
+
+def robust_fit(rows, targets, columns):
+    """Least squares reweighted so that a net far outside the tolerance counts little (Cauchy weights)."""
+    weights = None
+    for _ in range(ROBUST_PASSES):
+        solution = fit(rows, targets, columns, weights)
+        errors = [sum(solution.get(column, 0.0) * row[column] for column in columns) / target - 1
+                  for row, target in zip(rows, targets)]
+        weights = [1.0 / (1.0 + (error / TOLERANCE) ** 2) for error in errors]
+    return solution
+
+
+def mean_usage(estimates, nets, layers):
+    usage = {}
+    for layer in layers:
+        length = sum(estimates[net][f"grt_{layer}"] for net in nets)
+        used = sum(estimates[net][f"grt_{layer}"] * estimates[net][f"density_{layer}"] for net in nets)
+        usage[layer] = used / length if length > 0 else 0.0
+    return usage
+
+
+# a correction of either sign is fitted as two non-negative columns
+def model_rows(estimates, nets, layers, usage):
+    rows = []
+    for net in nets:
+        estimate = estimates[net]
+        row = {"pins_up": estimate["pins"], "pins_down": -estimate["pins"]}
+        for layer in layers:
+            length = estimate[f"grt_{layer}"]
+            excess = length * (estimate[f"density_{layer}"] - usage[layer])
+            row.update({f"grt_{layer}": length, f"coupling_{layer}_up": excess, f"coupling_{layer}_down": -excess})
+        rows.append(row)
+    return rows
+
+
+def terms_estimate(estimate, terms):
+    coupling = sum(value * estimate[f"grt_{layer}"] * (estimate[f"density_{layer}"] - terms["coupling_usage"][layer])
+                   for layer, value in terms["coupling_c"].items())
+    return coupling + terms["pin_c"] * estimate["pins"]
 
 
 def share_within(pairs):
     inside = sum(1 for estimate, extracted in pairs if abs(estimate - extracted) <= TOLERANCE * extracted)
     return inside, len(pairs)
+
+
+def quantiles(values):
+    cuts = statistics.quantiles(values, n=10)
+    return [cuts[0], statistics.median(values), cuts[-1]]
 
 
 def digest(path):
@@ -191,13 +299,17 @@ def run_openroad(step, database, out, log, kit, fragment=None):
     print(f"rc_fit: {step} step on {database} took {time.monotonic() - start:.0f} s")
 
 
-def write_fragment(path, source_line, layers, vias, notes):
+def write_fragment(path, source_line, layers, vias, terms, notes):
     lines = [source_line] + notes
     for layer in LAYERS:
         resistance, capacitance = layers[layer]
         lines.append(f"set_layer_rc -layer {layer} -resistance {resistance:.5E} -capacitance {capacitance:.5E}")
     for via, resistance in vias.items():
         lines.append(f"set_layer_rc -via {via} -resistance {resistance:.3E}")
+    lines.append("# per net, fF/um for each unit of gcell usage above the level's mean, and fF per pin")
+    for name in ("coupling_c", "coupling_usage"):
+        lines.append(f"set {name} {{{' '.join(f'{layer} {value:.5E}' for layer, value in terms[name].items())}}}")
+    lines.append(f"set pin_c {terms['pin_c']:.5E}")
     with open(path, "w") as fragment:
         fragment.write("\n".join(lines) + "\n")
 
@@ -211,13 +323,13 @@ def list_table(header, rows):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Fit per-layer wire R and C to extraction and check the global-route estimate.")
+    parser = argparse.ArgumentParser(description="Fit the global-route capacitance estimate to extraction and check it per net.")
     parser.add_argument("--level", required=True, choices=["pfe_channel", "pfe_top"])
     parser.add_argument("--routed", help="routed database (default build/LEVEL/5_2_route.odb)")
     parser.add_argument("--spef", help="its extraction (default build/LEVEL/5_2_route.spef)")
     parser.add_argument("--grt", help="global-route database (default build/LEVEL/5_1_grt.odb)")
     parser.add_argument("--kit", default="build/kit/kit.tcl")
-    parser.add_argument("--rc", help="check these set_layer_rc values instead of fitting")
+    parser.add_argument("--rc", help="check these values instead of fitting")
     parser.add_argument("--run", help="name of the run that built the databases, for the generated files")
     parser.add_argument("--out", help="default build/rcfit/LEVEL")
     args = parser.parse_args()
@@ -239,7 +351,7 @@ def main():
     for path in [routed, grt, args.kit] + ([args.rc] if args.rc else []):
         if not os.path.isfile(path):
             raise Failure(f"{path} does not exist")
-    kit_layers, kit_vias = read_kit(args.kit)
+    kit_layers, kit_vias, kit_terms = read_kit(args.kit)
     os.makedirs(out, exist_ok=True)
 
     run_openroad("routed", routed, f"{out}/routed_nets.tsv", f"{out}/routed.log", args.kit)
@@ -248,7 +360,7 @@ def main():
     if len(missing) > 0.01 * len(routed_nets):
         raise Failure(f"{len(missing)} of {len(routed_nets)} routed nets are not in {spef}, for example {missing[0]}")
 
-    # fit on the long nets that the check counts, on their relative error
+    # only the long nets that the check counts take part
     long_nets = [net for net, row in routed_nets.items()
                  if net in extracted and extracted[net][0] > 0 and sum(row[layer] for layer in LAYERS) > MIN_LENGTH_UM]
     if len(long_nets) < MIN_NETS:
@@ -260,82 +372,142 @@ def main():
     used = [layer for layer in LAYERS if layer_length[layer] >= MIN_LAYER_SHARE * sum(layer_length.values())]
     kept = [layer for layer in LAYERS if layer not in used]
 
+    run_openroad("estimate", grt, f"{out}/grt_lengths.tsv", f"{out}/grt_lengths.log", args.kit)
+    grt_nets = read_table(f"{out}/grt_lengths.tsv")
+    common = [net for net in long_nets if net in grt_nets]
+    if len(common) < 0.95 * len(long_nets):
+        raise Failure(f"{len(long_nets) - len(common)} of {len(long_nets)} long nets of {routed} are not in {grt}")
+    targets = [extracted[net][0] for net in common]
+    usage = mean_usage(grt_nets, common, used)
+    rows = model_rows(grt_nets, common, used, usage)
+    ground_columns = [f"grt_{layer}" for layer in used]
+    term_columns = [f"{name}_{sign}" for name in [f"coupling_{layer}" for layer in used] + ["pins"] for sign in ("up", "down")]
+
+    # per layer alone, as the estimator carries it, for comparison
+    alone = robust_fit(rows, targets, ground_columns)
+    alone_estimates = [sum(alone.get(column, 0.0) * row[column] for column in ground_columns) for row in rows]
+
     if args.rc:
-        fitted_layers, fitted_vias = read_fragment(args.rc)
+        fitted_layers, fitted_vias, fitted_terms = read_fragment(args.rc)
         fragment = args.rc
     else:
-        run_openroad("estimate", grt, f"{out}/grt_lengths.tsv", f"{out}/grt_lengths.log", args.kit)
-        grt_nets = read_table(f"{out}/grt_lengths.tsv")
-        common = [net for net in long_nets if net in grt_nets]
-        grt_rows = [{layer: grt_nets[net][f"grt_{layer}"] for layer in LAYERS} for net in common]
-        grt_caps = [extracted[net][0] for net in common]
-        # capacitance is fitted on the global router's lengths, which the estimate multiplies and which run
-        # longer than the routed wires; the fit on routed wires is only shown
-        capacitance = fit(grt_rows, grt_caps, used)
+        # per layer on the global router's lengths, which the estimator multiplies, then per net the
+        # coupling by the usage of the gcells that the net crosses against the level's mean, and a term per pin
+        capacitance = robust_fit(rows, targets, ground_columns + term_columns)
         wire_capacitance = fit(wire_rows, wire_caps, used)
 
         # OpenRCX gives vias no resistance, so the wire alone is fitted and vias keep the kit's values
         resistive = [net for net in long_nets if extracted[net][1] > 0]
         resistance = fit([routed_nets[net] for net in resistive], [extracted[net][1] for net in resistive], used)
 
-        fitted_layers = {layer: (resistance.get(layer, kit_layers[layer][0]), capacitance.get(layer, kit_layers[layer][1]))
+        fitted_layers = {layer: (resistance.get(layer, kit_layers[layer][0]),
+                                 capacitance.get(f"grt_{layer}", kit_layers[layer][1]))
                          if layer in used else kit_layers[layer] for layer in LAYERS}
         fitted_vias = kit_vias
+        signed = {name: capacitance.get(f"{name}_up", 0.0) - capacitance.get(f"{name}_down", 0.0)
+                  for name in [f"coupling_{layer}" for layer in used] + ["pins"]}
+        fitted_terms = {"coupling_c": {layer: signed[f"coupling_{layer}"] for layer in used},
+                        "coupling_usage": usage, "pin_c": signed["pins"]}
         fragment = f"{out}/layer_rc.tcl"
         label = f" (run {args.run})" if args.run else ""
         source_line = (f"# generated by scripts/rc_fit.py from {spef}{label} at global route on {grt},"
                        f" spef sha256 {digest(spef)}")
         notes = [f"# {' '.join(kept)} carry under {100 * MIN_LAYER_SHARE:g}% of the wire on {args.level}, so they keep the kit's values"] if kept else []
-        write_fragment(fragment, source_line, fitted_layers, fitted_vias, notes)
+        write_fragment(fragment, source_line, fitted_layers, fitted_vias, fitted_terms, notes)
 
+    # the estimator's own figure with each set of values, and the per-net terms on top
     run_openroad("estimate", grt, f"{out}/grt_estimate.tsv", f"{out}/grt_estimate.log", args.kit,
                  fragment=os.path.abspath(fragment))
     estimates = read_table(f"{out}/grt_estimate.tsv")
-    checked = [net for net in long_nets if net in estimates]
-    dropped = len(long_nets) - len(checked)
-    if len(checked) < 0.95 * len(long_nets):
-        raise Failure(f"{dropped} of {len(long_nets)} long nets of {routed} are not in {grt}")
-    kit_inside, total = share_within([(estimates[net]["kit_ff"], extracted[net][0]) for net in checked])
-    fit_inside, _ = share_within([(estimates[net]["fit_ff"], extracted[net][0]) for net in checked])
-    kit_errors = [estimates[net]["kit_ff"] / extracted[net][0] - 1 for net in checked]
-    fit_errors = [estimates[net]["fit_ff"] / extracted[net][0] - 1 for net in checked]
+    checked = [net for net in common if net in estimates]
+    kit_values = {net: estimates[net]["kit_ff"] + terms_estimate(estimates[net], kit_terms) for net in checked}
+    fit_values = {net: estimates[net]["fit_ff"] + terms_estimate(estimates[net], fitted_terms) for net in checked}
+    alone_values = dict(zip(common, alone_estimates))
 
-    # table
+    # extraction's own coupling on a ground fit, the most that the global route's lengths allow
+    grounds = [extracted[net][0] - extracted[net][2] for net in common]
+    bound_columns = ground_columns + ["pins_up", "pins_down"]
+    ground = fit(rows, grounds, bound_columns, [value ** 2 / target ** 2 for target, value in zip(targets, grounds)])
+    bound_values = {net: sum(ground.get(column, 0.0) * row[column] for column in bound_columns) + extracted[net][2]
+                    for net, row in zip(common, rows)}
+
     title = "checked" if args.rc else "fitted"
-    rows = []
+    shares = []
+    for name, values in (("kit", kit_values), ("per layer alone", alone_values), (title, fit_values),
+                         ("bound, with the extracted coupling", bound_values)):
+        inside, total = share_within([(values[net], extracted[net][0]) for net in checked])
+        errors = [values[net] / extracted[net][0] - 1 for net in checked]
+        low, middle, high = quantiles(errors)
+        shares.append((name, inside, total, middle, low, high))
+
+    # per-net diagnosis
+    with open(f"{out}/nets.tsv", "w") as table:
+        table.write("\t".join(["net", "type", "pins", "routed_um", "grt_um", "vias", "extracted_ff", "coupling_ff",
+                               "kit_ff", f"{title}_ff"]) + "\n")
+        for net in checked:
+            row = routed_nets[net]
+            table.write("\t".join([net, row["type"], f"{estimates[net]['pins']:.0f}",
+                                   f"{sum(row[layer] for layer in LAYERS):.2f}",
+                                   f"{sum(estimates[net][f'grt_{layer}'] for layer in LAYERS):.2f}",
+                                   f"{sum(row[f'V{number}'] for number in range(1, 8)):.0f}",
+                                   f"{extracted[net][0]:.4f}", f"{extracted[net][2]:.4f}",
+                                   f"{kit_values[net]:.4f}", f"{fit_values[net]:.4f}"]) + "\n")
+    routed_length = {net: sum(routed_nets[net][layer] for layer in LAYERS) for net in checked}
+    diagnosis = [
+        ("Global-route length / routed length",
+         [sum(estimates[net][f"grt_{layer}"] for layer in LAYERS) / routed_length[net] for net in checked], "{:.3f}"),
+        ("Vias per routed um",
+         [sum(routed_nets[net][f"V{number}"] for number in range(1, 8)) / routed_length[net] for net in checked], "{:.2f}"),
+        ("Coupling share of the extracted C", [extracted[net][2] / extracted[net][0] for net in checked], "{:.2f}"),
+        ("Extracted C per routed um (fF/um)", [extracted[net][0] / routed_length[net] for net in checked], "{:.3f}"),
+    ]
+
+    # tables
+    rows_out = []
     for layer in LAYERS:
         kit_r, kit_c = kit_layers[layer]
         new_r, new_c = fitted_layers[layer]
-        row = [layer, f"{kit_r * 1e3:.1f}", f"{new_r * 1e3:.1f}", f"{kit_c:.4f}", f"{new_c:.4f}"]
+        row = [layer, f"{kit_r * 1e3:.1f}", f"{new_r * 1e3:.1f}", f"{kit_c:.4f}", f"{new_c:.4f}",
+               f"{fitted_terms['coupling_c'][layer]:+.4f}" if layer in fitted_terms["coupling_c"] else "-",
+               f"{fitted_terms['coupling_usage'][layer]:.3f}" if layer in fitted_terms["coupling_usage"] else "-",
+               f"{sum(routed_nets[net][layer] for net in checked):.0f}",
+               f"{sum(estimates[net][f'grt_{layer}'] for net in checked):.0f}"]
         if not args.rc:
             row.append(f"{wire_capacitance[layer]:.4f}" if layer in wire_capacitance else "-")
-        rows.append(row)
-    header = ["Layer", "R kit (ohm/um)", f"R {title}", "C kit (fF/um)", f"C {title}"]
+        rows_out.append(row)
+    header = ["Layer", "R kit (ohm/um)", f"R {title}", "C kit (fF/um)", f"C {title}", "Coupling per usage (fF/um)", "Mean usage",
+              "Routed um", "Global-route um"]
     if not args.rc:
         header.append("C on routed wires")
-    lines = [f"RC fit of {args.level}", "=" * len(f"RC fit of {args.level}"), ""]
+    heading = f"RC fit of {args.level}"
+    lines = [heading, "=" * len(heading), ""]
     lines.append(f"Extraction {spef}, routed database {routed}, estimate at global route on {grt}"
                  f"{f' (run {args.run})' if args.run else ''}. Values from {fragment}.")
     lines.append("")
-    lines += list_table(header, rows)
+    lines += list_table(header, rows_out)
     lines.append("")
-    share_rows = []
-    for name, inside, errors in (("kit", kit_inside, kit_errors), (title, fit_inside, fit_errors)):
-        share_rows.append([name, f"{total}", f"{inside}", f"{100.0 * inside / total:.1f}%",
-                           f"{100 * statistics.median(errors):+.1f}%",
-                           f"{100 * statistics.quantiles(errors, n=20)[0]:+.1f}% / {100 * statistics.quantiles(errors, n=20)[-1]:+.1f}%"])
+    lines.append(f"Each pin adds {fitted_terms['pin_c']:+.4f} fF with the {title} values and {kit_terms['pin_c']:+.4f} fF"
+                 f" with the kit's.")
+    lines.append("")
     lines += list_table(["Values", f"Nets over {MIN_LENGTH_UM:g} um", f"Within {100 * TOLERANCE:g}%", "Share",
-                         "Median error", "5% / 95% error"], share_rows)
+                         "Median error", "10% / 90% error"],
+                        [[name, f"{total}", f"{inside}", f"{100.0 * inside / total:.1f}%", f"{100 * middle:+.1f}%",
+                          f"{100 * low:+.1f}% / {100 * high:+.1f}%"] for name, inside, total, middle, low, high in shares])
     lines.append("")
-    lines.append(f"A net's length is its routed length, and its capacitance excludes pins. "
-                 f"{dropped} long nets of the routed database are missing at global route.")
+    lines += list_table(["Per net", "10%", "Median", "90%"],
+                        [[name] + [form.format(value) for value in quantiles(values)] for name, values, form in diagnosis])
+    lines.append("")
+    lines.append(f"A net's length is its routed length, and its capacitance is the extraction's total to ground and to"
+                 f" other nets, without pins. {len(long_nets) - len(checked)} long nets of the routed database are"
+                 f" missing at global route.")
     if kept and not args.rc:
         lines.append(f"{', '.join(kept)} carry under {100 * MIN_LAYER_SHARE:g}% of the wire and keep the kit's values.")
     with open(f"{out}/rc_fit.rst", "w") as table:
         table.write("\n".join(lines) + "\n")
     print("\n".join(lines))
 
-    share = fit_inside / total
+    inside, total = share_within([(fit_values[net], extracted[net][0]) for net in checked])
+    share = inside / total
     verdict = "pass" if share >= REQUIRED_SHARE else "FAIL"
     print(f"{verdict} {100 * share:.1f}% of {total} nets over {MIN_LENGTH_UM:g} um are within {100 * TOLERANCE:g}%"
           f" with the {title} values, {100 * REQUIRED_SHARE:g}% needed")

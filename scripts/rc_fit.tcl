@@ -108,6 +108,55 @@ proc wire_caps {} {
   return $caps
 }
 
+proc signal_nets_of {names} {
+  return [lmap name $names { $::block findNet $name }]
+}
+
+# usage over capacity of the gcells under a net's guides, per layer; a layer
+# the net does not use reads 0
+proc route_densities {nets} {
+  global layers
+  set grid [$::block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set densities {}
+  foreach net $nets {
+    array unset sums
+    array unset counts
+    foreach guide [$net getGuides] {
+      set layer [$guide getLayer]
+      set name [$layer getName]
+      if {$name ni $layers} continue
+      set box [$guide getBox]
+      set first_x [grid_index $grid_x [$box xMin]]
+      set last_x [grid_index $grid_x [expr {[$box xMax] - 1}]]
+      set first_y [grid_index $grid_y [$box yMin]]
+      set last_y [grid_index $grid_y [expr {[$box yMax] - 1}]]
+      for {set x $first_x} {$x <= $last_x} {incr x} {
+        for {set y $first_y} {$y <= $last_y} {incr y} {
+          set key $name,$x,$y
+          if {![info exists ::gcell_density($key)]} {
+            set capacity [$grid getCapacity $layer $x $y]
+            set ::gcell_density($key) [expr {$capacity > 0 ? min(1.0, [$grid getUsage $layer $x $y] / double($capacity)) : 0.0}]
+          }
+          incr counts($name)
+          set sums($name) [expr {[info exists sums($name)] ? $sums($name) + $::gcell_density($key) : $::gcell_density($key)}]
+        }
+      }
+    }
+    set density [dict create]
+    foreach layer $layers {
+      dict set density $layer [expr {[info exists counts($layer)] ? $sums($layer) / $counts($layer) : 0.0}]
+    }
+    lappend densities $density
+  }
+  return $densities
+}
+
+proc grid_index {lines coordinate} {
+  return [expr {max(0, [lsearch -sorted -integer -bisect $lines $coordinate])}]
+}
+
 # global-route estimate with the kit's values, with FRAGMENT's, and the
 # estimator's own length per layer
 proc dump_estimate {file} {
@@ -138,6 +187,15 @@ proc dump_estimate {file} {
 
   set_kit_rc
   set estimates [list [wire_caps]]
+
+  # sink and driver pins, and the global route's usage along each net
+  lappend estimates [lmap net [signal_nets_of $names] { expr {[llength [$net getITerms]] + [llength [$net getBTerms]]} }]
+  lappend columns pins
+  set densities [route_densities [signal_nets_of $names]]
+  foreach layer $layers {
+    lappend estimates [lmap density $densities { dict get $density $layer }]
+    lappend columns density_$layer
+  }
 
   # a layer's capacitance of 1 fF/um makes the estimate its length in um
   foreach layer $layers {
