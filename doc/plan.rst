@@ -468,6 +468,31 @@ leg (see Port budgets). A global route of the top that reports the overflow
 at each cut, the middle cut first, is required before the outline is
 frozen.
 
+Parasitic estimate
+------------------
+
+Timing before detailed route uses the estimate from the global route. For
+every net longer than 20 um, the estimated capacitance must lie within 10%
+of the extracted capacitance of the routed net for at least 90% of the nets.
+The extracted value is the net's total to ground plus its coupling to other
+nets, without pins, because sign-off grounds the coupling capacitors at full
+value.
+
+The estimate is built from three parts, fitted together per level:
+
+* a capacitance per um on each layer, applied by the estimator to the global
+  route's lengths,
+* a coupling term per net on each layer, in proportion to the net's length
+  on that layer and to how far the usage of the gcells under its guides lies
+  above the level's mean usage,
+* a term per pin, which corrects the global route's stub at each pin.
+
+Coupling is 60% of a net's capacitance on the partition at the median and
+depends on the tracks beside the net, which are only known after detailed
+route. With the extracted coupling in place of the estimated one and a fitted
+ground part, 89.6% of the partition's nets lie within 10% (run P4), so the
+requirement is not met from the global route alone on that run.
+
 Port budgets
 ------------
 
