@@ -112,8 +112,8 @@ proc signal_nets_of {names} {
   return [lmap name $names { $::block findNet $name }]
 }
 
-# usage over capacity of the gcells under a net's guides, per layer; a layer
-# the net does not use reads 0
+# mean usage over capacity of the gcells under a net's guides on each layer,
+# 0 on a layer without guides
 proc route_densities {nets} {
   global layers
   set grid [$::block getGCellGrid]
