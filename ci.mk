@@ -51,6 +51,8 @@ ci-rc-fit:
 	@mkdir -p build/ci
 	! python3 scripts/rc_fit.py --level pfe_channel --spef tests/cases/rc_fit_bad.spef > build/ci/rc_fit_bad.log 2>&1
 	grep -q "FAIL tests/cases/rc_fit_bad.spef line 37" build/ci/rc_fit_bad.log
+	! python3 scripts/rc_fit.py --level pfe_channel --spef tests/cases/rc_fit_bad_coupling.spef > build/ci/rc_fit_bad_coupling.log 2>&1
+	grep -q "FAIL tests/cases/rc_fit_bad_coupling.spef line 34" build/ci/rc_fit_bad_coupling.log
 	! python3 scripts/rc_fit.py --level pfe_channel --spef tests/cases/rc_fit_small.spef --routed tests/cases/rc_fit_missing.odb \
 	  > build/ci/rc_fit_missing.log 2>&1
 	grep -q "rc_fit: 3 nets in tests/cases/rc_fit_small.spef" build/ci/rc_fit_missing.log
