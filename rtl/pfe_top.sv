@@ -46,6 +46,7 @@ module pfe_top
   logic                                           apb_reset_n;
   logic                                           core_reset_pclk_n;
   logic [CHANNELS-1:0][SCAN_CHAINS-1:0]           channel_scan_out;
+  logic [CHANNELS-1:1][SCAN_CHAINS-1:0]           scan_lockup;
   logic [CHANNELS-1:0]                            req_valid;
   logic [CHANNELS-1:0][PORT_W-1:0]                req_port;
   logic [CHANNELS-1:0][SLICE_W-1:0]               req_slice;
@@ -86,6 +87,15 @@ module pfe_top
 
   // the flow stitches the scan chains
   assign scan_out = '0;
+
+  // lockup latches between partitions
+  // each hand-over holds the previous partition's scan output through the high phase of clk, so that a later
+  // clock at the next partition cannot take it a cycle early
+  always_latch begin
+    if (!clk) begin
+      scan_lockup <= channel_scan_out[CHANNELS-2:0];
+    end
+  end
 
   pfe_reset_ctrl u_reset_ctrl (
     .clk(clk),
@@ -141,7 +151,7 @@ module pfe_top
     .clk(clk),
     .rst_n(channel_reset_n[1]),
     .scan_en(scan_en),
-    .scan_in(channel_scan_out[0]),
+    .scan_in(scan_lockup[1]),
     .scan_out(channel_scan_out[1]),
     .sch_dmd_valid(sch_dmd_valid[1]),
     .sch_dmd_ready(sch_dmd_ready[1]),
@@ -177,7 +187,7 @@ module pfe_top
     .clk(clk),
     .rst_n(channel_reset_n[2]),
     .scan_en(scan_en),
-    .scan_in(channel_scan_out[1]),
+    .scan_in(scan_lockup[2]),
     .scan_out(channel_scan_out[2]),
     .sch_dmd_valid(sch_dmd_valid[2]),
     .sch_dmd_ready(sch_dmd_ready[2]),
@@ -213,7 +223,7 @@ module pfe_top
     .clk(clk),
     .rst_n(channel_reset_n[3]),
     .scan_en(scan_en),
-    .scan_in(channel_scan_out[2]),
+    .scan_in(scan_lockup[3]),
     .scan_out(channel_scan_out[3]),
     .sch_dmd_valid(sch_dmd_valid[3]),
     .sch_dmd_ready(sch_dmd_ready[3]),
@@ -249,7 +259,7 @@ module pfe_top
     .clk(clk),
     .rst_n(channel_reset_n[4]),
     .scan_en(scan_en),
-    .scan_in(channel_scan_out[3]),
+    .scan_in(scan_lockup[4]),
     .scan_out(channel_scan_out[4]),
     .sch_dmd_valid(sch_dmd_valid[4]),
     .sch_dmd_ready(sch_dmd_ready[4]),
@@ -285,7 +295,7 @@ module pfe_top
     .clk(clk),
     .rst_n(channel_reset_n[5]),
     .scan_en(scan_en),
-    .scan_in(channel_scan_out[4]),
+    .scan_in(scan_lockup[5]),
     .scan_out(channel_scan_out[5]),
     .sch_dmd_valid(sch_dmd_valid[5]),
     .sch_dmd_ready(sch_dmd_ready[5]),
@@ -321,7 +331,7 @@ module pfe_top
     .clk(clk),
     .rst_n(channel_reset_n[6]),
     .scan_en(scan_en),
-    .scan_in(channel_scan_out[5]),
+    .scan_in(scan_lockup[6]),
     .scan_out(channel_scan_out[6]),
     .sch_dmd_valid(sch_dmd_valid[6]),
     .sch_dmd_ready(sch_dmd_ready[6]),
@@ -357,7 +367,7 @@ module pfe_top
     .clk(clk),
     .rst_n(channel_reset_n[7]),
     .scan_en(scan_en),
-    .scan_in(channel_scan_out[6]),
+    .scan_in(scan_lockup[7]),
     .scan_out(channel_scan_out[7]),
     .sch_dmd_valid(sch_dmd_valid[7]),
     .sch_dmd_ready(sch_dmd_ready[7]),

@@ -119,8 +119,8 @@ reason = "held in clk from the access until the next request, and taken into pcl
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*"]
-reason = "DLLx1 lockup latches that the top's scan stitch places after each partition's chain, where the chain passes to the next partition or to the band"
+names = ["scan_lockup*"]
+reason = "DLLx1 lockup latches on the scan hand-overs, open while clk is low. The RTL has scan_lockup between partitions, and the stitch adds scan_lockup_CHAIN_7 where each chain leaves partition 7 for the band"
 
 [[allow]]
 what = "unread_input"

@@ -75,16 +75,39 @@ proc column_order {flops column_width westward} {
 # the latch holds the data through the high phase, so a later clock at the next level cannot take it a cycle early
 set lockup_master [[ord::get_db] findMaster $scan_lockup_cell]
 set lockups 0
+
+# synthesis maps the rtl's latches in the flop vt, and they take the cell of the added ones here
+proc place_lockup {inst x y} {
+  $inst swapMaster $::lockup_master
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
 proc add_lockup {name clock_net data_net x y} {
   set inst [odb::dbInst_create $::block $::lockup_master $name]
   [$inst findITerm D] connect $data_net
   [$inst findITerm CLK] connect $clock_net
   set output [odb::dbNet_create $::block ${name}_q]
   [$inst findITerm Q] connect $output
-  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-  $inst setPlacementStatus PLACED
+  place_lockup $inst $x $y
   incr ::lockups
   return $output
+}
+
+# the rtl has a lockup latch on each hand-over between partitions, which the stitch takes as it is
+set rtl_lockups 0
+proc rtl_lockup {iterm data_net clock_net} {
+  set driver ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} { set driver [$other getInst] }
+  }
+  if {$driver eq "" || ![string match DLL* [[$driver getMaster] getName]] ||
+      [[$driver findITerm D] getNet] ne $data_net || [[$driver findITerm CLK] getNet] ne $clock_net} {
+    flow_error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not fed by a lockup latch on clk from the partition before"
+    return ""
+  }
+  incr ::rtl_lockups
+  return $driver
 }
 
 proc scan_net {iterm name} {
@@ -131,9 +154,10 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     set output [scan_net [$inst findITerm "scan_out\[$chain\]"] "channel_scan_out_${index}_$chain"]
     if {$index < [llength $channels] - 1} {
       set next [[lindex $channels [expr {$index + 1}]] findITerm "scan_in\[$chain\]"]
+      set lockup [rtl_lockup $next $output [dict get $clock_nets clk]]
+      if {$lockup eq ""} continue
       set x [expr {([$box xMax] + [[[$next getInst] getBBox] xMin]) / 2.0 / $dbu}]
-      $next disconnect
-      $next connect [add_lockup scan_lockup_${chain}_$index [dict get $clock_nets clk] $output $x [expr {$channel_top + 0.3}]]
+      place_lockup $lockup $x [expr {$channel_top + 0.3}]
     } else {
       set previous [add_lockup scan_lockup_${chain}_$index [dict get $clock_nets clk] $output \
         [expr {[$box xMax] / double($dbu) - 2.0}] [expr {$band_top - 1.0}]]
@@ -157,5 +181,5 @@ set previous [link_flops $previous $order]
 set port [$block findBTerm "$scan_out_port\[$core_chains\]"]
 drive_scan_out $port $previous
 lappend lengths [llength $order]
-puts "scan: $lockups lockup latches, [llength [dict get $clock_flops clk]] clk and [llength $order] pclk flops in the band"
+puts "scan: $rtl_lockups lockup latches from the rtl placed, $lockups added, [llength [dict get $clock_flops clk]] clk and [llength $order] pclk flops in the band"
 stop_on_errors place
