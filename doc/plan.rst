@@ -734,10 +734,18 @@ the west edge to ``scan_out`` on the east edge, chain j in the j-th eighth
 of the partition's height. Top chain j (0 to 7) enters at ``scan_in[j]``,
 crosses partitions 0 to 7 on their chain j and returns west through the
 top's ``clk`` flops in the band to ``scan_out[j]``. Chain 8 holds the
-``pclk`` flops. A lockup latch (DLLx1) ends each partition chain, so each
-hand-over from a partition to its neighbour or to the band has one. With
-about 4,200 flops per partition and 4,600 ``clk`` flops in the band, a top
-chain holds about 4,800 flops and takes about 48 us to load at 100 MHz.
+``pclk`` flops. With about 4,200 flops per partition and 4,600 ``clk``
+flops in the band, a top chain holds about 4,800 flops and takes about
+48 us to load at 100 MHz.
+
+Each hand-over from a partition to its neighbour or to the band passes
+through a lockup latch (DLLx1), which is open while ``clk`` is low. The 56
+latches between partitions are part of the top RTL (``scan_lockup``), so
+the synthesized and final netlists feed every partition input alike and
+the equivalence proof needs no exception for them. The stitch takes these
+latches as synthesized, moves each to the strip rows above its channel and
+adds only the eight latches where the chains leave partition 7 for the
+band.
 
 Size
 ----
