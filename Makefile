@@ -139,6 +139,8 @@ build/%/7_abstract.done: build/%/.abstract.sum
 	cp constraints/$*.sdc build/$*/views/$*.sdc
 	@touch $@
 
+include flow/views.mk
+
 model:
 	$(MAKE) -C model
 
