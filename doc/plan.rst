@@ -742,39 +742,91 @@ chain holds about 4,800 flops and takes about 48 us to load at 100 MHz.
 Size
 ----
 
+The sizes below were measured with ``TRACKER_ENTRIES`` at its maximum of
+64. No logic was added or removed to reach a size. The first estimate of
+this plan allowed about 24,000 cells for a partition after repair and the
+clock tree, and 20,000 to 26,000 for the top.
+
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Estimate
-   * - Tracker, 64 entries
-     - about 2,600 flops and 5,500 gates
-   * - Detector, queue and tap
-     - about 4,000 cells
-   * - Buffer assembly (512 flops), flit register and scheduler
-     - about 3,300 cells
-   * - Partition after repair and clock tree
-     - about 24,000 cells
-   * - Top chain gates, 4 x 297 x 8 AO21 and 4 x 297 port gates
-     - about 10,700 cells
-   * - Top chain repeaters, at most one per bit on the 24 segments between
-       stages
-     - 2,000 to 8,000 cells
-   * - Top port registers, arbiters, buckets, throttles, registers, APB and
-       reset
-     - about 7,300 cells, with about 4,700 flops
-   * - Top
-     - 20,000 to 26,000 cells
+   * - Level
+     - Synthesized
+     - Routed
+     - Run
+   * - ``pfe_channel``
+     - 15,288 cells and 6 SRAMs
+     - 19,606 cells
+     - P4
+   * - ``pfe_top``
+     - 40,095 cells, partitions not counted
+     - not measured yet, since run T4 is a first pass that did not route
+       cleanly
+     - T4
 
-The last top item is the least certain, because its 60 event and drop
-counters alone hold 1,920 flops and their incrementers. It may come to
-about 9,500 cells, which would put the top at 22,000 to 28,000. The units
-of a partition add up to about 15,400 cells. The other 8,600 are allowed
-for timing repair, hold buffers, the clock tree and the logic between
-units. ``TRACKER_ENTRIES`` is set at the first synthesis, within 32
-to 64, to the value that gives nearest to 24,000 placed cells per
-partition. A change from 64 is a change of the Interface specification,
-section Push tracker.
+The partition came in under its estimate, so its outline is set by the
+measured area (see Partition floorplan). The top came to about 14,000
+cells over the upper end of its estimate, mostly in the counters, the
+arbiters and the tie cells of the stages. The top is synthesized flat except for the eight crossbar stages, so the
+table below counts its cells by unit from the synthesized netlist of run
+T4, with every register and clock gate taken by its name and other logic
+by the unit of its loads, or of its drivers where the loads lie in several
+units. It is written by ``scripts/cells_by_unit.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+   * - Stages
+     - 14,312
+     - 0
+   * - Port gates
+     - 1,180
+     - 0
+   * - Repeaters
+     - 2,864
+     - 0
+   * - Port registers
+     - 2,360
+     - 1,180
+   * - Arbiters
+     - 6,623
+     - 1,116
+   * - Buckets
+     - 1,560
+     - 232
+   * - Counters
+     - 8,115
+     - 2,016
+   * - Registers
+     - 1,158
+     - 700
+   * - APB
+     - 1,867
+     - 158
+   * - Reset
+     - 18
+     - 10
+   * - Between units
+     - 38
+     - 0
+   * - Top
+     - 40,095
+     - 5,412
+
+The stages hold 2,400 tie cells, which keep the open ends of the chains
+and the stage numbers at constant values, and 8 x 1,489 gates. The
+repeaters are the buffers that synthesis placed, 1,832 of them in the
+stages, where each flit bit fans out to the four ports. The port gates are
+the 1,180 gates that merge the two legs of each chain ahead of the port
+registers, and the port registers include the inverters behind their
+flops. The arbiters include the slice throttles. The counters are the 60
+event and drop counters of 32 bits with the event pipeline, so they carry
+2,016 flops and their incrementers. Reset counts the synchronizers and the
+reset pipeline. The 38 cells between units feed several units or only the
+partitions.
 
 Floorplan and scan targets
 --------------------------
