@@ -47,10 +47,13 @@ set clock_pin_layer M6
 set mesh_pin_tracks 3
 
 # power grid
-set bump_pitch 100.0
-set bump_x {VDD 18.0 VSS 68.0}
-set bump_y {41.0 123.0}
-set bump_columns 10
+set bump_pitch 50.0
+set bump_x {VDD 20.0 VSS 45.0}
+set bump_y {28.0 78.0 128.0}
+set bump_columns 19
+set bump_width 16.0
+set mesh_width 1.5
+set mesh_pitch 5.0
 
 # placement
 # a smaller step than the default 1.04, since the strip's placement once
