@@ -96,10 +96,11 @@ Power
 -----
 
 The partitions route M1 to M5 and have their supply pins on M5. The top
-routes signals on M1 to M7, joins the partitions from M6 straps and carries
-its mesh on M8 (horizontal) and M9 (vertical). The mesh is fed at the
-chip's bump sites, an array of VDD and VSS bumps over the strip, 50 um
-apart in x in two rows, on M9.
+routes signals on M1 to M7 and carries a mesh on M8 (horizontal) and M9
+(vertical), in which VDD and VSS straps 1.5 um wide take turns every
+2.5 um on both layers. The mesh is fed at the chip's bumps, 16 um pads in
+three rows over the strip, with VDD and VSS columns taking turns every
+25 um, so the bumps of one net are 50 um apart in x and in y.
 
 .. list-table::
    :header-rows: 1
@@ -107,22 +108,25 @@ apart in x in two rows, on M9.
    * - Net
      - x (um)
      - y (um)
-     - Sites
+     - Bumps
    * - ``VDD``
-     - 18 + 100j, j = 0 to 9
-     - 41 and 123
-     - 20
+     - 20 + 50j, j = 0 to 18
+     - 28, 78 and 128
+     - 57
    * - ``VSS``
-     - 68 + 100j, j = 0 to 9
-     - 41 and 123
-     - 20
+     - 45 + 50j, j = 0 to 17
+     - 28, 78 and 128
+     - 54
 
-Coordinates are taken from the lower-left corner of the block in R0. One M9
-strap of the site's net runs through every site, so the sign-off's power
-sources are the sites themselves, each given as layer M9 with its x and y.
-In MY and R180 the sites mirror about x = 493 um, and the VDD and VSS
-columns change places. In MX the two rows mirror about y = 82 um onto each
-other.
+Coordinates are the centres of the pads from the lower-left corner of the
+block in R0. A VDD strap of each mesh layer runs through the centre of
+every VDD bump, and each VSS bump lies midway between two VSS straps in x
+and in y. The sign-off's power sources are the crossings of the net's M8
+and M9 straps whose centres lie under a pad, nine for a VDD bump and
+sixteen for a VSS bump, each given as layer M9 with its x and y. The
+floorplan writes them with the grid as a ``[power]`` table that the
+sign-off configuration can include. In MY the bumps mirror about
+x = 469.368 um, and in MX about y = 78.165 um.
 
 The static drop limit of 3% of the supply, from the bump sites inward, is
 shared as 2.0% for the top grid and 1.0% for a partition. The drop in the

@@ -698,6 +698,23 @@ a partition. Macro power for the analysis is 4 mW per 64x256 and 1 mW per
 64x28 at full rate, so 12 mW per partition and 96 mW for the strip. The
 logic power comes from the bench's workload run.
 
+The top's share is 14 mV at 0.70 V. The sign-off counts each partition at
+the 30.25 mW of its own run, so a partition draws 43.2 mA on each net
+through its 20 pins of that net, 2.16 mA a pin. The strip draws 0.26 W,
+which is 0.37 A on each net and about 6.5 mA a bump. The M8 and M9 mesh
+carries power only, so its straps take 60% of both layers and a bump's
+current spreads within a few microns of its pad.
+
+The drop analysis draws a partition's current at the middle of each pin.
+A single M5 to M6 crossing there has two V5 cuts (5.9 ohm) and would drop
+12.7 mV on its own, so the partition grid puts three more M6 pairs at
+mid-height, which gives every pin four crossings of its net within 1.5 um
+of its middle. An M7 strap runs along each pin, so that V6 lands on every
+crossing and the current need not run along M6. The rest of the pin's height is
+held by M6 pairs every 6.48 um, which together with the mid-height pairs
+block 14.9% of the M6 tracks over the south 60 um of a partition, where the
+crossbar legs run.
+
 .. list-table::
    :header-rows: 1
 
@@ -712,14 +729,20 @@ logic power comes from the bench's workload run.
      - none
    * - M5
      - straps, which are the supply pins
-     - straps in the band
+     - straps in the band, the channels and the north strip
    * - M6
      - none
-     - straps over the whole strip, 0.288 um at 4.32 um, onto the partition
-       pins
+     - straps 0.288 um wide at 4.32 um outside the partitions, and over a
+       partition VDD and VSS pairs 0.072 um apart every 6.48 um with three
+       more pairs at 0.8 um at mid-height
+   * - M7
+     - none
+     - straps 0.544 um wide at 10.8 um outside the partitions, and over a
+       partition a 0.288 um strap along every pin
    * - M8, M9
      - none
-     - mesh fed at the bump sites of the Integration notes, section Power
+     - straps 1.5 um wide, VDD and VSS in turn every 2.5 um, fed at the
+       bumps of the Integration notes, section Power
 
 Scan
 ----
