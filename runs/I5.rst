@@ -5,8 +5,15 @@ Run I5 redesigned the top grid and the bump plan after run T4 failed the
 static drop check. It was analysed on the final database of run T4 with
 its grid taken out and built again by the new ``pdn.tcl``, since the drop
 analysis reads only the supply wires and the instances' power. The
-committed flow was then run through ``make floorplan-pfe_top`` on the views
-of run P4, which built the same grid and wrote the same sources.
+committed flow was then run through ``make floorplan-pfe_top`` and
+``make place-pfe_top`` on the views of run P4. The floorplan built the same
+grid and wrote the same sources, and placement on it reads as in run T4:
+
+.. code-block:: text
+
+   place: setup_slack_ss_ns -0.090
+   place: hold_slack_ss_ns 0.018
+   place: hold_slack_ff_ns 0.002
 
 Cause
 -----
@@ -144,7 +151,7 @@ red above 14 mV. The black squares are the sources.
 Open
 ----
 
-The grid has not been through placement, routing and a full sign-off. The
+The grid has not been through clock tree, routing and a full sign-off. The
 router has yet to see the M7 strap along every pin and the mid-height M6
 pairs, and the database used here keeps the signal wires of T4, which
 overlap the new straps, so it serves the drop analysis only. The kit's DRC
