@@ -52,13 +52,19 @@ set_input_delay {*}$core_reference -min 0 $sch_inputs
 set_output_delay {*}$core_reference -max [expr {0.45 * $core_period}] $sch_outputs
 set_output_delay {*}$core_reference -min 0 $sch_outputs
 
-# crossbar, tokens, events, configuration and the pipelined reset
-set top_inputs [get_ports -filter "direction == input" {xbar_* bw_* cfg_* rst_n}]
+# crossbar requests, tokens and events to the band
 set top_outputs [get_ports -filter "direction == output" {xbar_* bw_* evt_*}]
-set_input_delay {*}$core_reference -max [expr {0.85 * $core_period}] $top_inputs
-set_input_delay {*}$core_reference -min 0 $top_inputs
 set_output_delay {*}$core_reference -max [expr {0.80 * $core_period}] $top_outputs
 set_output_delay {*}$core_reference -min 0 $top_outputs
+
+# grants, tokens, configuration and the pipelined reset from the band
+# the top holds every one of these at least 30 ps after the mean clock at ff, so the partition needs no hold
+# buffers on them, and the tokens come from the bucket under the partition, so they keep half the period
+foreach {pattern share} {xbar_grant_* 0.85 bw_* 0.50 cfg_* 0.85 rst_n 0.85} {
+  set ports [get_ports -filter "direction == input" $pattern]
+  set_input_delay {*}$core_reference -max [expr {$share * $core_period}] $ports
+  set_input_delay {*}$core_reference -min 30 $ports
+}
 
 # scan chains
 set_input_delay {*}$core_reference -max [expr {0.50 * $core_period}] [get_ports scan_in*]

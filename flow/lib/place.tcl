@@ -14,11 +14,18 @@ puts "scan: $swapped flops swapped to SDFH"
 read_constraints
 stop_on_errors place
 
+# cells that the level places by script, held through global placement and legalized with the rest after it
+set scripted_cells {}
+if {[info exists scripted_place]} {
+  source $scripted_place
+}
+
 # global placement
 if {![info exists global_place_options]} {
   set global_place_options {}
 }
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1 {*}$global_place_options
+foreach inst $scripted_cells { $inst setPlacementStatus PLACED }
 
 # chains by location
 if {[info exists scan_stitch_script]} {
@@ -31,14 +38,14 @@ puts "scan: [llength $lengths] chains of [join $lengths {, }] flops"
 # electrical repair and legalization
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $slew_margin
 
 # the scan enable is constant under the func constraints, which repair then
 # skips, so its buffer tree is built under the shift constraints
 set ::SIGNOFF_MODE shift
 unset_case_analysis [get_ports $scan_enable]
 read_constraints
-repair_design
+repair_design -slew_margin $slew_margin
 set ::SIGNOFF_MODE func
 read_constraints
 set_placement_padding -global -left 1 -right 1

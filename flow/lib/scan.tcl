@@ -107,3 +107,66 @@ proc scan_stitch {chains scan_in scan_out column_width} {
   }
   return $lengths
 }
+
+# a chain's flops in shift order, through any buffers that repair put on the way
+proc scan_chain_flops {block scan_in chain} {
+  set net [[$block findBTerm "$scan_in\[$chain\]"] getNet]
+  set flops {}
+  while {$net ne "NULL"} {
+    set next NULL
+    set pending [list $net]
+    while {[llength $pending] && $next eq "NULL"} {
+      set pending [lassign $pending current]
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+          set next $inst
+          break
+        }
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+          }
+        }
+      }
+    }
+    if {$next eq "NULL" || $next in $flops} break
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
+  }
+  return $flops
+}
+
+# inside each window of a chain the flops go latest clock first, so that a shift edge reaches the capturing flop
+# no later than the launching one and the short QN to SI hops need fewer hold buffers; the ends stay in place
+proc scan_order_by_clock {chains scan_in window} {
+  set block [ord::get_db_block]
+  set moved 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set flops [scan_chain_flops $block $scan_in $chain]
+    set count [llength $flops]
+    if {$count < 4} continue
+    set order [list [lindex $flops 0]]
+    for {set first 1} {$first < $count - 1} {incr first $window} {
+      set last [expr {min($first + $window, $count - 1) - 1}]
+      set members {}
+      foreach inst [lrange $flops $first $last] {
+        set pin [get_pins [$inst getName]/CLK]
+        lappend members [list $inst [get_property $pin arrival_min_rise]]
+      }
+      foreach member [lsort -real -decreasing -index 1 $members] { lappend order [lindex $member 0] }
+    }
+    lappend order [lindex $flops end]
+    for {set index 1} {$index < $count} {incr index} {
+      set inst [lindex $order $index]
+      set before [lindex $order [expr {$index - 1}]]
+      if {$before eq [lindex $flops [expr {[lsearch -exact $flops $inst] - 1}]]} continue
+      set input [$inst findITerm SI]
+      $input disconnect
+      $input connect [[$before findITerm QN] getNet]
+      incr moved
+    }
+  }
+  return $moved
+}

@@ -45,7 +45,8 @@ set core_bottom [microns [$core yMin]]
 set core_right [microns [$core xMax]]
 set core_top [microns [$core yMax]]
 
-# macros: buffer halves in the south corners, stream table ways up the west edge
+# macros: buffer halves lifted off the south corners, stream table ways above the west one
+# the band under them carries the flit register's wiring to the south pins, which then cover the whole edge
 # the sram pins sit on M4 at a 48 nm pitch from the macro origin, so every origin is put on the M4 track grid
 set m4_pitch 0.048
 proc macros_of {master_name} {
@@ -61,7 +62,7 @@ if {[llength $buffer_rams] != 2 || [llength $table_rams] != 4} {
   error "expected 2 fakeram7_64x256 and 4 fakeram7_64x28, found [llength $buffer_rams] and [llength $table_rams]"
 }
 
-set ram_bottom [round_up $core_bottom $m4_pitch]
+set ram_bottom [round_up [expr {$core_bottom + $buffer_lift}] $m4_pitch]
 set west_ram [lindex $buffer_rams 0]
 set east_ram [lindex $buffer_rams 1]
 set buffer_width [microns [[$west_ram getMaster] getWidth]]
@@ -99,8 +100,8 @@ proc soft_blockage {x1 y1 x2 y2} {
 set west_pins [expr {$core_left + $buffer_width + $macro_keepout}]
 set east_pins [expr {$core_right - $buffer_width - $macro_keepout}]
 set table_pins [expr {$core_left + $table_width + $macro_keepout}]
-soft_blockage $west_pins $core_bottom [expr {$west_pins + $buffer_strip}] [expr {$ram_bottom + $buffer_height}]
-soft_blockage [expr {$east_pins - $buffer_strip}] $core_bottom $east_pins [expr {$ram_bottom + $buffer_height}]
+soft_blockage $west_pins $ram_bottom [expr {$west_pins + $buffer_strip}] [expr {$ram_bottom + $buffer_height}]
+soft_blockage [expr {$east_pins - $buffer_strip}] $ram_bottom $east_pins [expr {$ram_bottom + $buffer_height}]
 soft_blockage $table_pins [expr {$ram_bottom + $buffer_height + $macro_keepout}] [expr {$table_pins + $buffer_strip}] $table_top
 
 # pins, spread evenly on their edge in bit order, each on a routing track
@@ -150,7 +151,7 @@ foreach group $north_groups {
   set north_start $north_end
 }
 
-# south: the clock in the middle of the edge, requests and the lower flit bits west of it
+# south: the clock in the middle of the edge, requests and the lower flit bits west of it, the rest east
 set clock_x [expr {$die_width / 2}]
 spread_pins $clock_port bottom [expr {$clock_x - 0.1}] [expr {$clock_x + 0.1}] $pin_layer_vertical
 set south_pins {}
@@ -158,8 +159,8 @@ foreach pattern {cfg_* bw_* rst_n scan_en xbar_req_* xbar_grant_* xbar_flit_vali
   set south_pins [concat $south_pins [port_names $pattern]]
 }
 set half [expr {[llength $south_pins] / 2}]
-spread_pins [lrange $south_pins 0 [expr {$half - 1}]] bottom $west_pins [expr {$clock_x - 0.5}] $pin_layer_vertical
-spread_pins [lrange $south_pins $half end] bottom [expr {$clock_x + 0.5}] $east_pins $pin_layer_vertical
+spread_pins [lrange $south_pins 0 [expr {$half - 1}]] bottom [expr {$core_left + $south_pin_inset}] [expr {$clock_x - 0.5}] $pin_layer_vertical
+spread_pins [lrange $south_pins $half end] bottom [expr {$clock_x + 0.5}] [expr {$core_right - $south_pin_inset}] $pin_layer_vertical
 
 # west and east: scan chain ends above the macros, chain 0 lowest
 set scan_bottom [expr {$table_top + $macro_keepout + 2.0}]

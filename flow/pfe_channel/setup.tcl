@@ -30,9 +30,14 @@ set max_layer M5
 set clock_min_layer M4
 set pin_layer_vertical M3
 set pin_layer_horizontal M4
+# um of rows under the 64x256 srams for the flit register's wiring to the south pins
+set buffer_lift 20.0
+set south_pin_inset 2.0
 
 # placement
 set place_density 0.62
+# percent below the slew limit that repair aims at, since routed wires come out slower than the estimate
+set slew_margin 10
 set scan_chains 8
 set scan_enable scan_en
 set scan_in_port scan_in
@@ -54,6 +59,8 @@ set clock_balance_arrival arrival_min_rise
 # ps at the fast corner by which an sram clock leads the registers that drive its inputs
 set sram_clock_lead 45
 set sram_buffer_delay 12
+# flops of a chain reordered by clock arrival in windows of this many, after the tree
+set scan_order_window 8
 set port_register_reach 20
 # ps, since hold inside a block reads a few ps worse in flat timing of the top
 set hold_margin 10
