@@ -3,6 +3,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} { set timing_mode $::env(SIGNOFF_MODE) }
 if {[info exists ::SIGNOFF_MODE]} { set timing_mode $::SIGNOFF_MODE }
 if {$timing_mode ni {func shift}} { error "SIGNOFF_MODE is $timing_mode, not func or shift" }
 
+# TIMING_VIEW is set while the flow writes the strip's liberty views
+set timing_view 0
+if {[info exists ::env(TIMING_VIEW)]} { set timing_view $::env(TIMING_VIEW) }
+if {[info exists ::TIMING_VIEW]} { set timing_view $::TIMING_VIEW }
+
 # core clock
 set core_period [dict get {func 1111 shift 10000} $timing_mode]
 create_clock -name clk -period $core_period [get_ports clk]
@@ -32,7 +37,11 @@ if {$timing_mode eq "func"} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {!$timing_view} {
+  # write_timing_model would count a clock driver into every arc of the views, so they are written without one
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
+}
 set_load 4 [get_ports -filter "direction == output" {sch_* apb_* scan_out*}]
 set_load 8 [get_ports -filter "direction == output" mesh_*]
 

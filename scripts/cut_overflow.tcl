@@ -146,6 +146,9 @@ proc track_count {layer x low high} {
 # overflow that the router reported, by the cut whose gcells it lies in
 # the report gives a gcell's overflow by direction, not by layer
 array set overflow {}
+array set row_overflow {all,Horizontal 0 all,Vertical 0}
+# rows of gcells are summed in bands of this height, in um
+set row_band 4.0
 set congestion_read 0
 if {[info exists ::env(CONGESTION)]} {
   if {![file exists $::env(CONGESTION)]} {
@@ -162,6 +165,9 @@ if {[info exists ::env(CONGESTION)]} {
       fail "read [expr {[llength $records] / 7}] of $entries entries in $::env(CONGESTION)"
     }
     foreach {match direction amount x1 y1 x2 y2} $records {
+      set row [expr {int(floor($y1 / $row_band))}]
+      incr row_overflow($row,$direction) $amount
+      incr row_overflow(all,$direction) $amount
       if {$direction ne "Horizontal"} continue
       for {set cut 0} {$cut < [llength $cuts]} {incr cut} {
         set x [microns [lindex $cuts $cut]]
@@ -209,6 +215,15 @@ lappend lines [format "cuts at x = %s um, band below y = %.3f um, %d nets with g
   [join [lmap x $cuts { format %.3f [microns $x] }] ", "] [microns $band_top] $guided_nets]
 if {$congestion_read} {
   lappend lines "router overflow across the cuts: $total_overflow"
+  lappend lines "\nrouter overflow by rows of gcells, in bands of $row_band um from the die's foot"
+  lappend lines [format "%-17s %10s %10s" rows horizontal vertical]
+  set rows [lsearch -all -inline -not [lmap key [array names row_overflow] { lindex [split $key ,] 0 }] all]
+  foreach row [lsort -integer -unique $rows] {
+    set horizontal [expr {[info exists row_overflow($row,Horizontal)] ? $row_overflow($row,Horizontal) : 0}]
+    set vertical [expr {[info exists row_overflow($row,Vertical)] ? $row_overflow($row,Vertical) : 0}]
+    lappend lines [format "%6.1f to %6.1f um %10d %10d" [expr {$row * $row_band}] [expr {($row + 1) * $row_band}] $horizontal $vertical]
+  }
+  lappend lines [format "%-17s %10d %10d" total $row_overflow(all,Horizontal) $row_overflow(all,Vertical)]
 } else {
   lappend lines "router overflow not read: CONGESTION names no report"
 }

@@ -1,10 +1,15 @@
-include = "signoff/pfe_top.limits.toml"
+# the pdn stage writes the bump pads as power sources
+include = ["signoff/pfe_top.limits.toml", "build/pfe_top/power_sources.toml"]
 design = "designs/pfe_top.json"
 
 [files]
 synth = "build/pfe_top/1_synth.v"
 odb = "build/pfe_top/6_final.odb"
 gds = "build/pfe_top/6_final.gds"
+
+# each partition draws what its own sign-off run reads at the workload (run P4)
+[power]
+macro_mw.pfe_channel = 30.25
 
 [[mode]]
 name = "func"

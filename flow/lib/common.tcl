@@ -176,13 +176,23 @@ proc func_data_pins {} {
   return $pins
 }
 
-# openroad has no reset_path command, so this calls what it would
+# openroad has no reset_path command, so these call what it would
 proc reset_hold_paths {pins} {
   set keys(-to) $pins
   set flags {}
   set arg_error 0
   set to [sta::parse_to_arg keys flags arg_error]
   sta::reset_path_cmd NULL {} $to min
+}
+
+proc reset_paths {pins} {
+  foreach side {min max} {
+    set keys(-to) $pins
+    set flags {}
+    set arg_error 0
+    set to [sta::parse_to_arg keys flags arg_error]
+    sta::reset_path_cmd NULL {} $to $side
+  }
 }
 
 proc extract_routed_parasitics {prefix} {

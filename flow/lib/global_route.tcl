@@ -11,6 +11,9 @@ stop_on_errors grt
 
 # global route with the congestion map
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+if {[info exists grt_upper_adjustment]} {
+  set_global_routing_layer_adjustment {*}$grt_upper_adjustment
+}
 set grt_options {}
 if {![info exists grt_congestion_iterations]} { set grt_congestion_iterations 30 }
 if {[info exists grt_allow_congestion] && $grt_allow_congestion} { lappend grt_options -allow_congestion }
@@ -22,8 +25,25 @@ estimate_parasitics -global_routing
 report_stage grt_before_repair
 if {![info exists grt_repair] || $grt_repair} {
   global_route -start_incremental
+  repair_design -slew_margin $slew_margin
   repair_timing -setup -skip_pin_swap
   repair_timing -hold -hold_margin $hold_margin
+  if {[info exists grt_shift_repair] && $grt_shift_repair} {
+    # the scan enable tree and the chains under the shift constraints, with the func endpoints left out
+    set ::SIGNOFF_MODE shift
+    unset_case_analysis [get_ports $scan_enable]
+    read_constraints
+    estimate_parasitics -global_routing
+    repair_design -slew_margin $slew_margin
+    set func_endpoints [concat [all_outputs] [func_data_pins]]
+    set_false_path -to $func_endpoints
+    repair_timing -setup -skip_pin_swap
+    repair_timing -hold -hold_margin $hold_margin
+    reset_paths $func_endpoints
+    set ::SIGNOFF_MODE func
+    read_constraints
+    estimate_parasitics -global_routing
+  }
   detailed_placement
   check_placement -verbose
   # the repair's buffers can leave a few congested edges after the incremental

@@ -1,4 +1,4 @@
-if {$grt_repair} {
+if {![info exists grt_repair] || $grt_repair} {
   # hold repair after routing where the routed estimate still misses, rerouting only if cells were added
   estimate_parasitics -global_routing
   if {[scene_slack ss min] < 0 || [scene_slack ff min] < 0} {

@@ -473,8 +473,11 @@ for {set index 0} {$index < $partition_count} {incr index} {
   if {$index == 0} { set stage_0_bottom $bottom }
 }
 set west_right [expr {[lindex [dict get $region_boxes port_0] 0 0] - 1.0}]
+# the west group also takes the rows above port 0 up to stage 0, since at 58% in its corner it overflowed the
+# global route there
 dict lappend region_boxes west [list $core_left $core_bottom $west_right $stage_0_bottom] \
-  [list $core_left $stage_0_bottom $stage_0_left $partition_y]
+  [list $core_left $stage_0_bottom $stage_0_left $partition_y] \
+  [list $west_right [expr {$band_split + $row_height}] [partition_right 0] $stage_0_bottom]
 set middle [expr {$die_width / 2}]
 set bottom [expr {$band_split + $row_height}]
 set height [expr {[lindex [dict get $region_boxes stage_1] 0 1] - $row_height - $bottom}]

@@ -61,6 +61,13 @@ set mesh_pitch 5.0
 set global_place_options {-max_phi_coef 1.03}
 # above the 25% at which the regions are sized, so that their rows keep room for the buffers of their nets
 set place_density 0.45
+# chain gates in rows by port under the flit pin of their bit, the ports' bands from the partitions' edge down
+set scripted_place flow/pfe_top/stages.tcl
+set chain_port_order {1 2 0 3}
+set chain_rows_per_port 32
+set chain_edge_rows 2
+# percent below the slew limit that repair aims at, since routed wires come out slower than the estimate
+set slew_margin 10
 set scan_chains 9
 set scan_enable scan_en
 set scan_in_port scan_in
@@ -77,14 +84,15 @@ set hold_margin 10
 set hold_buffer_vt RVT
 set hold_buffer_percent 40
 
+# global route
+# layers above the cells keep 15% for the detailed router rather than 25%, since the band's legs need them
+set grt_upper_adjustment {M4-M7 0.15}
+# the few gcells left over after the router's rounds are reported and left to the detailed router
+set grt_allow_congestion 1
+set grt_congestion_iterations 15
+set grt_shift_repair 1
+
 # detailed route
 # the router alone runs wider, pinned so that its result repeats
 set route_threads 8
-
-# first pass through the band's overflow at the partitions' south edges, reported rather than cleared
-# repair on an estimate of detoured wires (WNS -0.671 ns over 3,747 endpoints in run T4) would only chase the detours,
-# so the pass has no repair after global route or detailed route, and one pass of the detailed router
-set grt_allow_congestion 1
-set grt_congestion_iterations 5
-set grt_repair 0
-set route_end_iteration 1
+set route_end_iteration 20
