@@ -18,11 +18,6 @@ check_placement -verbose
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-if {[info exists scan_order_window]} {
-  source flow/lib/scan.tcl
-  puts "scan: [scan_order_by_clock $scan_chains $scan_in_port $scan_order_window] scan inputs moved in windows of $scan_order_window flops"
-  estimate_parasitics -placement
-}
 report_clock_skew
 report_stage cts_before_repair
 

@@ -25,7 +25,7 @@ estimate_parasitics -global_routing
 report_stage grt_before_repair
 if {![info exists grt_repair] || $grt_repair} {
   global_route -start_incremental
-  repair_design -slew_margin $slew_margin
+  repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
   repair_timing -setup -skip_pin_swap
   repair_timing -hold -hold_margin $hold_margin
   if {[info exists grt_shift_repair] && $grt_shift_repair} {
@@ -34,7 +34,7 @@ if {![info exists grt_repair] || $grt_repair} {
     unset_case_analysis [get_ports $scan_enable]
     read_constraints
     estimate_parasitics -global_routing
-    repair_design -slew_margin $slew_margin
+    repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
     set func_endpoints [concat [all_outputs] [func_data_pins]]
     set_false_path -to $func_endpoints
     repair_timing -setup -skip_pin_swap

@@ -38,14 +38,14 @@ puts "scan: [llength $lengths] chains of [join $lengths {, }] flops"
 # electrical repair and legalization
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 
 # the scan enable is constant under the func constraints, which repair then
 # skips, so its buffer tree is built under the shift constraints
 set ::SIGNOFF_MODE shift
 unset_case_analysis [get_ports $scan_enable]
 read_constraints
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 set ::SIGNOFF_MODE func
 read_constraints
 set_placement_padding -global -left 1 -right 1

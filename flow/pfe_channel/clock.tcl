@@ -213,6 +213,25 @@ foreach entry $sram_clocks {
   incr index
 }
 
+# the wire from a far ancestor to the buffer eats into the lead, so a buffer that falls short climbs one level more
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set climbed 0
+  foreach entry $sram_launch {
+    lassign $entry pin launch
+    if {$launch - [pin_arrival $pin $clock_balance_arrival] >= $sram_clock_lead - $clock_balance_window} continue
+    set input [[[[$pin getNet] getFirstOutput] getInst] findITerm A]
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if {$upper eq "NULL" || [$upper getFirstOutput] eq "NULL"} continue
+    $input disconnect
+    $input connect $upper
+    incr climbed
+  }
+  if {$climbed == 0} break
+}
+
 estimate_parasitics -placement
 foreach entry $sram_launch {
   lassign $entry pin launch
@@ -264,6 +283,21 @@ foreach net [lrange [clock_nets $clock_root] 1 end] {
 }
 set tap_nets [lsort -unique [lmap entry $taps { lindex $entry 0 }]]
 
+# a tap net takes a few port registers at most and only if it is a leaf, since loading a branch or a stretched
+# leaf broke the clock slew limit once the pins covered the whole south edge
+proc is_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]} { return 0 }
+  }
+  return 1
+}
+set leaf_taps {}
+foreach tap $taps {
+  if {[is_leaf [lindex $tap 0]]} { lappend leaf_taps $tap }
+}
+set taps $leaf_taps
+set added {}
+
 set moved 0
 foreach entry $port_registers {
   lassign $entry inst lead
@@ -277,6 +311,7 @@ foreach entry $port_registers {
   foreach tap $taps {
     lassign $tap candidate tap_late tap_early tap_x tap_y
     if {abs($tap_x - $x) + abs($tap_y - $y) > $port_register_reach * $dbu} continue
+    if {[dict exists $added $candidate] && [dict get $added $candidate] >= $port_registers_per_tap} continue
     set error [port_register_error $tap_late $tap_early $lead]
     if {$error < $best_error} {
       set best $candidate
@@ -285,6 +320,7 @@ foreach entry $port_registers {
   }
   if {$best ne $net} {
     $clock_pin connect $best
+    dict incr added $best
     incr moved
   }
 }

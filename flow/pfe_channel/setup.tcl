@@ -38,6 +38,8 @@ set south_pin_inset 2.0
 set place_density 0.62
 # percent below the slew limit that repair aims at, since routed wires come out slower than the estimate
 set slew_margin 10
+# um, since a 73 um net with 22 loads met the slew limit on the estimate and missed it by 59 ps extracted (run P5)
+set max_wire_length 50
 set scan_chains 8
 set scan_enable scan_en
 set scan_in_port scan_in
@@ -59,9 +61,8 @@ set clock_balance_arrival arrival_min_rise
 # ps at the fast corner by which an sram clock leads the registers that drive its inputs
 set sram_clock_lead 45
 set sram_buffer_delay 12
-# flops of a chain reordered by clock arrival in windows of this many, after the tree
-set scan_order_window 8
 set port_register_reach 20
+set port_registers_per_tap 3
 # ps, since hold inside a block reads a few ps worse in flat timing of the top
 set hold_margin 10
 set hold_buffer_vt RVT

@@ -68,6 +68,8 @@ set chain_rows_per_port 32
 set chain_edge_rows 2
 # percent below the slew limit that repair aims at, since routed wires come out slower than the estimate
 set slew_margin 10
+# um, longer than a hop between stages, whose nets repair leaves alone
+set max_wire_length 150
 set scan_chains 9
 set scan_enable scan_en
 set scan_in_port scan_in
