@@ -533,14 +533,63 @@ uncertainty, and the top also subtracts 40 ps of skew.
      - 1,111 - 889 - 35 = 187 ps for clock-to-output and its port buffer
        (about 110 ps at SS)
      - 889 - 35 - 40 = 814 ps
-   * - ``xbar_grant_*``, ``bw_token_ok``, ``cfg_*``, ``rst_n`` inputs
-     - 85% (944 ps)
+   * - ``xbar_grant_*``, ``cfg_*``, ``rst_n`` inputs
+     - 30 ps to 85% (944 ps)
      - 1,111 - 944 - 35 = 132 ps for its input buffer and register setup
-     - 944 - 35 - 40 = 869 ps
+     - 944 - 35 - 40 = 869 ps, and at least 30 ps at FF
+   * - ``bw_token_ok`` input
+     - 30 ps to 50% (556 ps)
+     - 1,111 - 556 - 35 = 520 ps
+     - 556 - 35 - 40 = 481 ps, and at least 30 ps at FF
    * - ``scan_in``, ``scan_out``
      - 50%
      - the rest of the cycle
      - the rest of the cycle
+
+The input budgets of the band's signals come from the arrivals that flat
+timing of run T4 measured at each partition pin, against the mean clock
+arrival of that partition's registers (``scripts/port_arrivals.tcl``).
+The measurement is of a first pass without repair after global route, so
+its long nets are slower than they will be, and its early arrivals are as
+early as they will be.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Source in the band
+     - Earliest at FF
+     - Latest at SS
+   * - ``cfg_*``
+     - registers at the west end
+     - -59 ps (partition 0)
+     - 1,616 ps (partition 7, unbuffered)
+   * - ``xbar_grant_*``
+     - the port's arbiter
+     - -42 ps (partition 3)
+     - 1,341 ps (partition 7, unbuffered)
+   * - ``rst_n``
+     - the reset pipeline
+     - -5 ps (partition 4)
+     - 761 ps (partition 7)
+   * - ``bw_token_ok``
+     - the bucket under the partition
+     - -58 ps (partition 4)
+     - 246 ps (partition 3)
+
+The earliest arrivals lie before the mean, because the band's registers
+are clocked at the partition's mean insertion and have a short path. A
+minimum of 0 therefore was optimistic as well as costly. With it, every
+copy of the partition carried hold buffers on these inputs for the
+position nearest its source, and each buffer cost about twice its FF
+delay in setup at SS (run P4 missed by 9 ps on ``cfg_threshold``). The
+minimum is now 30 ps, and the top adds the delay where a copy lies near the
+source, which only the near copies need and where their setup has room.
+The tokens never travel beyond their own partition, so their maximum comes
+down to half the period. The other maxima stay at 85%, because the far
+copies need the whole share. Flat timing of the top shows that the top
+keeps its share. A hold miss at a partition's input register in flat
+timing is a place where it does not.
 
 The worst chain path runs from partition 7 to port 0, about 800 um with
 seven AO21 stages. It is built in LVT with one repeater on each segment

@@ -25,11 +25,36 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
-name = ["xbar_*", "bw_*", "evt_*", "cfg_*", "rst_n"]
-input_pct = [0, 85]
+name = ["xbar_req_*", "xbar_flit_*", "bw_take", "evt_*"]
 output_pct = [0, 80]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# the band holds these at least 30 ps after the mean clock at every corner (Design plan, section Port budgets)
+[[timing.port]]
+name = ["xbar_grant_*", "cfg_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.030, 0.94435]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["xbar_grant_*", "cfg_*", "rst_n"]
+modes = ["shift"]
+input_ns = [0.030, 8.5]
+driver = "BUFx4_ASAP7_75t_R"
+
+# the tokens come from the bucket under the partition
+[[timing.port]]
+name = ["bw_token_ok"]
+modes = ["func"]
+input_ns = [0.030, 0.5555]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["bw_token_ok"]
+modes = ["shift"]
+input_ns = [0.030, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["scan_*"]

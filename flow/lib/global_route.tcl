@@ -26,7 +26,8 @@ report_stage grt_before_repair
 if {![info exists grt_repair] || $grt_repair} {
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
-  repair_timing -setup -skip_pin_swap
+  # removing buffers during the incremental route underflowed an edge's usage (GRT-0228 in run P6), so they stay
+  repair_timing -setup -skip_pin_swap -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin
   if {[info exists grt_shift_repair] && $grt_shift_repair} {
     # the scan enable tree and the chains under the shift constraints, with the func endpoints left out
@@ -37,7 +38,7 @@ if {![info exists grt_repair] || $grt_repair} {
     repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
     set func_endpoints [concat [all_outputs] [func_data_pins]]
     set_false_path -to $func_endpoints
-    repair_timing -setup -skip_pin_swap
+    repair_timing -setup -skip_pin_swap -skip_buffer_removal
     repair_timing -hold -hold_margin $hold_margin
     reset_paths $func_endpoints
     set ::SIGNOFF_MODE func
