@@ -61,8 +61,8 @@ set clock_balance_arrival arrival_min_rise
 # ps at the fast corner by which an sram clock leads the registers that drive its inputs
 set sram_clock_lead 45
 set sram_buffer_delay 12
-set port_register_reach 20
-set port_registers_per_tap 3
+set port_register_reach 40
+set port_registers_per_tap 6
 # ps, since hold inside a block reads a few ps worse in flat timing of the top
 set hold_margin 10
 set hold_buffer_vt RVT

@@ -66,6 +66,7 @@ set scripted_place flow/pfe_top/stages.tcl
 set chain_port_order {1 2 0 3}
 set chain_rows_per_port 32
 set chain_edge_rows 2
+set chain_repeater BUFx4f_ASAP7_75t_L
 # percent below the slew limit that repair aims at, since routed wires come out slower than the estimate
 set slew_margin 10
 # um, longer than a hop between stages, whose nets repair leaves alone
