@@ -151,16 +151,25 @@ foreach group $north_groups {
   set north_start $north_end
 }
 
-# south: the clock in the middle of the edge, requests and the lower flit bits west of it, the rest east
+# south: the clock in the middle of the edge with the control pins beside it, near the request and reset logic,
+# and the flit bits in field order over the rest of the edge, so that each bit's chain gates in the band can
+# stand under its pin
 set clock_x [expr {$die_width / 2}]
 spread_pins $clock_port bottom [expr {$clock_x - 0.1}] [expr {$clock_x + 0.1}] $pin_layer_vertical
-set south_pins {}
-foreach pattern {cfg_* bw_* rst_n scan_en xbar_req_* xbar_grant_* xbar_flit_valid xbar_flit_port* xbar_flit_flit xbar_flit_slice* xbar_flit_addr* xbar_flit_data* evt_*} {
-  set south_pins [concat $south_pins [port_names $pattern]]
+set control_pins {}
+foreach pattern {cfg_* bw_* rst_n scan_en xbar_req_* xbar_grant_* evt_*} {
+  set control_pins [concat $control_pins [port_names $pattern]]
 }
-set half [expr {[llength $south_pins] / 2}]
-spread_pins [lrange $south_pins 0 [expr {$half - 1}]] bottom [expr {$core_left + $south_pin_inset}] [expr {$clock_x - 0.5}] $pin_layer_vertical
-spread_pins [lrange $south_pins $half end] bottom [expr {$clock_x + 0.5}] [expr {$core_right - $south_pin_inset}] $pin_layer_vertical
+set flit_pins {}
+foreach pattern {xbar_flit_valid xbar_flit_port* xbar_flit_flit xbar_flit_slice* xbar_flit_addr* xbar_flit_data*} {
+  set flit_pins [concat $flit_pins [port_names $pattern]]
+}
+set flit_half [expr {[llength $flit_pins] / 2}]
+set control_half [expr {[llength $control_pins] / 2}]
+set west_south [concat [lrange $flit_pins 0 [expr {$flit_half - 1}]] [lrange $control_pins 0 [expr {$control_half - 1}]]]
+set east_south [concat [lrange $control_pins $control_half end] [lrange $flit_pins $flit_half end]]
+spread_pins $west_south bottom [expr {$core_left + $south_pin_inset}] [expr {$clock_x - 0.5}] $pin_layer_vertical
+spread_pins $east_south bottom [expr {$clock_x + 0.5}] [expr {$core_right - $south_pin_inset}] $pin_layer_vertical
 
 # west and east: scan chain ends above the macros, chain 0 lowest
 set scan_bottom [expr {$table_top + $macro_keepout + 2.0}]
