@@ -186,15 +186,19 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# chains, port merges and answer wires in LVT
-proc to_lvt {inst} {
+# chain stages in SLVT, port merges and answer wires in LVT
+# at SS an LVT stage took 122 ps with or without a repeater on its hop, which left the partition 7 to port 0
+# chain 113 ps short at placement (runs T5 and T5r), and SLVT gates are about 17% faster
+proc to_vt {inst suffix} {
   set name [[$inst getMaster] getName]
-  if {![regexp {^(.+_ASAP7_75t)_(R|SL)$} $name -> base]} { return 0 }
-  set twin [[ord::get_db] findMaster ${base}_L]
-  if {$twin eq "NULL"} { error "$name has no LVT twin" }
+  if {![regexp {^(.+_ASAP7_75t)_(R|L|SL)$} $name -> base current]} { return 0 }
+  if {$current eq $suffix} { return 0 }
+  set twin [[ord::get_db] findMaster ${base}_$suffix]
+  if {$twin eq "NULL"} { error "$name has no ${base}_$suffix twin" }
   $inst swapMaster $twin
   return 1
 }
+proc to_lvt {inst} { return [to_vt $inst L] }
 proc driver_of {net} {
   if {$net eq "NULL"} { return "" }
   foreach iterm [$net getITerms] {
@@ -222,9 +226,9 @@ set upsized 0
 foreach inst [$block getInsts] {
   if {[string match g_stage*u_xbar_stage/* [$inst getName]]} {
     incr stage_cells
-    incr swapped [to_lvt $inst]
+    incr swapped [to_vt $inst $kit(suffix,$chain_vt)]
     if {[string match AO21x1_* [[$inst getMaster] getName]]} {
-      $inst swapMaster [[ord::get_db] findMaster AO21x2_ASAP7_75t_L]
+      $inst swapMaster [[ord::get_db] findMaster AO21x2_ASAP7_75t_$kit(suffix,$chain_vt)]
       incr upsized
     }
   }
@@ -245,7 +249,7 @@ foreach bterm [$block getBTerms] {
     incr swapped [to_lvt $driver]
   }
 }
-puts "vt: $swapped cells swapped to LVT, $stage_cells in the chain stages, $upsized chain gates at x2"
+puts "vt: $swapped cells swapped, $stage_cells chain stage cells in $chain_vt, $upsized chain gates at x2"
 
 # chain stages keep their own buffers, and the wires from stage to stage get none
 # the nets are marked rather than the cells, since the supply connection passes over cells that may not be touched

@@ -5,8 +5,9 @@ set sdc_file constraints/pfe_top.sdc
 
 # synthesis
 # the first vt gives the flops and the clock buffers
-# the chains are planned in LVT, and the top needs no SLVT at its depth of logic
-set vts {LVT RVT}
+# SLVT serves the chain stages, whose gates the floorplan swaps, and repair
+set vts {LVT RVT SLVT}
+set chain_vt SLVT
 set abc_delay_ps 1111
 # each crossbar stage keeps its hierarchy, so a chain bit stays one AO21 a stage
 set keep_hierarchy 1
@@ -66,7 +67,6 @@ set scripted_place flow/pfe_top/stages.tcl
 set chain_port_order {1 2 0 3}
 set chain_rows_per_port 32
 set chain_edge_rows 2
-set chain_repeater BUFx4f_ASAP7_75t_L
 # percent below the slew limit that repair aims at, since routed wires come out slower than the estimate
 set slew_margin 10
 # um, longer than a hop between stages, whose nets repair leaves alone

@@ -187,46 +187,7 @@ foreach inst $gates {
     incr ties
   }
 }
-# a repeater halfway along each hop to the next stage, in the row of the gate that drives it, since the bare
-# AO21 drove 123 um of wire at 100 ps of slew and took 123 ps a stage at SS (run T5 placement)
-set repeater_master [[ord::get_db] findMaster $chain_repeater]
-set repeater_width [$repeater_master getWidth]
-set hop_pitch [expr {[[[lindex $partitions 1] getBBox] xMin] - [[[lindex $partitions 0] getBBox] xMin]}]
-set repeaters 0
-foreach inst $scripted_cells {
-  if {[dict exists $gate_pin $inst] == 0} continue
-  set net [output_net $inst]
-  set next ""
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal] && [dict exists $gate_pin [$load getInst]]} { set next $load }
-  }
-  if {$next eq ""} continue
-  lassign [$inst getLocation] x y
-  lassign [[$next getInst] getLocation] next_x next_y
-  set middle [expr {($x + $next_x) / 2}]
-  set middle [expr {[lindex [[dict get $rows $y] getOrigin] 0] + round(($middle - [lindex [[dict get $rows $y] getOrigin] 0]) / $site_width) * $site_width}]
-  set repeater_x [free_x $y $middle $repeater_width]
-  if {$repeater_x eq ""} continue
-  dict lappend taken $y [list $repeater_x [expr {$repeater_x + $repeater_width}]]
-  set repeater [odb::dbInst_create $block $repeater_master chain_repeater_$repeaters]
-  set hop [odb::dbNet_create $block chain_hop_$repeaters]
-  set held [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  $next disconnect
-  $next connect $hop
-  [$repeater findITerm A] connect $net
-  $net setDoNotTouch $held
-  [$repeater findITerm Y] connect $hop
-  $hop setDoNotTouch 1
-  $repeater setOrient [[dict get $rows $y] getOrient]
-  $repeater setLocation $repeater_x $y
-  $repeater setPlacementStatus FIRM
-  lappend scripted_cells $repeater
-  incr repeaters
-}
-global_connect
-
-puts "chain: $placed gates in rows by port under their flit pins, [join [lmap {port count} $per_port { string cat "port $port " $count }] {, }], $ties tie cells beside them, $repeaters repeaters halfway along the hops"
+puts "chain: $placed gates in rows by port under their flit pins, [join [lmap {port count} $per_port { string cat "port $port " $count }] {, }], $ties tie cells beside them"
 if {[llength $unplaced]} {
   puts "chain: [llength $unplaced] gates left to the placer, first [lindex $unplaced 0]"
 }
