@@ -23,11 +23,12 @@ global_route -congestion_iterations $grt_congestion_iterations -congestion_repor
 # repair on the routed estimate, rerouting only what changed
 estimate_parasitics -global_routing
 report_stage grt_before_repair
+if {![info exists grt_setup_margin]} { set grt_setup_margin 0 }
 if {![info exists grt_repair] || $grt_repair} {
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
   # removing buffers during the incremental route underflowed an edge's usage (GRT-0228 in run P6), so they stay
-  repair_timing -setup -skip_pin_swap -skip_buffer_removal
+  repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $grt_setup_margin
   repair_timing -hold -hold_margin $hold_margin
   if {[info exists grt_shift_repair] && $grt_shift_repair} {
     # the scan enable tree and the chains under the shift constraints, with the func endpoints left out

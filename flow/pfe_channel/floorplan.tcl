@@ -62,7 +62,9 @@ if {[llength $buffer_rams] != 2 || [llength $table_rams] != 4} {
   error "expected 2 fakeram7_64x256 and 4 fakeram7_64x28, found [llength $buffer_rams] and [llength $table_rams]"
 }
 
-set ram_bottom [round_up [expr {$core_bottom + $buffer_lift}] $m4_pitch]
+# the lift is whole 2.16 um steps, so that the sram pins keep the offset to rows and tracks that routed clean in
+# its corner, where at 20 um a pin met the sram's own supply on M4 (run P8)
+set ram_bottom [expr {[round_up $core_bottom $m4_pitch] + [round_up $buffer_lift 2.16]}]
 set west_ram [lindex $buffer_rams 0]
 set east_ram [lindex $buffer_rams 1]
 set buffer_width [microns [[$west_ram getMaster] getWidth]]

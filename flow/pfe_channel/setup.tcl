@@ -31,7 +31,7 @@ set clock_min_layer M4
 set pin_layer_vertical M3
 set pin_layer_horizontal M4
 # um of rows under the 64x256 srams for the flit register's wiring to the south pins
-set buffer_lift 20.0
+set buffer_lift 19.44
 set south_pin_inset 2.0
 
 # placement
@@ -67,6 +67,10 @@ set port_registers_per_tap 6
 set hold_margin 10
 set hold_buffer_vt RVT
 set hold_buffer_percent 40
+
+# global route
+# ps of setup that repair after global route keeps in hand, since extraction read 10 to 14 ps worse (runs P5 to P8)
+set grt_setup_margin 20
 
 # detailed route
 # the router alone runs wider, pinned so that its result repeats
