@@ -55,9 +55,10 @@ dfflibmap -liberty $flop_lib {*}$flop_dont_use
 opt
 setundef -zero
 
-# logic at the slow corner
+# logic at the slow corner, from the level's synthesis vts where it names fewer than the flow's
 set abc_libs {}
-foreach vt $vts {
+if {![info exists synth_vts]} { set synth_vts $vts }
+foreach vt $synth_vts {
   foreach lib $kit(lib,ss,$vt) {
     lappend abc_libs -liberty $lib
   }

@@ -5,8 +5,10 @@ set sdc_file constraints/pfe_top.sdc
 
 # synthesis
 # the first vt gives the flops and the clock buffers
-# SLVT serves the chain stages, whose gates the floorplan swaps, and repair
+# SLVT serves the chain stages, whose gates the floorplan swaps, and repair, since with it synthesis put 39% of
+# the top's cells in SLVT against the 25% allowed
 set vts {LVT RVT SLVT}
+set synth_vts {LVT RVT}
 set chain_vt SLVT
 set abc_delay_ps 1111
 # each crossbar stage keeps its hierarchy, so a chain bit stays one AO21 a stage
