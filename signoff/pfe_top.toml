@@ -1,5 +1,5 @@
-# the pdn stage writes the bump pads as power sources
-include = ["signoff/pfe_top.limits.toml", "build/pfe_top/power_sources.toml"]
+# the bump pads as power sources, as the top's power grid stage writes them
+include = ["signoff/pfe_top.limits.toml", "signoff/pfe_top.power.toml"]
 design = "designs/pfe_top.json"
 
 [files]
