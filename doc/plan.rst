@@ -178,25 +178,28 @@ of the partition.
      - Orientation
    * - ``fakeram7_64x256``
      - lower half lines
-     - south-west corner, flush with both edges
+     - against the west edge, 19.44 um above the south edge
      - MY, pins facing east
    * - ``fakeram7_64x256``
      - upper half lines
-     - south-east corner, flush with both edges
+     - against the east edge, 19.44 um above the south edge
      - R0, pins facing west
    * - ``fakeram7_64x28`` (x4)
      - stream table, ways 0 to 3
      - stacked 0.48 um apart against the west edge on top of the
-       south-west SRAM, way 0 lowest
+       west 64x256, way 0 lowest
      - MY, pins facing east
 
 Each SRAM has a 2 um halo without cells on its sides that face the core.
 The 64x28 SRAMs stand 0.48 um apart and 0.48 um above the 64x256 below
 them. The gap holds no rows. It is there because the lowest pin of each
 SRAM lies 48 nm above its edge, and with the macros abutted the router
-could not reach those pins without a spacing violation (run P3). The 46.5 um
-between the two 64x256 SRAMs is kept for the flit register, the push
-scheduler and the south pins.
+could not reach those pins without a spacing violation (run P3). The rows
+under the two 64x256 SRAMs carry the flit register's wiring to the south
+pins, so that the pins cover the whole south edge and each flit bit's chain
+gates in the band can stand under its pin. The lift is whole steps of
+2.16 um, the period of rows and M4 tracks together. At 20.0 um one SRAM pin
+met the SRAM's own M4 supply and left six routing violations (run P8).
 
 .. list-table::
    :header-rows: 1
@@ -209,9 +212,10 @@ scheduler and the south pins.
        in that order
      - M3
    * - south
-     - ``xbar_*``, ``bw_*``, ``evt_*``, ``cfg_*``, ``rst_n`` and
-       ``scan_en`` (323) at a pitch of two tracks between the two 64x256
-       SRAMs, and ``clk`` at the centre (56.5 um from the west edge)
+     - ``clk`` at the centre (53.6 um from the west edge), the 26
+       control pins (``cfg_*``, ``bw_*``, ``rst_n``, ``scan_en``,
+       ``xbar_req_*``, ``xbar_grant_*``, ``evt_*``) beside it, and the 297
+       ``xbar_flit_*`` bits in field order over the rest of the edge
      - M3
    * - west
      - ``scan_in[7:0]``

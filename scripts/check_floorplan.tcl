@@ -257,15 +257,18 @@ if {$level eq "pfe_channel"} {
   item macros/count [expr {[llength $buffer_rams] == 2 && [llength $table_rams] == 4 && [llength $macros] == 6}] \
     "[llength $buffer_rams] fakeram7_64x256 and [llength $table_rams] fakeram7_64x28 of [llength $macros] macros (2 and 4)"
 
+  # the 64x256 stand against the west and east edges, lifted off the south edge by whole 2.16 um steps
+  set lift [expr {ceil([setting buffer_lift] / 2.16 - 1e-9) * 2.16}]
+  set lifted_bottom [expr {ceil($core_bottom / 0.048 - 1e-9) * 0.048 + $lift}]
   set south_west ""
   set south_east ""
   foreach inst $buffer_rams {
     lassign [box_um $inst] left bottom right top
-    if {[near $left $core_left] && [near $bottom $core_bottom] && [$inst getOrient] eq "MY"} { set south_west $inst }
-    if {[near $right $core_right] && [near $bottom $core_bottom] && [$inst getOrient] eq "R0"} { set south_east $inst }
+    if {[near $left $core_left] && [near $bottom $lifted_bottom] && [$inst getOrient] eq "MY"} { set south_west $inst }
+    if {[near $right $core_right] && [near $bottom $lifted_bottom] && [$inst getOrient] eq "R0"} { set south_east $inst }
   }
-  item macros/south_west [expr {$south_west ne ""}] "a fakeram7_64x256 in MY flush with the core's south-west corner"
-  item macros/south_east [expr {$south_east ne ""}] "a fakeram7_64x256 in R0 flush with the core's south-east corner"
+  item macros/south_west [expr {$south_west ne ""}] [format "a fakeram7_64x256 in MY against the west edge at %.3f um" $lifted_bottom]
+  item macros/south_east [expr {$south_east ne ""}] [format "a fakeram7_64x256 in R0 against the east edge at %.3f um" $lifted_bottom]
 
   # each 64x28 stands one stack gap above the macro below it
   set stack_gap 0.48
@@ -285,20 +288,18 @@ if {$level eq "pfe_channel"} {
   item macros/table_column [expr {[llength $stacked] == 0}] \
     [expr {[llength $stacked] ? [some $stacked] : "fakeram7_64x28 ways 0 to 3 in MY on the west edge, 0.48 um apart above the south-west SRAM"}]
 
-  # south pins between the two 64x256
-  if {$south_west ne "" && $south_east ne ""} {
-    set west_limit [lindex [box_um $south_west] 2]
-    set east_limit [lindex [box_um $south_east] 0]
-    set outside {}
-    foreach bterm [expr {[info exists pins_on(south)] ? $pins_on(south) : {}}] {
-      set x [centre_x $bterm]
-      if {$x <= $west_limit || $x >= $east_limit} { lappend outside [$bterm getName] }
-    }
-    item pins/south_span [expr {[llength $outside] == 0}] \
-      [expr {[llength $outside] ? "south pins beside the SRAMs: [some $outside]" : [format "south pins between %.1f and %.1f um" $west_limit $east_limit]}]
-  } else {
-    item pins/south_span 0 "the 64x256 SRAMs are not in their corners"
+  # south pins over the whole edge, the flit bits spread over at least 80% of the core's width
+  set inset [setting south_pin_inset]
+  set outside {}
+  set flit_x {}
+  foreach bterm [expr {[info exists pins_on(south)] ? $pins_on(south) : {}}] {
+    set x [centre_x $bterm]
+    if {$x < $core_left + $inset - 0.1 || $x > $core_right - $inset + 0.1} { lappend outside [$bterm getName] }
+    if {[string match xbar_flit_* [$bterm getName]]} { lappend flit_x $x }
   }
+  set flit_span [expr {[llength $flit_x] ? [tcl::mathfunc::max {*}$flit_x] - [tcl::mathfunc::min {*}$flit_x] : 0}]
+  item pins/south_span [expr {[llength $outside] == 0 && $flit_span >= 0.8 * ($core_right - $core_left)}] \
+    [expr {[llength $outside] ? "south pins beyond the inset: [some $outside]" : [format "flit pins over %.1f of %.1f um" $flit_span [expr {$core_right - $core_left}]]}]
 
   # keep-outs: no cell within the halo of a macro
   set crowded {}
