@@ -220,17 +220,31 @@ proc drivers_through {net} {
   if {$inst ne ""} { lappend found $inst }
   return $found
 }
+# the chain gates are the stage cells whose output leaves the stage, and the rest of a stage stays in LVT,
+# since all of the stages in SLVT came to 30% of the top's cells
+proc stage_prefix {inst} {
+  if {[regexp {^(g_stage\\?\[\d+\\?\])} [$inst getName] -> prefix]} { return $prefix }
+  return ""
+}
 set swapped 0
 set stage_cells 0
+set chain_gates 0
 set upsized 0
 foreach inst [$block getInsts] {
-  if {[string match g_stage*u_xbar_stage/* [$inst getName]]} {
-    incr stage_cells
-    incr swapped [to_vt $inst $kit(suffix,$chain_vt)]
-    if {[string match AO21x1_* [[$inst getMaster] getName]]} {
-      $inst swapMaster [[ord::get_db] findMaster AO21x2_ASAP7_75t_$kit(suffix,$chain_vt)]
-      incr upsized
+  if {![string match g_stage*u_xbar_stage/* [$inst getName]]} continue
+  incr stage_cells
+  set suffix L
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [stage_prefix [$load getInst]] ne [stage_prefix $inst]} { set suffix $kit(suffix,$chain_vt) }
     }
+  }
+  if {$suffix ne "L"} { incr chain_gates }
+  incr swapped [to_vt $inst $suffix]
+  if {[string match AO21x1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster AO21x2_ASAP7_75t_$suffix]
+    incr upsized
   }
 }
 foreach inst $partitions {
@@ -249,7 +263,7 @@ foreach bterm [$block getBTerms] {
     incr swapped [to_lvt $driver]
   }
 }
-puts "vt: $swapped cells swapped, $stage_cells chain stage cells in $chain_vt, $upsized chain gates at x2"
+puts "vt: $swapped cells swapped, $chain_gates of $stage_cells chain stage cells in $chain_vt, $upsized chain gates at x2"
 
 # chain stages keep their own buffers, and the wires from stage to stage get none
 # the nets are marked rather than the cells, since the supply connection passes over cells that may not be touched
