@@ -63,12 +63,6 @@ proc set_flow_dont_use {} {
   foreach pattern $kit(dont_use) {
     set_dont_use [get_lib_cells -quiet */$pattern]
   }
-  # a level may keep some vts from repair, for cells that the flow places in them by script
-  if {[info exists ::repair_vts]} {
-    foreach vt $::vts {
-      if {$vt ni $::repair_vts} { set_dont_use [get_lib_cells -quiet */*_ASAP7_75t_$kit(suffix,$vt)] }
-    }
-  }
 }
 
 proc set_parasitic_estimate {} {

@@ -10,8 +10,6 @@ set sdc_file constraints/pfe_top.sdc
 set vts {LVT RVT SLVT}
 set synth_vts {LVT RVT}
 set chain_vt SLVT
-# repair left the chain stages at 20% of the cells in SLVT but took 30% in all at placement (run T6)
-set repair_vts {LVT RVT}
 set abc_delay_ps 1111
 # each crossbar stage keeps its hierarchy, so a chain bit stays one AO21 a stage
 set keep_hierarchy 1
