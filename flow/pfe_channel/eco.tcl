@@ -1,13 +1,14 @@
 # setup and hold repair after routing, where extraction still misses setup or the routed estimate hold
-# setup is repaired on the routed estimate with a margin for what it reads better than extraction, and one
-# incremental route then takes every changed net
+# both are repaired on the placement estimate, since the routed estimate could not rebuild nets from the guides
+# that the router had left (RSZ-0074, runs P10 and P11), with a setup margin for what it reads better than
+# extraction, and one incremental route then takes every changed net
 set route_setup_margin 15
 extract_routed_parasitics $out/5_2_route_before_eco
 set setup_miss [expr {[scene_slack ss max] < 0}]
 if {$setup_miss} {
   puts [format "route: setup slack %.1f ps extracted before the ECO" [expr {[scene_slack ss max] * 1e12}]]
 }
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 set hold_miss [expr {[scene_slack ss min] < 0 || [scene_slack ff min] < 0}]
 if {$setup_miss || $hold_miss} {
   global_route -start_incremental
