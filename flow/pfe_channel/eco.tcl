@@ -1,4 +1,4 @@
-# setup and hold repair after routing, where extraction still misses setup or the routed estimate hold
+# setup and hold repair after routing, where extraction still misses setup or the estimate misses hold
 # both are repaired on the placement estimate, since the routed estimate could not rebuild nets from the guides
 # that the router had left (RSZ-0074, runs P10 and P11), with a setup margin for what it reads better than
 # extraction, and one incremental route then takes every changed net
