@@ -17,8 +17,7 @@ set clock_buffers [lmap cell $kit(clock_cells) { string cat $cell _ $flop_suffix
 clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -balance_levels \
   -dont_use_dummy_load -apply_ndr none
-# a gated branch whose flops the placer spread over 48 um of height drove them at 81 ps of slew at TT (run P9)
-repair_clock_nets -max_wire_length 30
+repair_clock_nets
 
 proc clock_leaves {net} {
   set leaves {}
