@@ -7,9 +7,9 @@ synth = "build/pfe_top/1_synth.v"
 odb = "build/pfe_top/6_final.odb"
 gds = "build/pfe_top/6_final.gds"
 
-# each partition draws what its own sign-off run reads at the workload (run P4)
+# each partition draws what its own sign-off run reads at the workload (run P9)
 [power]
-macro_mw.pfe_channel = 30.25
+macro_mw.pfe_channel = 30.39
 
 [[mode]]
 name = "func"
