@@ -26,7 +26,9 @@ report_stage grt_before_repair
 if {![info exists grt_setup_margin]} { set grt_setup_margin 0 }
 if {![info exists grt_repair] || $grt_repair} {
   global_route -start_incremental
-  repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
+  if {![info exists grt_repair_design] || $grt_repair_design} {
+    repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
+  }
   # removing buffers during the incremental route underflowed an edge's usage (GRT-0228 in run P6), so they stay
   repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $grt_setup_margin
   repair_timing -hold -hold_margin $hold_margin
@@ -36,7 +38,9 @@ if {![info exists grt_repair] || $grt_repair} {
     unset_case_analysis [get_ports $scan_enable]
     read_constraints
     estimate_parasitics -global_routing
-    repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
+    if {![info exists grt_repair_design] || $grt_repair_design} {
+      repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
+    }
     set func_endpoints [concat [all_outputs] [func_data_pins]]
     set_false_path -to $func_endpoints
     repair_timing -setup -skip_pin_swap -skip_buffer_removal

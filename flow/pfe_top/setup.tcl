@@ -92,10 +92,14 @@ set hold_buffer_percent 40
 # global route
 # layers above the cells keep 15% for the detailed router rather than 25%, since the band's legs need them
 set grt_upper_adjustment {M4-M7 0.15}
-# the few gcells left over after the router's rounds are reported and left to the detailed router
+# the few gcells left over after the router's rounds are reported and left to the detailed router, and the
+# rounds are five, since each took about 2.5 minutes and fifteen left 5,641 of overflow (run T6)
 set grt_allow_congestion 1
-set grt_congestion_iterations 15
+set grt_congestion_iterations 5
 set grt_shift_repair 1
+# electrical repair on the routed estimate had not finished its first pass over 54,901 nets in 30 minutes
+# (run T6), so the top's electrical repair is that of placement, and timing repair alone follows the route
+set grt_repair_design 0
 
 # detailed route
 # the router alone runs wider, pinned so that its result repeats
