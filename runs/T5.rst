@@ -42,7 +42,7 @@ The effect was judged on global routes of the placed top, without a tree
      - 9,710
      - a column at x = 80 to 113 um, the west group beside port 0
 
-With the clock tree built and repaired, 15 rounds of the router left
+With the clock tree built, 15 rounds of the router left
 6,546 (T5) and 5,641 (T6) in all, and none over 3 in a gcell.
 
 .. image:: ../doc/images/pfe_top_congestion_t6.png
