@@ -140,6 +140,97 @@ a figure that the run did not produce.
      - 171,997, 42,423 (two passes)
      - 6,919 (tree)
      - 46,227 placed, 49,583 after the tree
+   * - P5
+     - ``pfe_channel`` with the buffer SRAMs lifted and the south pins over
+       the edge, to GDS and a full sign-off run (Record P5)
+     - 3f5d80a
+     - -0.039 (placed), -0.009 (global route), -0.002 (sign-off)
+     - -
+     - 0.010 / 0.004 (route)
+     - 0
+     - 0
+     - 3,232 (routed)
+     - 20,426 at global route, 3,762 hold buffers at the tree
+   * - P8
+     - ``pfe_channel`` with the control pins beside the clock, to route
+       (Record P5)
+     - fee94da
+     - 0.000 (placed), -0.012 (global route), -0.014 (route)
+     - -0.081 (route)
+     - 0.024 / 0.002 (route)
+     - 0
+     - 6 at an SRAM pin
+     - -
+     - -
+   * - P9
+     - ``pfe_channel`` with the lift in 2.16 um steps, to GDS and views
+       and a full sign-off run, the partition of record (Record P5)
+     - 082a2a7
+     - -0.002 (tree), -0.027 (global route), -0.010 (route), -0.021
+       (sign-off)
+     - -0.039 (route)
+     - 0.018 / 0.001 (sign-off)
+     - 0
+     - 0
+     - 3,349 (routed)
+     - 20,804 routed, 3,339 hold buffers
+   * - P11
+     - ``pfe_channel`` with clock wires buffered and a setup ECO on the
+       routed database, both taken out (Record P5)
+     - ee1a932
+     - -0.038 (global route), -0.045 (route after the ECO)
+     - -0.389 (route)
+     - 0.002 / -0.020 (route)
+     - 0
+     - 0
+     - -
+     - -
+   * - S5
+     - ``pfe_top`` placed with the lockup latches in the RTL, equiv and
+       rtl on the placed netlist (Record S5)
+     - 19b9a0f
+     - -0.087 (placed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - I5
+     - ``pfe_top`` grid rebuilt on the database of T4 and its static drop
+       at the bump pads (Record I5)
+     - 068575f
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - T5
+     - ``pfe_top`` on the views of P5, chain gates in rows under their pins
+       in LVT, to global route (Record T5)
+     - 004646d
+     - -0.113 (placed), -0.198 (tree), -1.664 (global route before
+       repair)
+     - -102.7 (tree)
+     - 0.019 / -0.010 (tree)
+     - 6,546
+     - -
+     - -
+     - 46,830 placed
+   * - T6
+     - ``pfe_top`` on the views of P9, chain gates in SLVT, to global route
+       (Record T5)
+     - 2d322ad
+     - -0.043 (placed), -0.141 (tree), -0.474 (global route before
+       repair, five rounds)
+     - -46.5 (tree)
+     - 0.020 / -0.005 (tree)
+     - 5,641 after 15 rounds, 18,681 after five
+     - -
+     - 6,614 (placed)
+     - 46,500 placed
    * - B1
      - bench, twelve runs on the RTL (``signoff run --only
        lock,design,bench``)
