@@ -97,3 +97,26 @@ The check still fails on run P4. The per-net terms are computed by the fit
 from the global-route database, but the flow's stages do not add them to
 their own estimate yet, and the kit keeps the platform's values. The top was
 not fitted again, because run T4's route is unfinished and shorted.
+
+Run P9
+------
+
+The same fit on the partition of record, whose south pins cover the whole
+edge, with ``make rcfit-pfe_channel RUN=P9``:
+
+=========================================  ======  ============  ===============
+Values                                     Share   Median error  10% / 90% error
+=========================================  ======  ============  ===============
+kit                                        34.7%   -10.0%        -20.5% / +18.2%
+per layer alone                            59.0%   -0.9%         -12.2% / +28.1%
+fitted, with coupling and pin terms        81.6%   -0.4%         -9.1% / +10.4%
+bound, with the extracted coupling         93.4%   +0.1%         -5.7% / +5.8%
+=========================================  ======  ============  ===============
+
+::
+
+  FAIL 81.6% of 3519 nets over 20 um are within 10% with the fitted values, 90% needed
+
+Here the bound lies above 90%, so the coupling term, not the router's
+choices, is what falls short on P9. The check still fails, and the flow's
+stages do not yet use the fitted terms.
