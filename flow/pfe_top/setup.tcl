@@ -100,8 +100,13 @@ set grt_shift_repair 1
 # electrical repair on the routed estimate had not finished its first pass over 54,901 nets in 30 minutes
 # (run T6), so the top's electrical repair is that of placement, and timing repair alone follows the route
 set grt_repair_design 0
+# timing repair after global route made no progress in 15 minutes on its first pass over 1,107 endpoints, most
+# of them on the chains whose hops it may not touch (run T6), so this pass routes without it and leaves the
+# misses to a later ECO
+set grt_repair 0
 
 # detailed route
 # the router alone runs wider, pinned so that its result repeats
 set route_threads 8
-set route_end_iteration 20
+# passes of the detailed router, bounded so that a pass of the top ends within the session
+set route_end_iteration 8
