@@ -108,5 +108,5 @@ set grt_repair 0
 # detailed route
 # the router alone runs wider, pinned so that its result repeats
 set route_threads 8
-# passes of the detailed router, bounded so that a pass of the top ends within the session
+# eight passes of the detailed router, since one pass of the top took up to 20 minutes (run T4)
 set route_end_iteration 8
