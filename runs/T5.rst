@@ -79,3 +79,24 @@ gates take it (9,504 cells, 20.4%) and repair may swap others.
      - SLVT
      - -0.043
      - -0.141
+
+The pass that is to be routed takes five rounds (18,681 overflow) and no
+repair after global route, because in T6 the electrical repair on the
+routed estimate had not finished its first pass over 54,901 nets in 30
+minutes and the timing repair made no progress on the chains, whose hops
+it may not touch. That pass stands at WNS -0.474 ns before detailed
+route. Its cuts and rows (``scripts/cut_overflow.tcl``):
+
+.. code-block:: text
+
+   0|1   all   band      2428    1616    67%  overflow 0
+   2|3   all   band      2428    1651    68%  overflow 8
+   3|4   all   band      2428    1541    63%  overflow 0
+   6|7   all   band      2428    1395    57%  overflow 0
+   rows 0 to 44 um (the band)        785 to 1,153 a 4 um band
+   rows 72 to 80 um (over partitions) 2,635, on M6
+   total                             15,644 horizontal, 13 vertical
+
+Not run yet on this placement: detailed route, the finish, sign-off, flat
+timing, skew and the top's RC fit. The top's sign-off figures are still
+those of T4.
