@@ -97,6 +97,8 @@ route. Its cuts and rows (``scripts/cut_overflow.tcl``):
    rows 72 to 80 um (over partitions) 2,635, on M6
    total                             15,644 horizontal, 13 vertical
 
-Not run yet on this placement: detailed route, the finish, sign-off, flat
-timing, skew and the top's RC fit. The top's sign-off figures are still
-those of T4.
+The detailed router, run on this pass with the flow's own script, left
+69,469 violations after its first pass, then 28,074 and 27,759, so five
+rounds without repair do not give a route that converges. Not run on this
+placement: the finish, sign-off, flat timing, skew and the top's RC fit.
+The top's sign-off figures are still those of T4.
