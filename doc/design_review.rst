@@ -97,7 +97,8 @@ against the Interface specification.
      - high
      - 80% on partition outputs and 85% on inputs from the top, LVT chains
        and grant wires with a repeater per segment, 40 ps of crossing skew,
-       and the spare latency cycle kept for one crossing register.
+       and the spare latency cycle kept for one crossing register. The
+       spare cycle is now spent on the band register of the flit (B1).
      - placed timing of the chain and grant paths at SS, flat timing
        script
    * - R10
@@ -137,7 +138,8 @@ against the Interface specification.
        cycle, so the spare cycle does not exist.
      - low
      - Flit 0 is preloaded and released by the grant, giving c+7, and the
-       bound is measured at the pins.
+       bound is measured at the pins. With the band register of B1 the
+       latency is c+8, the bound itself.
      - bench run ``latency`` (pin-to-pin latency of each uncontended line)
    * - R15
      - Once a slice is throttled all pushes to it are dropped, no
@@ -196,7 +198,86 @@ against the Interface specification.
      - The compare of a demand accepted at E4 gates the commit (Interface
        specification, section Timing of one line).
      - pipeline model, bench run ``kill``
+   * - B1
+     - The chain's budget from the band register gave -19 ps before the
+       5% derate and the 40 ps of skew between the stage register and the
+       port register, about -119 ps with them, and the spare cycle is
+       spent, so a chain that misses cannot be given another register.
+     - high
+     - The chain's budget counts the derate and the skew, and each hop
+       gets a repeater half way along it. The margin of 108 ps holds while
+       a routed hop takes at most 115 ps (Design plan, section Port
+       budgets).
+     - route-stage and sign-off setup at SS from the stage registers to
+       the port registers, flat timing script
+   * - B2
+     - Registering the request at the arbiter removes only the 362 ps
+       behind R1's arbiter pin, so on R1's wires and clock the crossing
+       still misses by about 0.37 ns.
+     - medium
+     - A budget of the request crossing, and repair after global route
+       with the clock tree balanced on the global routes (Design plan,
+       section Port budgets).
+     - route-stage and sign-off slack on ``xbar_req_*`` to
+       ``g_port[*].u_arbiter.arrived``, flat timing script
+   * - B3
+     - The stage's port decode register took ``channel_reset_n`` directly
+       and left reset one edge before its partition and the ports, whose
+       reset passes one more register.
+     - low
+     - The stage registers its reset input once, as the partition does.
+     - four-state reset script, bench runs ``core_reset`` and
+       ``apb_reset``
+   * - B4
+     - With flit 0 one cycle later, the credit of each flit returns one
+       cycle later, so a mesh stop that answers nine cycles after the flit
+       no longer sustains one line every two cycles.
+     - low
+     - The Interface specification states that a port keeps that rate
+       while each credit comes within eight cycles of its flit (section
+       Mesh push ports).
+     - bench runs ``credits`` and ``saturate``
+   * - B5
+     - The mesh-side contract was stated against the commit edge, which a
+       slice cannot see, and the push now reaches the pins one cycle later
+       after it.
+     - low
+     - The contract is also stated at the pins: such a push appears no
+       later than three cycles after the cycle in which the write-back was
+       accepted (section Mesh push ports).
+     - bench run ``kill``
+   * - B6
+     - A ``WAIT_TIMEOUT`` of 1 drops every request, because the time-out
+       takes the request out of the grant's candidates in its first
+       decision cycle. The specification did not say which wins.
+     - low
+     - The drop takes precedence, so a value of 1 drops every request
+       (section Mesh push ports).
+     - no bench case sets 1 (not covered)
+   * - B7
+     - The plan's critical paths, track plan, scan figures and latency
+       text still gave the first plan's chain.
+     - low
+     - Those sections were brought up to date. The unit table of section
+       Size is from run T4 and predates the band register.
+     - none
 
 Rows M1 to M3 come from the protocol models (Protocol models). Their traces
 are kept with the test inputs, and bench run ``kill`` places a demand at
 each edge from E0 to E6 that they name.
+
+Rows B1 to B7 come from a review of the band register of the flit and of
+the arbiter's request register (Design plan, sections Port budgets and
+Latency), made after release run R1 by a reviewer who had not worked on the
+design and who read the requirements and the changed plan first. The
+reviewer also worked these cases and found no fault: the pin latency of
+c+8, the credit release four cycles after a grant, a killed line after its
+grant, back-to-back lines on one port from one and from two partitions,
+kills at E0 to E6, a core reset in the middle of a line, the four-state
+behaviour of the stage's fields, which have no reset, scan of the new
+registers, and the arbiter's equivalence to its former form, with a wait
+time of 0 and an arrival in the cycle of a drop. Left open: hold on the
+2,376 crossings from a partition to its band register, the wait time now
+feeding the grant decision from the centre of the band, the clock power of
+the ungated stage registers, and whether the chain placement still finds
+each gate's flit pin through the new registers.

@@ -409,14 +409,17 @@ it and the slice not throttled:
        demand suppresses the commit. Upper half read issued. The entry is
        freed
    * - E6
-     - Flit 0 registered at the mesh port output. Flit 1 in the flit
-       register
+     - Flit 0 and its port registered in the band under the partition.
+       Flit 1 in the flit register
    * - E7
+     - Flit 0 registered at the mesh port output. Flit 1 registered in the
+       band
+   * - E8
      - Flit 1 registered at the mesh port output
 
 Measured at the pins, a last beat on ``sch_ret_*`` in cycle c gives flit 0
-on ``mesh_push_*`` in cycle c+7. The bound is c+8. Flit 1 follows flit 0 on
-the same port in the next cycle, always.
+on ``mesh_push_*`` in cycle c+8, which is the bound. Flit 1 follows flit 0
+on the same port in the next cycle, always.
 
 Each channel has at most one request outstanding. A line that completes
 while no other line of the channel is ready is requested at E1. Otherwise
@@ -431,8 +434,10 @@ A port sends flits in pairs, flit 0 then flit 1 of one line in consecutive
 cycles, and starts at most one line every two cycles. Each port holds flit
 credits, 16 after reset. A grant reserves two credits. Each
 ``mesh_credit`` pulse returns one. If no flit 0 arrives at the port output
-three cycles after a grant (the line was killed), the two credits are
-released. A port grants only with two or more credits free.
+four cycles after a grant (the line was killed), the two credits are
+released. A port grants only with two or more credits free. It keeps up one line every
+two cycles while each ``mesh_credit`` pulse comes within eight cycles of the
+flit that it answers.
 
 A port grants the requests latched at it in round-robin order of partition
 number. Its search starts at the partition after the one granted last, and
@@ -442,7 +447,9 @@ that has granted nothing since a core reset are granted in the order 0
 to 7.
 
 A request that has waited ``WAIT_TIMEOUT`` cycles at a port without a grant
-is answered with drop and counted.
+is answered with drop and counted. The drop takes precedence over a grant in
+the cycle in which the wait ends, so a ``WAIT_TIMEOUT`` of 1 drops every
+request.
 
 Every pushed line is answered once by its slice on ``mesh_ack_*``, at any
 later time. An answer with ``mesh_ack_accept`` low throttles that slice of
@@ -454,7 +461,8 @@ The mesh-side contract keeps the LLC coherent with the push that goes ahead
 after a late demand write. A slice refuses a push for a line that has a
 write-back outstanding, and a write-back's completion never overtakes a push
 that was committed at or before the edge at which the write-back was accepted
-on ``sch_dmd``. A slice that receives a push for a line that it already holds
+on ``sch_dmd``. At the pins, such a push appears on ``mesh_push_*`` no later
+than three cycles after the cycle in which the write-back was accepted. A slice that receives a push for a line that it already holds
 drops the push and answers with ``mesh_ack_accept`` high.
 
 Bandwidth caps

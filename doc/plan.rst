@@ -475,8 +475,8 @@ partitions (y = 42 to 102), 768 tracks after the straps. Over partitions 3
 and 4 both moved legs pass, which fills them to 77%. Each moved segment
 climbs from its AO21 in the band to M6 and back on M7, about 36 um each way,
 so a five-stage leg gains about 300 um and has about 850 um and five AO21
-stages. This gives about 680 ps at SS, within the 700 ps of the worst band
-leg (see Port budgets). A global route of the top that reports the overflow
+stages. This gives about 680 ps at SS, within the 700 ps that the chain's
+budget gives its hops (see Port budgets). A global route of the top that reports the overflow
 at each cut, the middle cut first, is required before the outline is frozen.
 
 Parasitic estimate
@@ -603,13 +603,14 @@ keeps its share. A hold miss at a partition's input register in flat
 timing is a place where it does not.
 
 The worst chain path runs from partition 7 to port 0, about 800 um with
-seven AO21 stages. It is built in LVT with one repeater on each segment
-between stages, about 100 ps per stage.
+seven AO21 stages. The first plan gave it the whole cycle from the
+partition's flit register, with one repeater on each segment between
+stages, about 100 ps per stage:
 
 .. list-table::
    :header-rows: 1
 
-   * - Top's share of the chain crossing
+   * - Top's share of the chain crossing, first plan
      - ps
    * - Available (``xbar_flit_*`` outputs)
      - 814
@@ -622,18 +623,94 @@ between stages, about 100 ps per stage.
    * - Margin
      - 54
 
+Release run R1 routed the chain at -0.666 ns. Its worst chain path, from
+partition 0 to port 3, spent 417 ps from the partition's clock pin to its
+``xbar_flit_port`` pin, 250 ps on the stage's port decode and its fan-out
+to 297 AO21 gates, and 1,159 ps on the hops, 94 to 223 ps each where the
+plan allowed 100. A routed hop carried up to 3.9 kohm and 47 fF in jogs,
+and its slew grew from stage to stage. The spare cycle is therefore used on
+this crossing (see Latency). Each stage registers its partition's flit and
+the decode of its port in the band, so that a chain starts from a register
+under its partition with the decode already done, and each hop between two
+gates of a row gets the plan's repeater half way along it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain path from the band register
+     - ps
+   * - Period
+     - 1,111
+   * - Uncertainty
+     - 35
+   * - Port register setup
+     - 25
+   * - Skew between the stage register and the port register
+     - 40
+   * - Band register clock-to-output
+     - 60
+   * - Fan-out of the registered decode to 297 AO21 gates
+     - 100
+   * - Seven hops of 100 ps, each an AO21 and a repeater
+     - 700
+   * - 5% late derate on the path
+     - 43
+   * - Margin
+     - 108
+
+The margin holds while a routed hop takes no more than 115 ps. At R1's mean
+of 160 ps a hop the path misses by about 300 ps, so the hops' routing
+decides the chain. The crossing from the partition to the band register is
+about 30 um and takes the partition's 417 ps alone.
+
 The request and grant wires run on M6, about 800 um for the farthest pair
-(partition 7 and port 0), at about 650 ps at SS. With the derate the
-request has about 105 ps of margin against 814 ps and the grant about
-185 ps against 869 ps.
+(partition 7 and port 0), at about 650 ps at SS. In R1 the request
+crossing missed by 0.692 ns: 460 ps in the partition, 926 ps on 600 um
+of placement buffers, and 362 ps in the arbiter's port compare, its
+fan-out and the time-out counter's load. Each port arbiter therefore
+registers a request where it arrives, with only its port compare ahead of
+the register, and keeps each request slot in the state before the last
+cycle's arrival, applying the arrival on the slot's outputs. Every grant
+and drop is decided in the same cycle as before, so this changes no edge.
+The wait time is read one cycle after the arrival, which the Interface
+specification allows for a configuration write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request crossing to the arbiter's register
+     - ps
+   * - Period less uncertainty, setup and 40 ps of skew
+     - 1,011
+   * - Partition's share (clock pin to ``xbar_req_*``, insertion included)
+     - 460
+   * - Insertion of the band's registers, matched to the partition's
+     - -240
+   * - Port compare
+     - 40
+   * - 800 um of repeated wire on M6
+     - 450
+   * - 5% late derate
+     - 36
+   * - Margin
+     - 265
+
+R1's 926 ps for 600 um came from placement buffers that no repair saw on
+routed loads (BUFx2 driving 27.6 fF in 203 ps) and from the west clock
+branch, which clocked partition 1 177 ps after partition 7. The crossing
+closes only with repair after global route and the tree balanced on the
+global routes, which the top's flow now does. The grant wires start from
+the arbiter's answer register and end at the partition's input register,
+with one OR of the four ports between.
 
 Latency
 -------
 
 The edge table of one line is given in the Interface specification, section
 Timing of one line. Counted at the pins, a last beat in cycle c gives flit
-0 in cycle c+7, against the bound of c+8. Three steps of the table cross
-between a partition and the band, and each takes one whole cycle.
+0 in cycle c+8, which is the bound. Three steps of the table cross between
+a partition and the band, and the chain runs within the band. Each takes
+one whole cycle.
 
 .. list-table::
    :header-rows: 1
@@ -644,21 +721,29 @@ between a partition and the band, and each takes one whole cycle.
      - Estimate at SS
    * - Request
      - E1 to E2
-     - ``xbar_req_*`` register to the port arbiter
+     - ``xbar_req_*`` register to the request register of each port
+       arbiter
      - 650 ps
    * - Grant
      - E3 to E4
      - port arbiter to the partition input register
      - 650 ps
-   * - Chain
+   * - Flit
      - E5 to E6
-     - flit register to the port output register
-     - 700 ps
+     - flit register to the stage's register in the band
+     - 450 ps
+   * - Chain
+     - E6 to E7
+     - stage's register to the port output register
+     - 1,070 ps
 
-The spare cycle is kept for one register on one of these crossings, if
-closure needs it. Using it moves the later edges by one cycle, so it is a
-change of the Interface specification (the edge table and the port's wait
-for flit 0 after a grant) and goes through the design review again.
+The first plan had c+7 and kept the spare cycle for one register on one of
+the crossings. Release run R1 showed that the chain cannot close from the
+partition's register, so the spare cycle is now the band register of the
+flit. The later edges of the Interface specification's table move by one
+cycle, and a port waits four cycles after a grant, not three, for flit 0
+before it releases the two credits. No cycle is left for another register,
+so a chain that misses its budget cannot be given one.
 
 Critical paths
 --------------
@@ -680,12 +765,13 @@ A cycle leaves 1,111 - 35 = 1,076 ps for logic and setup at SS.
        derate
    * - Chain
      - top
-     - 700 ps
-     - see Port budgets
+     - 1,003 ps
+     - band register, decode fan-out, seven hops with repeaters and the
+       derate (see Port budgets)
    * - Request and grant
      - top
-     - 650 ps
-     - see Port budgets
+     - 746 ps
+     - partition share, port compare and 800 um of wire (see Port budgets)
    * - Kill compare
      - partition
      - 450 ps
@@ -846,9 +932,9 @@ the west edge to ``scan_out`` on the east edge, chain j in the j-th eighth
 of the partition's height. Top chain j (0 to 7) enters at ``scan_in[j]``,
 crosses partitions 0 to 7 on their chain j and returns west through the
 top's ``clk`` flops in the band to ``scan_out[j]``. Chain 8 holds the
-``pclk`` flops. With about 4,200 flops per partition and 4,600 ``clk``
-flops in the band, a top chain holds about 4,800 flops and takes about
-48 us to load at 100 MHz.
+``pclk`` flops. With about 4,200 flops per partition and about 7,100
+``clk`` flops in the band, 2,400 of them the stages' registers, a top chain
+holds about 5,100 flops and takes about 51 us to load at 100 MHz.
 
 Each hand-over from a partition to its neighbour or to the band passes
 through a lockup latch (DLLx1), which is open while ``clk`` is low. The 56

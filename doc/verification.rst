@@ -110,11 +110,11 @@ Checks in every run
        accepted. No more than 16 flits are unanswered by credits.
    * - Kill
      - No line is pushed in cycle p when a demand of its channel matching
-       bits [23:0] was accepted from its allocation up to cycle p-3 (the
+       bits [23:0] was accepted from its allocation up to cycle p-4 (the
        cycle before the commit).
    * - Latency
      - An uncontended line whose last beat is in cycle c gives flit 0 in
-       cycle c+7 or c+8, and is pushed unless a demand killed it by E4.
+       cycle c+8, and is pushed unless a demand killed it by E4.
    * - LLC coherence
      - A push that a slice installs carries the current memory content.
    * - Counters

@@ -184,7 +184,7 @@ begin
   free_entry(p, e);
 end;
 
--- no flit 0 three cycles after the grant, so the port frees its two credits
+-- no flit 0 four cycles after the grant, so the port frees its two credits
 procedure release_credits(p: partition_t);
 begin
   assert port.granted & port.grant_partition = p & port.reserved = 2 & mesh.count = 0

@@ -20,13 +20,18 @@ module pfe_port_arbiter
   output logic [COUNTER_W-1:0]              throttle_drops
 );
 
-  localparam int FLIT0_DELAY = 3;
+  // a grant registered at E3 gives flit 0 at the port output at E7, after the stage's register in the band
+  localparam int FLIT0_DELAY = 4;
   localparam int COUNT_W = CHANNEL_W + 1;
 
+  logic [CHANNELS-1:0]               arrived;
+  logic [CHANNELS-1:0][SLICE_W-1:0]  arrived_slice;
+  logic [CHANNELS-1:0]               held;
+  logic [CHANNELS-1:0][SLICE_W-1:0]  held_slice;
+  logic [CHANNELS-1:0][TIMER_W-1:0]  held_wait;
   logic [CHANNELS-1:0]               pending;
   logic [CHANNELS-1:0][SLICE_W-1:0]  pending_slice;
   logic [CHANNELS-1:0][TIMER_W-1:0]  wait_left;
-  logic [CHANNELS-1:0]               arrive;
   logic [CHANNELS-1:0]               throttle_hit;
   logic [CHANNELS-1:0]               timeout_hit;
   logic [CHANNELS-1:0]               drop_now;
@@ -48,8 +53,27 @@ module pfe_port_arbiter
   logic                              throttle_clk;
 
   // request slots, one per partition
+  // each request is registered where it arrives and the slot's state is kept as it was before that arrival, which
+  // is applied on the way out, so the long wire from the partition ends in a register and every decision keeps
+  // its cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrived <= '0;
+    end else begin
+      for (int source = 0; source < CHANNELS; source++) begin
+        arrived[source] <= req_valid[source] && req_port[source] == port;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrived_slice <= req_slice;
+  end
+
   for (genvar source = 0; source < CHANNELS; source++) begin : g_slot
-    assign arrive[source] = req_valid[source] && req_port[source] == port;
+    assign pending[source] = arrived[source] || held[source];
+    assign pending_slice[source] = arrived[source] ? arrived_slice[source] : held_slice[source];
+    assign wait_left[source] = arrived[source] ? wait_timeout : held_wait[source];
     assign throttle_hit[source] = pending[source] && throttled[pending_slice[source]];
     assign timeout_hit[source] = pending[source] && wait_left[source] == TIMER_W'(1);
   end
@@ -59,20 +83,20 @@ module pfe_port_arbiter
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending <= '0;
+      held <= '0;
     end else begin
-      pending <= arrive | (pending & ~drop_now & ~grant_now);
+      held <= pending & ~drop_now & ~grant_now;
     end
   end
 
   // a wait time of 0 loads 0, which never reaches the drop value of 1.
   always_ff @(posedge clk) begin
     for (int source = 0; source < CHANNELS; source++) begin
-      if (arrive[source]) begin
-        pending_slice[source] <= req_slice[source];
-        wait_left[source] <= wait_timeout;
-      end else if (pending[source] && wait_left[source] != '0) begin
-        wait_left[source] <= wait_left[source] - 1'b1;
+      held_slice[source] <= pending_slice[source];
+      if (pending[source] && wait_left[source] != '0) begin
+        held_wait[source] <= wait_left[source] - 1'b1;
+      end else begin
+        held_wait[source] <= wait_left[source];
       end
     end
   end

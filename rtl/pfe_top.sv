@@ -418,6 +418,8 @@ module pfe_top
     end
 
     pfe_xbar_stage u_xbar_stage (
+      .clk(clk),
+      .rst_n(channel_reset_n[channel]),
       .channel(CHANNEL_W'(channel)),
       .flit_valid(flit_valid[channel]),
       .flit_port(flit_port[channel]),

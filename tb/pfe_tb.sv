@@ -811,8 +811,8 @@ module pfe_tb;
     index = -1;
     foreach (done_list[channel][i]) begin
       if (index < 0 && done_list[channel][i].address == address &&
-          !(done_list[channel][i].reused >= 0 && done_list[channel][i].reused <= now - 2) &&
-          !any_demand(channel, address, done_list[channel][i].start_late, now - 3)) begin
+          !(done_list[channel][i].reused >= 0 && done_list[channel][i].reused <= now - 3) &&
+          !any_demand(channel, address, done_list[channel][i].start_late, now - 4)) begin
         index = i;
       end
     end
@@ -843,11 +843,11 @@ module pfe_tb;
       fail($sformatf("port %0d: flit 0 of %h (channel %0d, tag %0d) differs from memory", port, address, channel,
                      entry.tag));
     end
-    if (entry.reused >= 0 && entry.reused <= now - 2) begin
+    if (entry.reused >= 0 && entry.reused <= now - 3) begin
       fail($sformatf("channel %0d: %h pushed after its tag %0d was reused in cycle %0d", channel, address,
                      entry.tag, entry.reused));
     end
-    if (any_demand(channel, address, entry.start_late, now - 3)) begin
+    if (any_demand(channel, address, entry.start_late, now - 4)) begin
       fail($sformatf("channel %0d: %h pushed in cycle %0d after a demand to it killed the entry", channel, address,
                      now));
     end
@@ -866,7 +866,7 @@ module pfe_tb;
     end
     if (entry.classified && !entry.contended) begin
       uncontended_checked = uncontended_checked + 1;
-      if (latency < 7 || latency > 8) begin
+      if (latency != 8) begin
         fail($sformatf("channel %0d: uncontended line %h pushed %0d cycles after its last beat", channel, address,
                        latency));
       end
@@ -1455,7 +1455,7 @@ module pfe_tb;
       // lines that can no longer be pushed leave the list that pushes are matched against
       if (n % 32 == c) begin
         for (int i = done_list[c].size() - 1; i >= 0; i--) begin
-          if ((done_list[c][i].reused >= 0 && done_list[c][i].reused <= n - 3) || expired_line(done_list[c][i], n) ||
+          if ((done_list[c][i].reused >= 0 && done_list[c][i].reused <= n - 4) || expired_line(done_list[c][i], n) ||
               any_demand(c, done_list[c][i].address, done_list[c][i].start_late, done_list[c][i].last_beat + 2)) begin
             done_list[c].delete(i);
           end
