@@ -76,7 +76,7 @@ build/%/3_place.odb: build/%/.place.sum
 cts-%: build/%/4_cts.odb ;
 
 build/%/.cts.sum: build/%/3_place.odb FORCE
-	@$(STAMP) $@ flow/lib/common.tcl flow/lib/cts.tcl flow/$*/setup.tcl flow/$*/clock.tcl \
+	@$(STAMP) $@ flow/lib/common.tcl flow/lib/cts.tcl flow/$*/setup.tcl flow/$*/clock.tcl $(wildcard flow/$*/clock_lib.tcl) \
 	  $(KIT)/kit.tcl constraints/$*.sdc build/$*/3_place.odb
 
 build/%/4_cts.odb: build/%/.cts.sum
@@ -89,7 +89,7 @@ grt-%: build/%/5_1_grt.odb ;
 
 build/%/.grt.sum: build/%/4_cts.odb FORCE
 	@$(STAMP) $@ flow/lib/common.tcl flow/lib/global_route.tcl flow/lib/grt_blockages.tcl flow/$*/setup.tcl \
-	  $(KIT)/kit.tcl constraints/$*.sdc build/$*/4_cts.odb
+	  $(wildcard flow/$*/clock_lib.tcl flow/$*/clock_balance.tcl) $(KIT)/kit.tcl constraints/$*.sdc build/$*/4_cts.odb
 
 build/%/5_1_grt.odb: build/%/.grt.sum
 	$(log_dir)

@@ -34,8 +34,18 @@ estimate_parasitics -global_routing
 read_constraints
 report_stage grt_before_repair
 if {![info exists grt_setup_margin]} { set grt_setup_margin 0 }
-if {![info exists grt_repair] || $grt_repair} {
+if {![info exists grt_setup_options]} { set grt_setup_options {} }
+set grt_repair_on [expr {![info exists grt_repair] || $grt_repair}]
+if {$grt_repair_on || [info exists grt_clock_script]} {
   global_route -start_incremental
+}
+if {[info exists grt_clock_script]} {
+  source $grt_clock_script
+  read_constraints
+  estimate_parasitics -global_routing
+  report_stage grt_after_clock
+}
+if {$grt_repair_on} {
   if {[info exists max_fanout]} {
     set_max_fanout $max_fanout [current_design]
   }
@@ -43,7 +53,7 @@ if {![info exists grt_repair] || $grt_repair} {
     repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
   }
   # removing buffers during the incremental route underflowed an edge's usage (GRT-0228 in run P6), so they stay
-  repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $grt_setup_margin
+  repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $grt_setup_margin {*}$grt_setup_options
   repair_timing -hold -hold_margin $hold_margin
   if {[info exists grt_shift_repair] && $grt_shift_repair} {
     # the scan enable tree and the chains under the shift constraints, with the func endpoints left out
@@ -73,6 +83,8 @@ if {![info exists grt_repair] || $grt_repair} {
       repair_timing -hold -hold_margin $hold_margin
     }
   }
+}
+if {$grt_repair_on || [info exists grt_clock_script]} {
   detailed_placement
   check_placement -verbose
   # the repair's buffers can leave a few congested edges after the incremental

@@ -5,40 +5,13 @@ set clock_buffers [lmap cell $kit(clock_cells) { string cat $cell _ $flop_suffix
 set delay_buffer [lindex $clock_buffers 0]
 set tap_buffer [lindex $clock_buffers 3]
 set root_buffer [lindex $clock_buffers end]
+source flow/pfe_top/clock_lib.tcl
 
-# partition insertion from its liberty view
-# the top's registers aim at the middle of the partition's rising arrivals, between its shortest and longest tree path
-proc clock_tree_path {file pin_name kind} {
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  set start [string first "pin(\"$pin_name\")" $text]
-  set end [string first "pin(" $text [expr {$start + 1}]]
-  if {$end < 0} { set end [string length $text] }
-  set body [string range $text $start $end]
-  if {$start < 0 || ![regexp [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)}] $body -> value]} {
-    error "$file gives no $kind clock tree path for pin $pin_name"
-  }
-  if {![regexp {time_unit\s*:\s*"1([pn])s"} $text -> unit]} { error "$file has no time unit" }
-  return [expr {$value * ($unit eq "p" ? 1e-12 : 1e-9)}]
-}
 set insertion_min [clock_tree_path $kit(macro_lib,$partition) $clock_port min]
 set insertion_max [clock_tree_path $kit(macro_lib,$partition) $clock_port max]
 set insertion [expr {($insertion_min + $insertion_max) / 2}]
 puts [format "cts: partition insertion %.1f to %.1f ps, top registers aim at %.1f ps after the partition pin" \
   [expr {$insertion_min * 1e12}] [expr {$insertion_max * 1e12}] [expr {$insertion * 1e12}]]
-
-# buffers and nets of the tree
-proc clock_buffer {name master x y input} {
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-  [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $::block ${name}_out]
-  $output setSigType CLOCK
-  [$inst findITerm Y] connect $output
-  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-  $inst setPlacementStatus PLACED
-  return $output
-}
 
 proc move_sink {iterm net} {
   $iterm disconnect
@@ -182,85 +155,12 @@ clock_tree_synthesis -clk_nets [join $leaf_nets] -root_buf $tap_buffer -buf_list
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -dont_use_dummy_load -apply_ndr none
 
-# arrivals at ss, midway between early and late
 set_propagated_clock [all_clocks]
-set timing_pins {}
-foreach pin [all_registers -clock_pins] { dict set timing_pins [sta::sta_to_db_pin $pin] $pin }
-proc arrival {pin} {
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if {![dict exists $times clk ss]} { error "no clk arrival at [get_full_name $pin]" }
-  return [dict get $times clk ss]
-}
-
-# the arrivals are read from the timing graph, so it is brought up to date first
-proc update_arrivals {} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-}
-
-# registers below each root, through the clock gates and the tree's buffers
-proc registers_below {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
-      lappend found $iterm
-    } else {
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend found {*}[registers_below [$output getNet]] }
-      }
-    }
-  }
-  return $found
-}
-
-proc mean_arrival {iterms} {
-  set total 0.0
-  foreach iterm $iterms { set total [expr {$total + [arrival [dict get $::timing_pins $iterm]]}] }
-  return [expr {$total / [llength $iterms]}]
-}
-
-proc tap_pin {index} {
-  return [get_pins [[lindex $::partitions $index] getName]/$::clock_port]
-}
-
-# delay in front of each root, from the same buffers as the partition's tree, so that the match holds at every corner
-proc add_delay {net count} {
-  set driver [$net getFirstOutput]
-  set root [$driver getInst]
-  set input [$root findITerm A]
-  lassign [$input getAvgXY] found x y
-  for {set step 0} {$step < $count} {incr step} {
-    set name [format "clock_delay_%s_%d" [$root getName] [incr ::delay_count([$root getName])]]
-    set upstream [$input getNet]
-    $input disconnect
-    set output [clock_buffer $name $::delay_buffer [expr {$x / $::dbu - 0.5 * ($step + 1)}] [expr {$y / $::dbu}] $upstream]
-    $input connect $output
-  }
-}
-
+register_clock_pins
+set clock_estimate -placement
 set below {}
 dict for {key net} $roots { dict set below $key [registers_below $net] }
-
-# one target for all roots, the mean partition pin plus the insertion, so that the port registers stay on the mean
-for {set round 0} {$round < 4} {incr round} {
-  update_arrivals
-  set pins [lmap index [dict keys $taps] { arrival [tap_pin $index] }]
-  set target [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $insertion}]
-  set added 0
-  dict for {key net} $roots {
-    set short [expr {$target - [mean_arrival [dict get $below $key]]}]
-    # a stage of the smallest clock buffer driving its neighbour gives about 24 ps at ss
-    set count [expr {round($short / 24e-12)}]
-    if {$count > 0} {
-      add_delay $net $count
-      incr added $count
-    }
-  }
-  puts "cts: round $round, $added delay buffers added"
-  if {$added == 0} break
-}
+balance_roots $roots $below cts
 
 # figures at ss
 update_arrivals

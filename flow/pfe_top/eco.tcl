@@ -1,4 +1,5 @@
-if {![info exists grt_repair] || $grt_repair} {
+# a routed hold repair reruns the detailed router over the whole top (run E1), so it is left off by default
+if {[info exists route_hold_repair] && $route_hold_repair} {
   # hold repair after routing where the routed estimate still misses, rerouting only if cells were added
   estimate_parasitics -global_routing
   if {[scene_slack ss min] < 0 || [scene_slack ff min] < 0} {

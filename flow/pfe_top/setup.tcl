@@ -108,13 +108,14 @@ set grt_allow_congestion 1
 set grt_critical_nets_percentage 10
 set grt_congestion_iterations 15
 set grt_shift_repair 1
-# electrical repair on the routed estimate had not finished its first pass over 54,901 nets in 30 minutes
-# (run T6), so the top's electrical repair is that of placement, and timing repair alone follows the route
-set grt_repair_design 0
-# timing repair after global route made no progress in 15 minutes on its first pass over 1,107 endpoints, most
-# of them on the chains whose hops it may not touch (run T6), so this pass routes without it and leaves the
-# misses to a later ECO
-set grt_repair 0
+# the tree is balanced again on the global routes, ahead of the repair
+set grt_clock_script flow/pfe_top/clock_balance.tcl
+# repair after global route, bounded, since on the congested route of run T6 repair_design had not finished its
+# first pass in 30 minutes and repair_timing made no progress in 15 minutes over 1,107 endpoints, most of them on
+# the chains whose hops it may not touch; with the route uncongested repair_design took 46 s on a routed top (E1)
+set grt_repair 1
+set grt_repair_design 1
+set grt_setup_options {-max_iterations 1000}
 
 # detailed route
 # the router alone runs wider, pinned so that its result repeats

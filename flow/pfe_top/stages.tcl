@@ -191,3 +191,54 @@ puts "chain: $placed gates in rows by port under their flit pins, [join [lmap {p
 if {[llength $unplaced]} {
   puts "chain: [llength $unplaced] gates left to the placer, first [lindex $unplaced 0]"
 }
+
+# one repeater half way along each hop between two gates of a row, as the plan has it
+# the routed hops of run R1 took 94 to 223 ps each where the bare AO21 takes about 105, since a hop's jogs gave it
+# up to 3.9 kohm and 47 fF and the slew grew from stage to stage, so a repeater halves the wire that each cell drives
+# and restores the slew; the repeaters are LVT, since SLVT ones would take the top past its SLVT share
+set repeater_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set gate_location {}
+foreach inst $gates {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    lassign [$inst getLocation] x y
+    dict set gate_location $inst [list $x $y]
+  }
+}
+set repeaters 0
+set short_hops 0
+set hop_index 0
+foreach inst [dict keys $gate_location] {
+  set net [output_net $inst]
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
+  if {[llength $loads] != 1 || [llength [$net getBTerms]] != 0} continue
+  set load [lindex $loads 0]
+  set next [$load getInst]
+  if {![dict exists $gate_location $next]} continue
+  lassign [dict get $gate_location $inst] x y
+  lassign [dict get $gate_location $next] next_x next_y
+  if {$next_y != $y || abs($next_x - $x) < 40.0 * $dbu} {
+    incr short_hops
+    continue
+  }
+  set width [$repeater_master getWidth]
+  set middle [expr {($x + $next_x) / 2}]
+  set origin [[dict get $rows $y] getOrigin]
+  set left [expr {[lindex $origin 0] + round(($middle - $width / 2.0 - [lindex $origin 0]) / $site_width) * $site_width}]
+  set repeater_x [free_x $y $left $width]
+  if {$repeater_x eq ""} continue
+  incr hop_index
+  set repeater [odb::dbInst_create $block $repeater_master chain_repeater_$hop_index]
+  set far [odb::dbNet_create $block chain_repeater_${hop_index}_out]
+  $load disconnect
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $far
+  $load connect $far
+  $far setDoNotTouch 1
+  dict lappend taken $y [list $repeater_x [expr {$repeater_x + $width}]]
+  $repeater setOrient [[dict get $rows $y] getOrient]
+  $repeater setLocation $repeater_x $y
+  $repeater setPlacementStatus FIRM
+  lappend scripted_cells $repeater
+  incr repeaters
+}
+puts "chain: $repeaters repeaters half way along the hops, $short_hops hops under 40 um or across rows left bare"
