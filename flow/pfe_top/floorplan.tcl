@@ -277,6 +277,13 @@ foreach bterm [$block getBTerms] {
 }
 puts "vt: $swapped cells swapped, $chain_gates of $stage_cells chain stage cells in $chain_vt, $upsized chain gates at x2"
 
+# scan flops
+# the swap goes ahead of the chain's dont-touch nets as well, since it reconnects the stages' registers
+# flops take their scan twin here, ahead of the groups, because the swap recreates each flop, and a flop swapped
+# later in placement has lost its group, so every register of the band was placed without its region
+source flow/lib/scan.tcl
+puts "scan: [scan_swap $flop_suffix $scan_enable] flops swapped to SDFH ahead of the placement groups"
+
 # chain stages keep their own buffers, and the wires from stage to stage get none
 # the nets are marked rather than the cells, since the supply connection passes over cells that may not be touched
 # repair in global placement replaced the stages' buffers and buffered the hops with RVT cells of no region, which
@@ -291,8 +298,12 @@ foreach inst [$block getInsts] {
   set index [stage_index $inst]
   if {$index < 0} continue
   if {[is_repeater $inst]} {
+    # a register's output stays free, since the scan stitch joins the next register's scan input to it
     foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+      if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+      set driver [driver_of [$iterm getNet]]
+      if {$driver ne "" && [regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} continue
+      [$iterm getNet] setDoNotTouch 1
     }
     incr kept_buffers
   }
@@ -310,12 +321,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "chain: $kept_buffers stage buffers kept, $bare_hops nets between stages left unbuffered"
-
-# scan flops
-# flops take their scan twin here, ahead of the groups, because the swap recreates each flop, and a flop swapped
-# later in placement has lost its group, so every register of the band was placed without its region
-source flow/lib/scan.tcl
-puts "scan: [scan_swap $flop_suffix $scan_enable] flops swapped to SDFH ahead of the placement groups"
 
 # placement regions
 # members are found by name, since synthesis keeps the names of registers and of the stage modules
