@@ -229,10 +229,12 @@ foreach inst [dict keys $gate_location] {
   incr hop_index
   set repeater [odb::dbInst_create $block $repeater_master chain_repeater_$hop_index]
   set far [odb::dbNet_create $block chain_repeater_${hop_index}_out]
+  $net setDoNotTouch 0
   $load disconnect
   [$repeater findITerm A] connect $net
   [$repeater findITerm Y] connect $far
   $load connect $far
+  $net setDoNotTouch 1
   $far setDoNotTouch 1
   dict lappend taken $y [list $repeater_x [expr {$repeater_x + $width}]]
   $repeater setOrient [[dict get $rows $y] getOrient]
