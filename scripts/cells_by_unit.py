@@ -86,6 +86,8 @@ def count(path, top, max_fanout):
         if cell in modules:
             for inner_cell, _, _ in modules[cell]:
                 cells["repeaters" if inner_cell.startswith("BUF") else "stages"] += 1
+                if inner_cell.startswith("DFF"):
+                    flops["stages"] += 1
             instances.append((cell, instance, pins))
         elif "ASAP7" in cell:
             instances.append((cell, instance, pins))
