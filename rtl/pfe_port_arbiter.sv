@@ -66,8 +66,13 @@ module pfe_port_arbiter
     end
   end
 
+  // each port keeps the slices of its own requests, so that no copy is shared across the band
   always_ff @(posedge clk) begin
-    arrived_slice <= req_slice;
+    for (int source = 0; source < CHANNELS; source++) begin
+      if (req_valid[source] && req_port[source] == port) begin
+        arrived_slice[source] <= req_slice[source];
+      end
+    end
   end
 
   for (genvar source = 0; source < CHANNELS; source++) begin : g_slot

@@ -13,9 +13,8 @@ set chain_vt SLVT
 set abc_delay_ps 1111
 # each crossbar stage keeps its hierarchy, so a chain bit stays one AO21 a stage
 set keep_hierarchy 1
-# one reset register per destination, as the reset pipeline intends, and each port arbiter's own copy of the
-# request slices, which synthesis otherwise shares between the four ports from one place in the band
-set keep_registers {pfe_reset_ctrl pfe_port_arbiter}
+# one reset register per destination, as the reset pipeline intends
+set keep_registers {pfe_reset_ctrl}
 
 # partition views
 # PARTITION_VIEWS names another folder with the same files, such as an abstract taken before the partition is routed
