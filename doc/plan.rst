@@ -672,7 +672,9 @@ registers a request where it arrives, with only its port compare ahead of
 the register, and keeps each request slot in the state before the last
 cycle's arrival, applying the arrival on the slot's outputs. Every grant
 and drop is decided in the same cycle as before, so this changes no edge.
-The wait time is read one cycle after the arrival, which the Interface
+A wait time of 1 is decoded as the request arrives, so that the wait time
+register at the centre of the band stays out of the grant decision, and
+the count is loaded one cycle after the arrival, which the Interface
 specification allows for a configuration write.
 
 .. list-table::

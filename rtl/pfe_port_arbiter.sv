@@ -26,6 +26,7 @@ module pfe_port_arbiter
 
   logic [CHANNELS-1:0]               arrived;
   logic [CHANNELS-1:0][SLICE_W-1:0]  arrived_slice;
+  logic [CHANNELS-1:0]               arrived_expiring;
   logic [CHANNELS-1:0]               held;
   logic [CHANNELS-1:0][SLICE_W-1:0]  held_slice;
   logic [CHANNELS-1:0][TIMER_W-1:0]  held_wait;
@@ -67,10 +68,13 @@ module pfe_port_arbiter
   end
 
   // each port keeps the slices of its own requests, so that no copy is shared across the band
+  // a wait time of 1 is decoded as the request arrives, which keeps the wait time register at the centre of the
+  // band out of the grant decision
   always_ff @(posedge clk) begin
     for (int source = 0; source < CHANNELS; source++) begin
       if (req_valid[source] && req_port[source] == port) begin
         arrived_slice[source] <= req_slice[source];
+        arrived_expiring[source] <= wait_timeout == TIMER_W'(1);
       end
     end
   end
@@ -80,7 +84,7 @@ module pfe_port_arbiter
     assign pending_slice[source] = arrived[source] ? arrived_slice[source] : held_slice[source];
     assign wait_left[source] = arrived[source] ? wait_timeout : held_wait[source];
     assign throttle_hit[source] = pending[source] && throttled[pending_slice[source]];
-    assign timeout_hit[source] = pending[source] && wait_left[source] == TIMER_W'(1);
+    assign timeout_hit[source] = arrived[source] ? arrived_expiring[source] : held[source] && held_wait[source] == TIMER_W'(1);
   end
 
   assign drop_now = throttle_hit | timeout_hit;
