@@ -1,7 +1,9 @@
 source flow/lib/common.tcl
 source flow/lib/grt_blockages.tcl
 
-read_db $out/4_cts.odb
+# GRT_RESUME starts again from the routed database before any change, to try another repair on the same routes
+set grt_resume [expr {[info exists ::env(GRT_RESUME)] && $::env(GRT_RESUME)}]
+read_db [expr {$grt_resume ? "$out/5_1_grt_routed.odb" : "$out/4_cts.odb"}]
 read_corners {ss ff}
 set_flow_dont_use
 set_parasitic_estimate
@@ -15,18 +17,24 @@ set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 if {[info exists grt_upper_adjustment]} {
   set_global_routing_layer_adjustment {*}$grt_upper_adjustment
 }
-set grt_options {}
-if {![info exists grt_congestion_iterations]} { set grt_congestion_iterations 30 }
-if {[info exists grt_allow_congestion] && $grt_allow_congestion} { lappend grt_options -allow_congestion }
-if {[info exists grt_critical_nets_percentage]} {
-  # the router ranks nets by their slack on the placement estimate
-  estimate_parasitics -placement
-  lappend grt_options -critical_nets_percentage $grt_critical_nets_percentage
+if {!$grt_resume} {
+  set grt_options {}
+  if {![info exists grt_congestion_iterations]} { set grt_congestion_iterations 30 }
+  if {[info exists grt_allow_congestion] && $grt_allow_congestion} { lappend grt_options -allow_congestion }
+  if {[info exists grt_critical_nets_percentage]} {
+    # the router ranks nets by their slack on the placement estimate
+    estimate_parasitics -placement
+    lappend grt_options -critical_nets_percentage $grt_critical_nets_percentage
+  }
+  grt_release_obstructions
+  global_route -congestion_iterations $grt_congestion_iterations -congestion_report_file $out/5_1_grt_congestion.rpt -verbose \
+    {*}$grt_options
+  grt_restore_obstructions
+  # the routed database before any change, from which a later stage of repair can start again
+  if {[info exists grt_checkpoint] && $grt_checkpoint} {
+    write_db $out/5_1_grt_routed.odb
+  }
 }
-grt_release_obstructions
-global_route -congestion_iterations $grt_congestion_iterations -congestion_report_file $out/5_1_grt_congestion.rpt -verbose \
-  {*}$grt_options
-grt_restore_obstructions
 
 # repair on the routed estimate, rerouting only what changed
 estimate_parasitics -global_routing
@@ -36,14 +44,14 @@ report_stage grt_before_repair
 if {![info exists grt_setup_margin]} { set grt_setup_margin 0 }
 if {![info exists grt_setup_options]} { set grt_setup_options {} }
 set grt_repair_on [expr {![info exists grt_repair] || $grt_repair}]
+if {[info exists grt_clock_script]} {
+  source $grt_clock_script
+}
 if {$grt_repair_on || [info exists grt_clock_script]} {
   global_route -start_incremental
 }
 if {[info exists grt_clock_script]} {
-  source $grt_clock_script
-  read_constraints
-  estimate_parasitics -global_routing
-  report_stage grt_after_clock
+  apply_clock_changes
 }
 if {$grt_repair_on} {
   if {[info exists max_fanout]} {

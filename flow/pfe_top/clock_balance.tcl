@@ -63,48 +63,46 @@ proc remove_delay {net count} {
   return $removed
 }
 
+# the changes are found on the global routes and made once the incremental route has started, since the routes
+# cannot be estimated again until it ends
 # taps first, each partition pin brought to the latest one, so that a partition and its part of the band move together
 update_arrivals
-puts "grt: partition pins before the balance [pin_arrivals] ps"
-for {set round 0} {$round < 3} {incr round} {
-  set latest [tcl::mathfunc::max {*}[lmap index [dict keys $taps] { arrival [tap_pin $index] }]]
+set pin_times {}
+dict for {index net} $taps { dict set pin_times $index [arrival [tap_pin $index]] }
+set latest [tcl::mathfunc::max {*}[dict values $pin_times]]
+set clock_changes {}
+set tap_delay {}
+dict for {index net} $taps {
+  set count [expr {round(($latest - [dict get $pin_times $index]) / 24e-12)}]
+  dict set tap_delay $index [expr {$count * 24e-12}]
+  if {$count > 0} { lappend clock_changes $net $count }
+}
+puts "grt: partition pins [pin_arrivals] ps, [tcl::mathop::+ 0 {*}[lmap {net count} $clock_changes { set count }]] delay buffers ahead of the taps"
+
+# then the roots to the latest pin plus the partition's insertion, in both directions
+set target [expr {$latest + $insertion}]
+set root_changes 0
+dict for {key net} $roots {
+  lassign [split $key ,] index kind
+  set expected [expr {[mean_arrival [dict get $below $key]] + [dict get $tap_delay $index]}]
+  set count [expr {round(($target - $expected) / 24e-12)}]
+  if {$count != 0} {
+    lappend clock_changes $net $count
+    incr root_changes $count
+  }
+}
+puts [format "grt: roots to %.1f ps, %d delay buffers added or removed" [expr {$target * 1e12}] $root_changes]
+
+proc apply_clock_changes {} {
   set added 0
-  dict for {index net} $taps {
-    set count [expr {round(($latest - [arrival [tap_pin $index]]) / 24e-12)}]
+  set removed 0
+  foreach {net count} $::clock_changes {
     if {$count > 0} {
       add_delay $net $count
       incr added $count
+    } else {
+      incr removed [remove_delay $net [expr {-$count}]]
     }
   }
-  puts "grt: tap round $round, $added delay buffers added"
-  if {$added == 0} break
-  update_arrivals
+  puts "grt: clock tree balanced with $added delay buffers added and $removed removed"
 }
-puts "grt: partition pins after the balance [pin_arrivals] ps"
-
-# then the roots to the mean pin plus the partition's insertion, in both directions
-for {set round 0} {$round < 4} {incr round} {
-  update_arrivals
-  set pins [lmap index [dict keys $taps] { arrival [tap_pin $index] }]
-  set target [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $insertion}]
-  set changed 0
-  dict for {key net} $roots {
-    set count [expr {round(($target - [mean_arrival [dict get $below $key]]) / 24e-12)}]
-    if {$count > 0} {
-      add_delay $net $count
-      incr changed $count
-    } elseif {$count < 0} {
-      incr changed [remove_delay $net [expr {-$count}]]
-    }
-  }
-  puts "grt: root round $round, $changed delay buffers added or removed"
-  if {$changed == 0} break
-}
-
-update_arrivals
-set spread {}
-dict for {key net} $roots {
-  lappend spread [expr {[mean_arrival [dict get $below $key]] * 1e12}]
-}
-puts [format "grt: root means from %.1f to %.1f ps, target %.1f ps" [tcl::mathfunc::min {*}$spread] \
-  [tcl::mathfunc::max {*}$spread] [expr {$target * 1e12}]]

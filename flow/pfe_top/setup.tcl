@@ -108,6 +108,8 @@ set grt_allow_congestion 1
 set grt_critical_nets_percentage 10
 set grt_congestion_iterations 15
 set grt_shift_repair 1
+# the routed database is kept before any change, so that a repair can be tried again without routing again
+set grt_checkpoint 1
 # the tree is balanced again on the global routes, ahead of the repair
 set grt_clock_script flow/pfe_top/clock_balance.tcl
 # repair after global route, bounded, since on the congested route of run T6 repair_design had not finished its
