@@ -822,6 +822,19 @@ corner). The delay is built from the same clock buffers as the partition tree, s
 the match holds across corners. ``pclk`` has a small separate tree at the
 west end.
 
+The tree is balanced a second time on the global routes, because the
+routed branches do not keep the lengths that the placement estimate gives
+them. In release run R1 the partition pins lay within 5 ps of each other on
+the placement estimate, 607 to 724 ps at global route, and up to 200 ps
+apart at sign-off, the west ones late. After global route, delay buffers
+go ahead of the early taps until every partition pin matches the latest
+one, so that a partition and its part of the band move together, and each
+root of the band's registers is brought to the latest pin plus the
+partition's insertion, by adding delay buffers or taking them off. The
+changes are found on the global routes and made as the incremental route
+starts. On R1's global route this brought the partition pins to 702 to
+735 ps and most roots to within 40 ps of their target.
+
 .. list-table::
    :header-rows: 1
 
