@@ -674,8 +674,9 @@ cycle's arrival, applying the arrival on the slot's outputs. Every grant
 and drop is decided in the same cycle as before, so this changes no edge.
 A wait time of 1 is decoded as the request arrives, so that the wait time
 register at the centre of the band stays out of the grant decision, and
-the count is loaded one cycle after the arrival, which the Interface
-specification allows for a configuration write.
+the count starts from a register of the wait time less one, so that its
+decrement stays off the wire from the centre. Both take the wait time at
+the edge at which the request arrives, as before.
 
 .. list-table::
    :header-rows: 1

@@ -32,7 +32,7 @@ module pfe_port_arbiter
   logic [CHANNELS-1:0][TIMER_W-1:0]  held_wait;
   logic [CHANNELS-1:0]               pending;
   logic [CHANNELS-1:0][SLICE_W-1:0]  pending_slice;
-  logic [CHANNELS-1:0][TIMER_W-1:0]  wait_left;
+  logic [TIMER_W-1:0]                wait_start;
   logic [CHANNELS-1:0]               throttle_hit;
   logic [CHANNELS-1:0]               timeout_hit;
   logic [CHANNELS-1:0]               drop_now;
@@ -82,7 +82,6 @@ module pfe_port_arbiter
   for (genvar source = 0; source < CHANNELS; source++) begin : g_slot
     assign pending[source] = arrived[source] || held[source];
     assign pending_slice[source] = arrived[source] ? arrived_slice[source] : held_slice[source];
-    assign wait_left[source] = arrived[source] ? wait_timeout : held_wait[source];
     assign throttle_hit[source] = pending[source] && throttled[pending_slice[source]];
     assign timeout_hit[source] = arrived[source] ? arrived_expiring[source] : held[source] && held_wait[source] == TIMER_W'(1);
   end
@@ -98,14 +97,20 @@ module pfe_port_arbiter
     end
   end
 
-  // a wait time of 0 loads 0, which never reaches the drop value of 1.
+  // a wait time of 0 loads 0, which never reaches the drop value of 1
+  // the count's first value is registered from the wait time, so that the decrement stays off the wire from the
+  // centre of the band
+  always_ff @(posedge clk) begin
+    wait_start <= wait_timeout == '0 ? '0 : wait_timeout - 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     for (int source = 0; source < CHANNELS; source++) begin
       held_slice[source] <= pending_slice[source];
-      if (pending[source] && wait_left[source] != '0) begin
-        held_wait[source] <= wait_left[source] - 1'b1;
-      end else begin
-        held_wait[source] <= wait_left[source];
+      if (arrived[source]) begin
+        held_wait[source] <= wait_start;
+      end else if (held[source] && held_wait[source] != '0) begin
+        held_wait[source] <= held_wait[source] - 1'b1;
       end
     end
   end
