@@ -44,16 +44,22 @@ report_stage grt_before_repair
 if {![info exists grt_setup_margin]} { set grt_setup_margin 0 }
 if {![info exists grt_setup_options]} { set grt_setup_options {} }
 set grt_repair_on [expr {![info exists grt_repair] || $grt_repair}]
+# the clock changes are routed in an incremental round of their own, since the repair found the parasitics of
+# the nets that they make inconsistent within the same round (EST-0104 in run T15)
 if {[info exists grt_clock_script]} {
   source $grt_clock_script
-}
-if {$grt_repair_on || [info exists grt_clock_script]} {
   global_route -start_incremental
-}
-if {[info exists grt_clock_script]} {
   apply_clock_changes
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/5_1_grt_congestion_clock.rpt
+  estimate_parasitics -global_routing
+  read_constraints
+  report_stage grt_after_clock
+  report_clock_balance
 }
 if {$grt_repair_on} {
+  global_route -start_incremental
   if {[info exists max_fanout]} {
     set_max_fanout $max_fanout [current_design]
   }
@@ -92,7 +98,7 @@ if {$grt_repair_on} {
     }
   }
 }
-if {$grt_repair_on || [info exists grt_clock_script]} {
+if {$grt_repair_on} {
   detailed_placement
   check_placement -verbose
   # the repair's buffers can leave a few congested edges after the incremental

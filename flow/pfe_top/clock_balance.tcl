@@ -106,3 +106,12 @@ proc apply_clock_changes {} {
   }
   puts "grt: clock tree balanced with $added delay buffers added and $removed removed"
 }
+
+# figures on the global routes once the changes are routed
+proc report_clock_balance {} {
+  update_arrivals
+  set means {}
+  dict for {key net} $::roots { lappend means [expr {[mean_arrival [dict get $::below $key]] * 1e12}] }
+  puts "grt: partition pins after the balance [pin_arrivals] ps"
+  puts [format "grt: root means after the balance from %.1f to %.1f ps" [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+}
