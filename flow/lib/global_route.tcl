@@ -44,8 +44,7 @@ report_stage grt_before_repair
 if {![info exists grt_setup_margin]} { set grt_setup_margin 0 }
 if {![info exists grt_setup_options]} { set grt_setup_options {} }
 set grt_repair_on [expr {![info exists grt_repair] || $grt_repair}]
-# the clock changes are routed in an incremental round of their own, since the repair found the parasitics of
-# the nets that they make inconsistent within the same round (EST-0104 in run T15)
+# the clock changes are routed in an incremental round of their own, and the tree is reported on the new routes
 if {[info exists grt_clock_script]} {
   source $grt_clock_script
   global_route -start_incremental
@@ -53,6 +52,9 @@ if {[info exists grt_clock_script]} {
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -allow_congestion -congestion_report_file $out/5_1_grt_congestion_clock.rpt
+  # the estimate starts afresh, since the buffers made in odb left it inconsistent for the repair (EST-0104 in run
+  # T15), which a placement estimate ahead of the routed one clears
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
   read_constraints
   report_stage grt_after_clock
