@@ -1,0 +1,181 @@
+// the port arbiter of release 1.0, before its requests were registered, with the wait for flit 0 of the band
+// register (four cycles), generated from the release by scripts/arbiter_equiv.sh --reference
+module arbiter_reference
+  import pfe_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
+  input  logic [PORT_W-1:0]                 port,
+  input  logic [CHANNELS-1:0]               req_valid,
+  input  logic [CHANNELS-1:0][PORT_W-1:0]   req_port,
+  input  logic [CHANNELS-1:0][SLICE_W-1:0]  req_slice,
+  input  logic [SLICES_PER_PORT-1:0]        throttled,
+  input  logic [TIMER_W-1:0]                wait_timeout,
+  input  logic                              mesh_credit,
+  input  logic                              push_valid,
+  input  logic                              push_flit,
+  output logic [CHANNELS-1:0]               answer_valid,
+  output logic [CHANNELS-1:0]               answer_drop,
+  output logic [CREDIT_W-1:0]               credits,
+  output logic [COUNTER_W-1:0]              timeout_drops,
+  output logic [COUNTER_W-1:0]              throttle_drops
+);
+
+  localparam int FLIT0_DELAY = 4;
+  localparam int COUNT_W = CHANNEL_W + 1;
+
+  logic [CHANNELS-1:0]               pending;
+  logic [CHANNELS-1:0][SLICE_W-1:0]  pending_slice;
+  logic [CHANNELS-1:0][TIMER_W-1:0]  wait_left;
+  logic [CHANNELS-1:0]               arrive;
+  logic [CHANNELS-1:0]               throttle_hit;
+  logic [CHANNELS-1:0]               timeout_hit;
+  logic [CHANNELS-1:0]               drop_now;
+  logic [CHANNELS-1:0]               candidate;
+  logic [CHANNELS-1:0]               grant_now;
+  logic [CHANNEL_W-1:0]              grant_index;
+  logic                              grant_any;
+  logic                              grant_enable;
+  logic [CHANNEL_W-1:0]              pointer;
+  logic                              granted_last;
+  logic [FLIT0_DELAY-1:0]            grant_age;
+  logic                              credit_seen;
+  logic                              release_credits;
+  logic [CHANNELS-1:0]               timeout_answer;
+  logic [CHANNELS-1:0]               throttle_answer;
+  logic [COUNT_W-1:0]                timeout_count;
+  logic [COUNT_W-1:0]                throttle_count;
+  logic                              timeout_clk;
+  logic                              throttle_clk;
+
+  // request slots, one per partition
+  for (genvar source = 0; source < CHANNELS; source++) begin : g_slot
+    assign arrive[source] = req_valid[source] && req_port[source] == port;
+    assign throttle_hit[source] = pending[source] && throttled[pending_slice[source]];
+    assign timeout_hit[source] = pending[source] && wait_left[source] == TIMER_W'(1);
+  end
+
+  assign drop_now = throttle_hit | timeout_hit;
+  assign candidate = pending & ~drop_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else begin
+      pending <= arrive | (pending & ~drop_now & ~grant_now);
+    end
+  end
+
+  // a wait time of 0 loads 0, which never reaches the drop value of 1.
+  always_ff @(posedge clk) begin
+    for (int source = 0; source < CHANNELS; source++) begin
+      if (arrive[source]) begin
+        pending_slice[source] <= req_slice[source];
+        wait_left[source] <= wait_timeout;
+      end else if (pending[source] && wait_left[source] != '0) begin
+        wait_left[source] <= wait_left[source] - 1'b1;
+      end
+    end
+  end
+
+  // round robin from the pointer
+  assign grant_enable = credits >= CREDIT_W'(2) && !granted_last;
+
+  always_comb begin
+    grant_now = '0;
+    grant_index = '0;
+    grant_any = 1'b0;
+    for (int step = 0; step < CHANNELS; step++) begin
+      logic [CHANNEL_W-1:0] index;
+      index = pointer + CHANNEL_W'(step);
+      if (grant_enable && !grant_any && candidate[index]) begin
+        grant_now[index] = 1'b1;
+        grant_index = index;
+        grant_any = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= '0;
+      granted_last <= 1'b0;
+      answer_valid <= '0;
+      answer_drop <= '0;
+    end else begin
+      if (grant_any) begin
+        pointer <= grant_index + 1'b1;
+      end
+      granted_last <= grant_any;
+      answer_valid <= grant_now | drop_now;
+      answer_drop <= drop_now;
+    end
+  end
+
+  // flit credits
+  assign release_credits = grant_age[FLIT0_DELAY-1] && !(push_valid && !push_flit);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_seen <= 1'b0;
+      grant_age <= '0;
+      credits <= CREDIT_W'(MESH_CREDITS);
+    end else begin
+      credit_seen <= mesh_credit;
+      grant_age <= {grant_age[FLIT0_DELAY-2:0], granted_last};
+      credits <= credits - (grant_any ? CREDIT_W'(2) : '0) + (release_credits ? CREDIT_W'(2) : '0) + CREDIT_W'(credit_seen);
+    end
+  end
+
+  // drop counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timeout_answer <= '0;
+      throttle_answer <= '0;
+    end else begin
+      timeout_answer <= timeout_hit & ~throttle_hit;
+      throttle_answer <= throttle_hit;
+    end
+  end
+
+  always_comb begin
+    timeout_count = '0;
+    throttle_count = '0;
+    for (int source = 0; source < CHANNELS; source++) begin
+      timeout_count = timeout_count + COUNT_W'(timeout_answer[source]);
+      throttle_count = throttle_count + COUNT_W'(throttle_answer[source]);
+    end
+  end
+
+  pfe_clock_gate u_timeout_gate (
+    .clk(clk),
+    .enable(timeout_answer != '0 || !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(timeout_clk)
+  );
+
+  pfe_clock_gate u_throttle_gate (
+    .clk(clk),
+    .enable(throttle_answer != '0 || !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(throttle_clk)
+  );
+
+  always_ff @(posedge timeout_clk) begin
+    if (!rst_n) begin
+      timeout_drops <= '0;
+    end else begin
+      timeout_drops <= timeout_drops + COUNTER_W'(timeout_count);
+    end
+  end
+
+  always_ff @(posedge throttle_clk) begin
+    if (!rst_n) begin
+      throttle_drops <= '0;
+    end else begin
+      throttle_drops <= throttle_drops + COUNTER_W'(throttle_count);
+    end
+  end
+
+endmodule
