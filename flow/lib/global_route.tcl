@@ -44,6 +44,7 @@ report_stage grt_before_repair
 if {![info exists grt_setup_margin]} { set grt_setup_margin 0 }
 if {![info exists grt_setup_options]} { set grt_setup_options {} }
 if {![info exists shift_hold_options]} { set shift_hold_options {} }
+if {![info exists grt_hold_repair]} { set grt_hold_repair 1 }
 set grt_repair_on [expr {![info exists grt_repair] || $grt_repair}]
 # the clock changes are routed in an incremental round of their own, and the tree is reported on the new routes
 if {[info exists grt_clock_script]} {
@@ -71,7 +72,9 @@ if {$grt_repair_on} {
   }
   # removing buffers during the incremental route underflowed an edge's usage (GRT-0228 in run P6), so they stay
   repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $grt_setup_margin {*}$grt_setup_options
-  repair_timing -hold -hold_margin $hold_margin
+  if {$grt_hold_repair} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
   if {[info exists grt_shift_repair] && $grt_shift_repair} {
     # the scan enable tree and the chains under the shift constraints, with the func endpoints left out
     set ::SIGNOFF_MODE shift
@@ -84,7 +87,9 @@ if {$grt_repair_on} {
     set func_endpoints [concat [all_outputs] [func_data_pins]]
     set_false_path -to $func_endpoints
     repair_timing -setup -skip_pin_swap -skip_buffer_removal
-    repair_timing -hold -hold_margin $hold_margin {*}$shift_hold_options
+    if {$grt_hold_repair} {
+      repair_timing -hold -hold_margin $hold_margin {*}$shift_hold_options
+    }
     reset_paths $func_endpoints
     set ::SIGNOFF_MODE func
     read_constraints
@@ -97,7 +102,9 @@ if {$grt_repair_on} {
       set reset_error 0
       sta::reset_path_cmd NULL {} [sta::parse_to_arg reset_keys reset_flags reset_error] min_max
       repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $grt_setup_margin
-      repair_timing -hold -hold_margin $hold_margin
+      if {$grt_hold_repair} {
+        repair_timing -hold -hold_margin $hold_margin
+      }
     }
   }
 }

@@ -122,6 +122,9 @@ set grt_clock_script flow/pfe_top/clock_balance.tcl
 set grt_repair 1
 set grt_repair_design 1
 set grt_setup_options {-max_iterations 1000}
+# hold is repaired at the clock tree alone, since at global route each hold buffer sent its nets through the
+# global router again, and 1,282 endpoints had not been repaired after 20 minutes (run T15)
+set grt_hold_repair 0
 
 # detailed route
 # the router alone runs wider, pinned so that its result repeats
