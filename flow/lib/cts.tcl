@@ -39,8 +39,9 @@ read_constraints
 set func_endpoints [concat [all_outputs] [func_data_pins]]
 set_false_path -hold -to $func_endpoints
 estimate_parasitics -placement
-if {![info exists shift_hold_options]} { set shift_hold_options {} }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$shift_hold_options
+if {![info exists cts_shift_hold_repair] || $cts_shift_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+}
 reset_hold_paths $func_endpoints
 unset_dont_use $fast_buffers
 set_flow_dont_use

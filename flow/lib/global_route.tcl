@@ -43,7 +43,6 @@ read_constraints
 report_stage grt_before_repair
 if {![info exists grt_setup_margin]} { set grt_setup_margin 0 }
 if {![info exists grt_setup_options]} { set grt_setup_options {} }
-if {![info exists shift_hold_options]} { set shift_hold_options {} }
 if {![info exists grt_hold_repair]} { set grt_hold_repair 1 }
 set grt_repair_on [expr {![info exists grt_repair] || $grt_repair}]
 # the clock changes are routed in an incremental round of their own, and the tree is reported on the new routes
@@ -88,7 +87,7 @@ if {$grt_repair_on} {
     set_false_path -to $func_endpoints
     repair_timing -setup -skip_pin_swap -skip_buffer_removal
     if {$grt_hold_repair} {
-      repair_timing -hold -hold_margin $hold_margin {*}$shift_hold_options
+      repair_timing -hold -hold_margin $hold_margin
     }
     reset_paths $func_endpoints
     set ::SIGNOFF_MODE func

@@ -94,10 +94,10 @@ set clock_layer M6
 set hold_margin 10
 set hold_buffer_vt RVT
 set hold_buffer_percent 40
-# the hold repair of the scan inputs in shift is bounded, since with the stages' registers each of its repairs
-# recomputed the required times under the false paths of every func endpoint, and it had not ended after 57
-# minutes (run T16)
-set shift_hold_options {-max_iterations 300}
+# the scan inputs are not repaired for hold in shift, since with the stages' registers that repair recomputed the
+# required times under the false paths of every func endpoint for each buffer and had not ended after 57 minutes
+# (run T16), nor after 16 minutes with 300 iterations allowed (run T17)
+set cts_shift_hold_repair 0
 
 # global route
 # layers above the cells keep 15% for the detailed router rather than 25%, since the band's legs need them
