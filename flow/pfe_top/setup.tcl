@@ -112,6 +112,10 @@ set grt_allow_congestion 1
 set grt_critical_nets_percentage 10
 set grt_congestion_iterations 15
 set grt_shift_repair 1
+# the func endpoints are freed on both sides after the shift pass and repaired again, since without it they stayed
+# false paths, and run T15's global route reported -0.270 ns on the reset's clock gate enables alone where its
+# chains missed by 0.479 ns
+set grt_setup_after_shift 1
 # the routed database is kept before any change, so that a repair can be tried again without routing again
 set grt_checkpoint 1
 # the tree is balanced again on the global routes, ahead of the repair
