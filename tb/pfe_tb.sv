@@ -390,6 +390,18 @@ module pfe_tb;
   longint ra_hold_cycles = 0;
   int kill_coverage [7][2];
 
+  // held credits and tracker rounds
+  int credit_budget [4];
+  longint budget_start [4];
+  bit high_pages = 0;
+  bit round_open = 0;
+  longint round_start = 0;
+  int round_ports [8] = '{0, 1, 2, 3, 0, 1, 2, 3};
+  line_record round_offers [8][$];
+  line_record round_returns [8][$];
+  bit rotation_open = 0;
+  int rotation_seen [8][$];
+
   function automatic logic [33:0] ra_addr_of(int channel);
     return sch_ra_addr[34*channel +: 34];
   endfunction
@@ -484,6 +496,7 @@ module pfe_tb;
       credit_due[p].delete();
       ack_queue[p].delete();
       flits_out[p] = 0;
+      credit_budget[p] = 0;
       pair_open[p] = 0;
       refusals[p] = 0;
       port_lines[p] = 0;
@@ -650,6 +663,9 @@ module pfe_tb;
     entry.tag = tag;
     entry.appear = now;
     all_lines.push_back(entry);
+    if (round_open) begin
+      round_offers[channel].push_back(entry);
+    end
     made[channel] = made[channel] + 1;
     if (ra_last_appear[channel] >= 0) begin
       if (now - ra_last_appear[channel] < ra_gap_min[channel]) begin
@@ -824,9 +840,15 @@ module pfe_tb;
     if (index < 0) begin
       fail($sformatf("port %0d: push of %h by channel %0d, which has no such line returned", port, address, channel));
       pair_line[port] = null;
+      if (rotation_open) begin
+        rotation_seen[channel].push_back(-1);
+      end
       return;
     end
     entry = done_list[channel][index];
+    if (rotation_open) begin
+      rotation_seen[channel].push_back(entry.tag);
+    end
     done_list[channel].delete(index);
     pair_line[port] = entry;
     entry.pushed = 1;
@@ -967,7 +989,7 @@ module pfe_tb;
     for (int attempt = 0; attempt < 64; attempt++) begin
       page_serial[channel] = page_serial[channel] + 1;
       page[5:0] = 6'((8 * stream + channel + 32 * (page_serial[channel] % 2)) % 64);
-      page[17:6] = 12'(page_serial[channel]);
+      page[17:6] = 12'(page_serial[channel]) ^ (high_pages ? 12'hfff : 12'h000);
       page[27:18] = 10'(random32());
       if (port < 0 || port_of({page, 6'd12}) == port) begin
         return page;
@@ -1154,6 +1176,9 @@ module pfe_tb;
     if (entry.abandoned) begin
       return;
     end
+    if (round_open) begin
+      round_returns[channel].push_back(entry);
+    end
     port = port_of(entry.address);
     port_completions[port] = port_completions[port] + 1;
     done_list[channel].push_back(entry);
@@ -1247,10 +1272,16 @@ module pfe_tb;
         flits_out[p] = 0;
         continue;
       end
-      if (!credit_withhold[p] && credit_due[p].size() > 0 && credit_due[p][0] <= n) begin
+      if ((!credit_withhold[p] || credit_budget[p] > 0) && credit_due[p].size() > 0 && credit_due[p][0] <= n) begin
         void'(credit_due[p].pop_front());
         credit[p] = 1'b1;
         flits_out[p] = flits_out[p] - 1;
+        if (credit_withhold[p]) begin
+          credit_budget[p] = credit_budget[p] - 1;
+          if (budget_start[p] < 0) begin
+            budget_start[p] = n;
+          end
+        end
       end
       answer = null;
       index = -1;
@@ -1729,6 +1760,8 @@ module pfe_tb;
     for (int p = 0; p < 4; p++) begin
       credit_latency[p] = 4;
       credit_withhold[p] = 0;
+      credit_budget[p] = 0;
+      budget_start[p] = -1;
       ack_latency[p] = 6;
     end
   endtask
@@ -1810,6 +1843,7 @@ module pfe_tb;
     ret_spacing = 0;
     for (int p = 0; p < 4; p++) begin
       credit_withhold[p] = 0;
+      credit_budget[p] = 0;
     end
     release_held_acks();
     quiet = 0;
@@ -2650,6 +2684,412 @@ module pfe_tb;
     if (value < nonpushed - killable || value > nonpushed) begin
       fail($sformatf("TIMEOUT_DROPS_0 %0d outside %0d to %0d", value, nonpushed - killable, nonpushed));
     end
+
+    held_credit_rounds();
+  endtask
+
+  // rounds on a tracker that starts empty, with the lines of channel c for port c % 4
+  task automatic open_round();
+    for (int c = 0; c < 8; c++) begin
+      round_offers[c].delete();
+      round_returns[c].delete();
+    end
+    round_start = cycle;
+    round_open = 1;
+  endtask
+
+  task automatic fill_round(bit [7:0] channels, int count);
+    int ports [8];
+    int made_start [8];
+    int offers_start [8];
+    int guard;
+    bit full;
+    for (int c = 0; c < 8; c++) begin
+      ports[c] = round_ports[c];
+      ret_hold[c] = 1;
+      offers_start[c] = round_offers[c].size();
+      ready_mode[c] = READY_HIGH;
+      made_start[c] = made[c];
+    end
+    start_runs(2, 2, ports);
+    for (int c = 0; c < 8; c++) begin
+      if (!channels[c]) begin
+        dmd_mode[c] = DMD_OFF;
+      end
+    end
+    guard = 0;
+    full = 0;
+    while (!full && guard < 1000) begin
+      cycles(4);
+      guard = guard + 4;
+      full = 1;
+      for (int c = 0; c < 8; c++) begin
+        if (channels[c] && made[c] - made_start[c] < count) begin
+          full = 0;
+        end
+      end
+    end
+    stop_demands();
+    cycles(8);
+
+    // an empty tracker hands out its entries from index 0 upwards
+    for (int c = 0; c < 8; c++) begin
+      if (channels[c] && made[c] - made_start[c] < count) begin
+        fail($sformatf("channel %0d: %0d read-aheads of %0d made for a round", c, made[c] - made_start[c], count));
+      end
+      for (int i = 0; offers_start[c] == 0 && i < round_offers[c].size() && i < TRACKER_ENTRIES; i++) begin
+        if (round_offers[c][i].tag != i) begin
+          fail($sformatf("channel %0d: read-ahead %0d into an empty tracker has tag %0d", c, i, round_offers[c][i].tag));
+          break;
+        end
+      end
+    end
+  endtask
+
+  // a write to the line that holds each chosen tag kills its entry
+  task automatic kill_tags(bit [7:0] channels, bit [63:0] doomed [8]);
+    int guard;
+    bit busy;
+    for (int c = 0; c < 8; c++) begin
+      dmd_interval[c] = 2;
+      for (int t = 0; t < TRACKER_ENTRIES; t++) begin
+        if (channels[c] && doomed[c][t] && by_tag[c][t] != null && !by_tag[c][t].pushed &&
+            by_tag[c][t].appear >= round_start) begin
+          script_address[c].push_back(by_tag[c][t].address);
+          script_write[c].push_back(1'b1);
+        end
+      end
+    end
+    guard = 0;
+    busy = 1;
+    while (busy && guard < 400) begin
+      cycles(2);
+      guard = guard + 2;
+      busy = 0;
+      for (int c = 0; c < 8; c++) begin
+        if (script_address[c].size() > 0 || dmd_pending[c]) begin
+          busy = 1;
+        end
+      end
+    end
+    cycles(4);
+  endtask
+
+  task automatic await_round_returns(bit [7:0] channels);
+    int guard;
+    bit waiting;
+    guard = 0;
+    waiting = 1;
+    while (waiting && guard < 1500) begin
+      cycles(8);
+      guard = guard + 8;
+      waiting = 0;
+      for (int c = 0; c < 8; c++) begin
+        if (channels[c] && round_returns[c].size() < round_offers[c].size()) begin
+          waiting = 1;
+        end
+      end
+    end
+    if (waiting) begin
+      fail("lines of a round not returned");
+    end
+    cycles(8);
+  endtask
+
+  task automatic expect_no_timeouts(logic [31:0] baseline [4], string when);
+    logic [31:0] value;
+    for (int p = 0; p < 4; p++) begin
+      read_ok(REG_TIMEOUT_DROPS + 12'(4 * p), value);
+      if (value != baseline[p]) begin
+        fail($sformatf("port %0d: %0d time-outs %s, with WAIT_TIMEOUT at %0d", p, value - baseline[p], when,
+                       cfg_wait_timeout));
+      end
+    end
+  endtask
+
+  // the waiting line of a round, then its ready lines in round-robin order of tracker index
+  line_record order_found [$];
+
+  task automatic rotation_order(int channel);
+    line_record leader;
+    line_record ready [64];
+    order_found.delete();
+    leader = null;
+    for (int t = 0; t < TRACKER_ENTRIES; t++) begin
+      ready[t] = null;
+    end
+    foreach (round_returns[channel][i]) begin
+      if (!round_returns[channel][i].pushed &&
+          !any_demand(channel, round_returns[channel][i].address, round_returns[channel][i].start_early, NEVER)) begin
+        if (leader == null) begin
+          leader = round_returns[channel][i];
+        end else begin
+          ready[round_returns[channel][i].tag] = round_returns[channel][i];
+        end
+      end
+    end
+    if (leader == null) begin
+      return;
+    end
+    order_found.push_back(leader);
+    for (int step = 1; step < TRACKER_ENTRIES; step++) begin
+      if (ready[(leader.tag + step) % TRACKER_ENTRIES] != null) begin
+        order_found.push_back(ready[(leader.tag + step) % TRACKER_ENTRIES]);
+      end
+    end
+  endtask
+
+  // each channel's waiting line goes first, then its ready lines in round-robin order of tracker index
+  task automatic release_rotation(bit [7:0] channels, string what);
+    int expected [8][$];
+    int lines [4];
+    int guard;
+    bit waiting;
+    string seen_text;
+    string expected_text;
+    for (int p = 0; p < 4; p++) begin
+      lines[p] = 0;
+    end
+    for (int c = 0; c < 8; c++) begin
+      expected[c].delete();
+      rotation_seen[c].delete();
+      if (!channels[c]) begin
+        continue;
+      end
+      rotation_order(c);
+      foreach (order_found[i]) begin
+        expected[c].push_back(order_found[i].tag);
+        lines[port_of(order_found[i].address)] = lines[port_of(order_found[i].address)] + 1;
+      end
+    end
+    rotation_open = 1;
+    for (int p = 0; p < 4; p++) begin
+      credit_budget[p] = 2 * lines[p];
+    end
+    guard = 0;
+    waiting = 1;
+    while (waiting && guard < 1000) begin
+      cycles(8);
+      guard = guard + 8;
+      waiting = 0;
+      for (int c = 0; c < 8; c++) begin
+        if (rotation_seen[c].size() < expected[c].size()) begin
+          waiting = 1;
+        end
+      end
+    end
+    cycles(16);
+    rotation_open = 0;
+    $display("%s: %0d held lines released", what, lines[0] + lines[1] + lines[2] + lines[3]);
+    for (int c = 0; c < 8; c++) begin
+      if (rotation_seen[c] != expected[c]) begin
+        seen_text = "";
+        expected_text = "";
+        foreach (rotation_seen[c][i]) begin
+          seen_text = {seen_text, $sformatf(" %0d", rotation_seen[c][i])};
+        end
+        foreach (expected[c][i]) begin
+          expected_text = {expected_text, $sformatf(" %0d", expected[c][i])};
+        end
+        fail($sformatf("channel %0d: %s pushed tags%s, round robin gives%s", c, what, seen_text, expected_text));
+      end
+    end
+  endtask
+
+  // delays from released credits to flit 0, of a waiting line and of the line after a grant that sent no flit
+  longint chain_delay [4][2];
+  bit chain_known [4][2];
+
+  // four channels, one per port, return what they hold, and then every second line in round-robin order
+  // is killed by a write at the edge of its request
+  // each release of two credits pushes one line, and the write goes three cycles before that line's flit 0,
+  // which is the cycle before the following request leaves
+  // the streams take every entry that comes free, so a killed entry freed before its grant is handed out
+  task automatic kill_chain(int base, int parity);
+    bit [7:0] channels;
+    line_record order [4][$];
+    int position [4];
+    bit killed_out [4];
+    bit active [4];
+    line_record pushed_line [4];
+    int kind [4];
+    bit target [4];
+    line_record targets [$];
+    int ports [8];
+    int guard;
+    bit waiting;
+    longint delay;
+    timed_demand kill;
+    channels = 8'h0f << base;
+    open_round();
+    for (int p = 0; p < 4; p++) begin
+      ret_burst[base + p] = sched_queue[base + p].size() + (ret_line[base + p] != null ? 1 : 0);
+      ret_hold[base + p] = 0;
+      round_offers[base + p] = sched_queue[base + p];
+    end
+    await_round_returns(channels);
+    for (int p = 0; p < 4; p++) begin
+      rotation_order(base + p);
+      order[p] = order_found;
+      position[p] = 0;
+      killed_out[p] = 0;
+      active[p] = order[p].size() > 0;
+    end
+    for (int c = 0; c < 8; c++) begin
+      ports[c] = c % 4;
+    end
+    start_runs(2, 2, ports);
+    for (int c = 0; c < 8; c++) begin
+      if (!channels[c]) begin
+        dmd_mode[c] = DMD_OFF;
+      end
+    end
+    cycles(60);
+
+    waiting = active[0] || active[1] || active[2] || active[3];
+    while (waiting) begin
+      for (int p = 0; p < 4; p++) begin
+        budget_start[p] = -1;
+        if (active[p]) begin
+          credit_budget[p] = 2;
+        end
+      end
+      guard = 0;
+      while (guard < 20 && ((active[0] && budget_start[0] < 0) || (active[1] && budget_start[1] < 0) ||
+             (active[2] && budget_start[2] < 0) || (active[3] && budget_start[3] < 0))) begin
+        cycles(1);
+        guard = guard + 1;
+      end
+      for (int p = 0; p < 4; p++) begin
+        target[p] = 0;
+        if (!active[p]) begin
+          continue;
+        end
+        kind[p] = killed_out[p] ? 1 : 0;
+        position[p] = position[p] + kind[p];
+        pushed_line[p] = order[p][position[p]];
+        // the last line is never a target, so that the port ends with no credit free
+        target[p] = position[p] + 2 < order[p].size() && order[p][position[p] + 1].tag % 2 == parity &&
+                    chain_known[p][kind[p]];
+        if (target[p]) begin
+          kill = new;
+          kill.at = budget_start[p] + chain_delay[p][kind[p]] - 3;
+          kill.address = order[p][position[p] + 1].address;
+          kill.write = 1;
+          if (kill.at < cycle + 3) begin
+            target[p] = 0;
+          end else begin
+            dmd_timed[base + p].push_back(kill);
+            targets.push_back(order[p][position[p] + 1]);
+          end
+        end
+      end
+      cycles(24);
+      waiting = 0;
+      for (int p = 0; p < 4; p++) begin
+        if (!active[p]) begin
+          continue;
+        end
+        if (!pushed_line[p].pushed) begin
+          fail($sformatf("channel %0d: line %h (tag %0d) not pushed with two credits", base + p,
+                         pushed_line[p].address, pushed_line[p].tag));
+          active[p] = 0;
+          continue;
+        end
+        delay = pushed_line[p].push_cycle - budget_start[p];
+        if (!chain_known[p][kind[p]]) begin
+          chain_delay[p][kind[p]] = delay;
+          chain_known[p][kind[p]] = 1;
+        end else if (delay != chain_delay[p][kind[p]]) begin
+          note($sformatf("channel %0d: line %h pushed %0d cycles after its credits, before %0d", base + p,
+                         pushed_line[p].address, delay, chain_delay[p][kind[p]]));
+        end
+        position[p] = position[p] + 1;
+        killed_out[p] = target[p];
+        active[p] = position[p] < order[p].size();
+        waiting = waiting || active[p];
+      end
+    end
+    stop_demands();
+    cycles(8);
+    foreach (targets[i]) begin
+      if (targets[i].pushed) begin
+        fail($sformatf("channel %0d: line %h (tag %0d) pushed after a demand at its request edge", targets[i].channel,
+                       targets[i].address, targets[i].tag));
+      end
+    end
+    $display("kill chain of channels %0d to %0d: %0d lines killed at their request edge", base, base + 3,
+             targets.size());
+  endtask
+
+  // the port holds every credit that it hands out, so it grants only what a budget allows
+  task automatic held_credit_rounds();
+    logic [31:0] timeouts_before [4];
+    bit [63:0] doomed [8];
+    int wrap_tags [8] = '{31, 23, 47, 15, 55, 39, 7, 61};
+
+    // a time-out long enough that no request of the rounds reaches it
+    write_ok(REG_WAIT_TIMEOUT, 32'h0900);
+    write_ok(REG_STREAM, {18'd0, 6'd11, 5'd0, 3'd1});
+    for (int p = 0; p < 4; p++) begin
+      read_ok(REG_TIMEOUT_DROPS + 12'(4 * p), timeouts_before[p]);
+    end
+
+    // ascending, on pages with the upper address bits set
+    open_round();
+    high_pages = 1;
+    fill_round(8'hff, TRACKER_ENTRIES);
+    high_pages = 0;
+    for (int p = 0; p < 4; p++) begin
+      credit_withhold[p] = 1;
+      credit_budget[p] = 0;
+    end
+    for (int c = 0; c < 8; c++) begin
+      ret_hold[c] = 0;
+    end
+    await_round_returns(8'hff);
+    expect_no_timeouts(timeouts_before, "while the lines waited for credits");
+    release_rotation(8'hff, "a full tracker");
+
+    // the pick after a waiting tag 63 wraps, to a different tag in each channel
+    // port 0 gets no credit, so that a request for no ready line stalls its channel
+    round_ports = '{1, 2, 3, 1, 2, 3, 1, 2};
+    open_round();
+    fill_round(8'hff, TRACKER_ENTRIES);
+    for (int c = 0; c < 8; c++) begin
+      doomed[c] = '1;
+      doomed[c][63] = 1'b0;
+    end
+    kill_tags(8'hff, doomed);
+    for (int c = 0; c < 8; c++) begin
+      ret_hold[c] = 0;
+    end
+    await_round_returns(8'hff);
+    fill_round(8'hff, TRACKER_ENTRIES - 1);
+    for (int c = 0; c < 8; c++) begin
+      doomed[c] = '1;
+      doomed[c][63] = 1'b0;
+      doomed[c][wrap_tags[c] +: 3] = 3'b000;
+      ret_hold[c] = 0;
+    end
+    await_round_returns(8'hff);
+    kill_tags(8'hff, doomed);
+    release_rotation(8'hff, "tags behind tag 63");
+    round_ports = '{0, 1, 2, 3, 0, 1, 2, 3};
+
+    // kills at the request edge, on tags of each parity in every channel
+    open_round();
+    fill_round(8'hff, TRACKER_ENTRIES);
+    kill_chain(0, 0);
+    kill_chain(0, 1);
+    kill_chain(4, 0);
+    kill_chain(4, 1);
+    stop_demands();
+    round_open = 0;
+    expect_no_timeouts(timeouts_before, "in the rounds");
+    write_ok(REG_WAIT_TIMEOUT, 32'd8);
+    drain();
+    check_accounting(0);
   endtask
 
   task automatic throttle_episode(int port, int slice, bit by_ack);
