@@ -52,14 +52,14 @@ Partner models
        every accepted read-ahead. It can also send beats for free entries.
    * - Mesh stop and slice, one per port
      - Returns one ``mesh_credit`` pulse per flit after a latency, or holds
-       them back, and answers every line once on ``mesh_ack_*``. Each line
-       address has a slice state. A write demand starts a write-back that
-       stays outstanding for 24 cycles, which is longer than any push
-       committed before it takes to arrive. The slice refuses a push for a
-       line with a write-back outstanding, drops a push for a line that it
-       holds and answers accept, and otherwise installs the line. A run can
-       refuse chosen lines or hold back an answer. The model empties its
-       queues when ``rst_n`` falls.
+       them back and releases a set number, and answers every line once on
+       ``mesh_ack_*``. Each line address has a slice state. A write demand
+       starts a write-back that stays outstanding for 24 cycles, which is
+       longer than any push committed before it takes to arrive. The slice
+       refuses a push for a line with a write-back outstanding, drops a
+       push for a line that it holds and answers accept, and otherwise
+       installs the line. A run can refuse chosen lines or hold back an
+       answer. The model empties its queues when ``rst_n`` falls.
    * - APB master
      - APB3 on ``pclk``, one transfer at a time, abandoned when
        ``presetn`` falls.
@@ -142,6 +142,13 @@ contended line is bounded by the time-out and the number of lines ahead of
 it. The bound is the bench's own estimate, and a push that comes after it is
 reported as a note.
 
+The ``credits`` run places its kills at a request edge from the pins. It
+measures the delay from the first released credit to flit 0, once for a
+waiting line and once for the line that follows a grant without a flit.
+For each later release it sends the write three cycles before the pushed
+line's flit 0 is due. By Timing of one line that is the cycle before the
+following request leaves, so the kill and the request meet at one edge.
+
 Runs
 ----
 
@@ -210,12 +217,29 @@ Runs
    * - ``credits``
      - Workload traffic, then port 0's credits withheld with
        ``WAIT_TIMEOUT`` at 8, then demand writes at E2 to E4 on lines for
-       port 1.
+       port 1. Then three rounds with ``WAIT_TIMEOUT`` at 2304, each on
+       empty trackers, with channel ``c`` on port ``c`` mod 4 and every
+       credit held except those released for chosen lines. First all 64
+       entries return while the port is blocked, on pages with line
+       address bits [23:12] inverted. Then tag 63 waits while three lines
+       are ready below it, from tag 7, 15, 23, 31, 39, 47, 55 or 61
+       depending on the channel, with every line on ports 1 to 3 and no
+       credit for port 0. Last, four channels at a time return a
+       full tracker and release it one line at a time, while a demand
+       write kills every second line at the edge of its request and the
+       streams take every entry that comes free, once for the even tags
+       and once for the odd ones.
      - Ports 1 to 3 keep at least 90% of their rate, port 0 pushes
        nothing, ``TIMEOUT_DROPS_0`` equals the port-0 lines that no demand
-       could kill, and all credits are free after the kills.
+       could kill, and all credits are free after the kills. In the
+       rounds, read-aheads into an empty tracker take tags 0, 1, 2 and so
+       on, no request is dropped, each channel pushes its waiting line and
+       then its ready lines in round-robin order of tracker index, a line
+       killed at its request edge is not pushed, and the two credits of its
+       grant carry the next line.
      - R7, the ordering rules for a kill between request and grant and a
-       request without credits
+       request without credits, the round robin of a channel's ready
+       lines
    * - ``throttle``
      - Refusals on three slices, released by ``THROTTLE_TIME`` (150) or by
        an accepting answer held back for the purpose.
@@ -274,10 +298,15 @@ Limits
 The bench reads contention only at the pins, so the exact latency and the
 exact outcome of a kill are checked only for lines it can show to be
 uncontended. It checks the tree form of pseudo-LRU, which the Interface
-specification names without defining. The round robin of a port is
-checked only where all eight requests are latched in one cycle after a
-core reset, because elsewhere the pins do not show which requests a port
-held together. It does not check scan, which the scan shift simulation
-covers, and it does not simulate netlists by itself.
-All twelve runs take about 27 s of wall time on RTL together, and
-about 29,000 cycles at most in one run.
+specification names without defining. The round robin of a port is checked
+only where all eight requests are latched in one cycle after a core reset,
+because elsewhere the pins do not show which requests a port held together.
+The round robin of a channel's ready lines is checked only where the port
+has held them long enough for the bench to know the waiting line and every
+ready one. The number of APB wait states is not checked, because the
+Interface specification gives it only as typical. The partition ports are
+seen only through the crossbar, which passes ``xbar_flit_*`` only in cycles
+with ``xbar_flit_valid`` high. It does not check scan, which the scan shift
+simulation covers, and it does not simulate netlists by itself. All twelve
+runs take about 30 s of wall time on RTL together, and about 29,000 cycles
+at most in one run.
