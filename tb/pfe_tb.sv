@@ -2688,7 +2688,7 @@ module pfe_tb;
     held_credit_rounds();
   endtask
 
-  // rounds on a tracker that starts empty, with the lines of channel c for port c % 4
+  // rounds on a tracker that starts empty, with the lines of each channel for one port
   task automatic open_round();
     for (int c = 0; c < 8; c++) begin
       round_offers[c].delete();
