@@ -48,23 +48,26 @@ for {set index 0} {$index < [llength $partitions]} {incr index} {
 }
 
 # the flit pin behind a cell, through the stage's own logic
-proc flit_source {inst depth} {
+# the wide search also follows the port decode's fan-out, through which alone the valid and channel bits' gates
+# reach a flit pin, since they take no field of the flit; left out, those gates stood off their rows without
+# repeaters and the valid bit's hops took 160 to 317 ps at global route (run T17)
+proc flit_source {inst depth {wide 0}} {
   global flit_pin
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     set net [$iterm getNet]
     if {[dict exists $flit_pin $net]} { return [dict get $flit_pin $net] }
   }
-  if {$depth >= 3} { return "" }
+  if {$depth >= ($wide ? 8 : 3)} { return "" }
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     set net [$iterm getNet]
-    if {[llength [$net getITerms]] > 8} continue
+    if {!$wide && [llength [$net getITerms]] > 8} continue
     foreach driver [$net getITerms] {
       if {![$driver isOutputSignal]} continue
       set other [$driver getInst]
       if {[stage_of_cell $other] != [stage_of_cell $inst]} continue
-      set found [flit_source $other [expr {$depth + 1}]]
+      set found [flit_source $other [expr {$depth + 1}] $wide]
       if {$found ne ""} { return $found }
     }
   }
@@ -85,6 +88,7 @@ foreach inst [$block getInsts] {
   }
   if {!$leaves} continue
   set source [flit_source $inst 0]
+  if {$source eq ""} { set source [flit_source $inst 0 1] }
   if {$source eq "" || [lindex $source 0] != $index} continue
   lappend gates $inst
   dict set gate_pin $inst $source
