@@ -258,8 +258,8 @@ against the Interface specification.
      - The plan's critical paths, track plan, scan figures and latency
        text still gave the first plan's chain.
      - low
-     - Those sections were brought up to date. The unit table of section
-       Size is from run T4 and predates the band register.
+     - Those sections were brought up to date, and the unit table of
+       section Size counts the synthesized netlist of run T17.
      - none
 
 Rows M1 to M3 come from the protocol models (Protocol models). Their traces

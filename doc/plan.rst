@@ -982,18 +982,24 @@ clock tree, and 20,000 to 26,000 for the top.
      - P4
    * - ``pfe_top``
      - 40,095 cells, partitions not counted
-     - not measured yet, since run T4 is a first pass that did not route
+     - not measured, since run T4 is a first pass that did not route
        cleanly
      - T4
+   * - ``pfe_top`` with the band registers
+     - 42,388 cells, partitions not counted
+     - 55,515 placed with the chain repeaters, not yet routed
+     - T17, T18
 
 The partition came in under its estimate, so its outline is set by the
 measured area (see Partition floorplan). The top came to about 14,000
-cells over the upper end of its estimate, mostly in the counters, the
-arbiters and the tie cells of the stages. The top is synthesized flat except for the eight crossbar stages, so the
-table below counts its cells by unit from the synthesized netlist of run
-T4, with every register and clock gate taken by its name and other logic
-by the unit of its loads, or of its drivers where the loads lie in several
-units. It is written by ``scripts/cells_by_unit.py``.
+cells over the upper end of its estimate at run T4, mostly in the counters,
+the arbiters and the tie cells of the stages. The top is synthesized flat
+except for the eight crossbar stages, so the table below counts its cells by
+unit from the synthesized netlist of run T17, which has the stages' band
+registers and the arbiters' request registers, with every register and
+clock gate taken by its name and other logic by the unit of its loads, or
+of its drivers where the loads lie in several units. It is written by
+``scripts/cells_by_unit.py``.
 
 .. list-table::
    :header-rows: 1
@@ -1002,53 +1008,57 @@ units. It is written by ``scripts/cells_by_unit.py``.
      - Cells
      - Flops
    * - Stages
-     - 14,312
-     - 0
+     - 16,720
+     - 2,384
    * - Port gates
      - 1,180
      - 0
    * - Repeaters
-     - 2,864
+     - 2,150
      - 0
    * - Port registers
      - 2,360
      - 1,180
    * - Arbiters
-     - 6,623
-     - 1,116
+     - 7,499
+     - 1,264
    * - Buckets
-     - 1,560
+     - 1,556
      - 232
    * - Counters
-     - 8,115
+     - 7,785
      - 2,016
    * - Registers
-     - 1,158
+     - 1,172
      - 700
    * - APB
-     - 1,867
+     - 1,862
      - 158
    * - Reset
-     - 18
+     - 17
      - 10
    * - Between units
-     - 38
+     - 87
      - 0
    * - Top
-     - 40,095
-     - 5,412
+     - 42,388
+     - 7,944
 
-The stages hold 2,400 tie cells, which keep the open ends of the chains
-and the stage numbers at constant values, and 8 x 1,489 gates. The
-repeaters are the buffers that synthesis placed, 1,832 of them in the
-stages, where each flit bit fans out to the four ports. The port gates are
+The stages hold 2,384 flops, the band register of each partition's flit
+and port decode and its reset register, 2,400 tie cells, which keep the
+open ends of the chains and the stage numbers at constant values, and the
+chain gates. The repeaters are the buffers that synthesis placed, most of
+them in the stages, where each flit bit and the decode fan out to the four
+ports. The chain repeaters, one half way along each hop, are added at
+placement and are not counted here (7,128 in run T18). The port gates are
 the 1,180 gates that merge the two legs of each chain ahead of the port
 registers, and the port registers include the inverters behind their
-flops. The arbiters include the slice throttles. The counters are the 60
-event and drop counters of 32 bits with the event pipeline, so they carry
-2,016 flops and their incrementers. Reset counts the synchronizers and the
-reset pipeline. The 38 cells between units feed several units or only the
-partitions.
+flops. The arbiters include the slice throttles and the registers of the
+requests where they arrive. The counters are the 60 event and drop
+counters of 32 bits with the event pipeline, so they carry 2,016 flops and
+their incrementers. Reset counts the synchronizers and the reset pipeline.
+The cells between units feed several units or only the partitions. Run T4
+had 40,095 cells, 5,412 of them flops, before the band registers.
 
 Floorplan and scan targets
 --------------------------
