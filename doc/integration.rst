@@ -288,7 +288,9 @@ the Interface specification, in the section named.
      - Clocks, resets and modes
    * - Mesh stop
      - It returns each flit credit as a one-cycle pulse on
-       ``mesh_credit``.
+       ``mesh_credit``. A port keeps up one line every two cycles only
+       while each pulse comes within eight cycles of the flit that it
+       answers.
      - Mesh push ports
    * - LLC slice
      - It answers every pushed line once on ``mesh_ack_*``.
@@ -297,7 +299,9 @@ the Interface specification, in the section named.
      - It refuses a push for a line with a write-back outstanding, and a
        write-back's completion never overtakes a push committed at or
        before the edge at which the write-back was accepted on
-       ``sch_dmd``.
+       ``sch_dmd``. At the pins such a push appears on ``mesh_push_*`` no
+       later than three cycles after the cycle in which the write-back was
+       accepted.
      - Mesh push ports
    * - LLC slice
      - It drops a push for a line that it already holds and answers it

@@ -429,6 +429,52 @@ a figure that the run did not produce.
        then stopped out of memory
      - -
      - 1,616 added, 20 resized
+   * - T15
+     - ``pfe_top`` on P18's views with R1's RTL, the clock balance on the
+       global routes and repair after global route, to detailed route
+       (Record T15)
+     - bb5c81d, global route of 741ea44
+     - -0.086 (tree), -0.529 (global route), -0.479 (after repair),
+       route running
+     - -160.3 (global route)
+     - 0.016 / -0.015 (tree)
+     - 617
+     - -
+     - -
+     - 46,061 (placed)
+   * - T16
+     - ``pfe_top`` with the band register, stopped in the clock tree
+       stage (Record T15)
+     - 0a29d68
+     - +0.002 (placement)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 56,231 (placed)
+   * - T17
+     - ``pfe_top`` with the band register and the arbiters' wait time
+       register, to global route, repair stopped (Record T15)
+     - 928b0b4, stages by hand to a76fe70
+     - +0.010 (placement), +0.001 (tree), -0.678 (global route)
+     - -147.3 (global route)
+     - 0.010 / -0.018 (tree)
+     - 1,503
+     - -
+     - -
+     - 55,427 (placed)
+   * - T18
+     - T17 with the valid and channel gates placed in their rows, to
+       global route (Record T15)
+     - 7dd8630 from placement
+     - +0.025 (placement), -0.000 (tree), -0.651 (global route), -0.818 (after the balance, before repair)
+     - -307.7 (global route)
+     - 0.010 / -0.018 (tree)
+     - 1,992
+     - -
+     - -
+     - 55,515 (placed)
    * - B1
      - bench, twelve runs on the RTL (``signoff run --only
        lock,design,bench``)
