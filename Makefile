@@ -64,7 +64,7 @@ build/%/2_floorplan.odb: build/%/.floorplan.sum
 place-%: build/%/3_place.odb ;
 
 build/%/.place.sum: build/%/2_floorplan.odb FORCE
-	@$(STAMP) $@ flow/lib/common.tcl flow/lib/scan.tcl flow/lib/scan_top.tcl flow/lib/place.tcl flow/$*/setup.tcl \
+	@$(STAMP) $@ flow/lib/common.tcl flow/lib/scan.tcl flow/lib/scan_top.tcl flow/lib/place.tcl flow/$*/setup.tcl $(wildcard flow/$*/stages.tcl) \
 	  $(KIT)/kit.tcl constraints/$*.sdc scripts/utilization.tcl scripts/slvt_share.tcl build/$*/2_floorplan.odb
 
 build/%/3_place.odb: build/%/.place.sum
@@ -76,7 +76,7 @@ build/%/3_place.odb: build/%/.place.sum
 cts-%: build/%/4_cts.odb ;
 
 build/%/.cts.sum: build/%/3_place.odb FORCE
-	@$(STAMP) $@ flow/lib/common.tcl flow/lib/cts.tcl flow/$*/setup.tcl flow/$*/clock.tcl \
+	@$(STAMP) $@ flow/lib/common.tcl flow/lib/cts.tcl flow/$*/setup.tcl flow/$*/clock.tcl $(wildcard flow/$*/clock_lib.tcl) \
 	  $(KIT)/kit.tcl constraints/$*.sdc build/$*/3_place.odb
 
 build/%/4_cts.odb: build/%/.cts.sum
@@ -89,7 +89,7 @@ grt-%: build/%/5_1_grt.odb ;
 
 build/%/.grt.sum: build/%/4_cts.odb FORCE
 	@$(STAMP) $@ flow/lib/common.tcl flow/lib/global_route.tcl flow/lib/grt_blockages.tcl flow/$*/setup.tcl \
-	  $(KIT)/kit.tcl constraints/$*.sdc build/$*/4_cts.odb
+	  $(wildcard flow/$*/clock_lib.tcl flow/$*/clock_balance.tcl) $(KIT)/kit.tcl constraints/$*.sdc build/$*/4_cts.odb
 
 build/%/5_1_grt.odb: build/%/.grt.sum
 	$(log_dir)
@@ -166,6 +166,12 @@ clock-skew:
 clock-skew-channel:
 	FLAT_LEVEL=pfe_channel $(FLAT_STA) scripts/clock_skew.tcl
 
+# the port arbiter against the arbiter of release 1.0 for ten cycles after a reset, and again against the
+# release's three-cycle wait for flit 0, which must differ
+arbiter-equiv:
+	scripts/arbiter_equiv.sh --cycles 10
+	! scripts/arbiter_equiv.sh --three-cycle-reference --cycles 10
+
 # the flat load must fail on a cell without liberty, a foreign spef, an sdc pattern that matches nothing and a clock slew limit
 FLAT_CASE := FLAT_LEVEL=pfe_channel FLAT_CORNER=ss FLAT_MODE=func FLAT_OUT=build/flat/cases
 check-flat-inputs:
@@ -197,7 +203,7 @@ SIGNOFF_STEPS_pfe_channel := "signoff run signoff/pfe_channel.toml $(SIGNOFF_OPT
   "$(MAKE) clock-skew-channel" "$(MAKE) rcfit-pfe_channel" "$(MAKE) correlation-pfe_channel"
 SIGNOFF_STEPS_pfe_top := "signoff run signoff/pfe_top.toml $(SIGNOFF_OPTIONS)" "$(MAKE) scan-shift-pfe_top" \
   "$(MAKE) clock-skew" "$(MAKE) flat-timing" "$(MAKE) check-flat-inputs" "$(MAKE) rcfit-pfe_top"
-.PHONY: signoff signoff-steps-pfe_channel signoff-steps-pfe_top
+.PHONY: signoff signoff-steps-pfe_channel signoff-steps-pfe_top arbiter-equiv
 # the partition's steps run beside the top's build in a make of their own with their own log, because under one
 # make -j2 the sign-off's children took the second job slot and the top's build never started
 signoff:

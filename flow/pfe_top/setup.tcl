@@ -94,6 +94,10 @@ set clock_layer M6
 set hold_margin 10
 set hold_buffer_vt RVT
 set hold_buffer_percent 40
+# the scan inputs are not repaired for hold in shift, since with the stages' registers that repair recomputed the
+# required times under the false paths of every func endpoint for each buffer and had not ended after 57 minutes
+# (run T16), nor after 16 minutes with 300 iterations allowed (run T17)
+set cts_shift_hold_repair 0
 
 # global route
 # layers above the cells keep 15% for the detailed router rather than 25%, since the band's legs need them
@@ -108,13 +112,23 @@ set grt_allow_congestion 1
 set grt_critical_nets_percentage 10
 set grt_congestion_iterations 15
 set grt_shift_repair 1
-# electrical repair on the routed estimate had not finished its first pass over 54,901 nets in 30 minutes
-# (run T6), so the top's electrical repair is that of placement, and timing repair alone follows the route
-set grt_repair_design 0
-# timing repair after global route made no progress in 15 minutes on its first pass over 1,107 endpoints, most
-# of them on the chains whose hops it may not touch (run T6), so this pass routes without it and leaves the
-# misses to a later ECO
-set grt_repair 0
+# the func endpoints are freed on both sides after the shift pass and repaired again, since without it they stayed
+# false paths, and run T15's global route reported -0.270 ns on the reset's clock gate enables alone where its
+# chains missed by 0.479 ns
+set grt_setup_after_shift 1
+# the routed database is kept before any change, so that a repair can be tried again without routing again
+set grt_checkpoint 1
+# the tree is balanced again on the global routes, ahead of the repair
+set grt_clock_script flow/pfe_top/clock_balance.tcl
+# repair after global route, bounded, since on the congested route of run T6 repair_design had not finished its
+# first pass in 30 minutes and repair_timing made no progress in 15 minutes over 1,107 endpoints, most of them on
+# the chains whose hops it may not touch; with the route uncongested repair_design took 46 s on a routed top (E1)
+set grt_repair 1
+set grt_repair_design 1
+set grt_setup_options {-max_iterations 1000}
+# hold is repaired at the clock tree alone, since at global route each hold buffer sent its nets through the
+# global router again, and 1,282 endpoints had not been repaired after 20 minutes (run T15)
+set grt_hold_repair 0
 
 # detailed route
 # the router alone runs wider, pinned so that its result repeats

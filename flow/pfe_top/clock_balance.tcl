@@ -1,0 +1,117 @@
+# the tree is balanced again on the global routes, since the routed west branch took the west partitions' pins
+# 110 ps after the east ones at global route and 200 ps after them at sign-off, where the placement estimate had
+# them within 5 ps (run R1)
+set clock_buffers [lmap cell $kit(clock_cells) { string cat $cell _ $flop_suffix }]
+set delay_buffer [lindex $clock_buffers 0]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source flow/pfe_top/clock_lib.tcl
+
+set insertion_min [clock_tree_path $kit(macro_lib,$partition) $clock_port min]
+set insertion_max [clock_tree_path $kit(macro_lib,$partition) $clock_port max]
+set insertion [expr {($insertion_min + $insertion_max) / 2}]
+
+# partitions from west to east, their taps, and the roots of the band's registers by kind
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition} { lappend partitions [list [[$inst getBBox] xMin] $inst] }
+}
+set partitions [lmap entry [lsort -integer -index 0 $partitions] { lindex $entry 1 }]
+set taps {}
+set roots {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^clock_tap_(\d+)$} $name -> index]} {
+    dict set taps $index [[$inst findITerm Y] getNet]
+  } elseif {[regexp {^clock_(port|gate|north|register)_(\d+)$} $name -> kind index]} {
+    dict set roots $index,$kind [[$inst findITerm Y] getNet]
+  } elseif {[regexp {^clock_delay_(.+)_(\d+)$} $name -> root count]} {
+    if {![info exists delay_count($root)] || $delay_count($root) < $count} { set delay_count($root) $count }
+  }
+}
+if {[dict size $taps] != [llength $partitions] || [dict size $roots] == 0} {
+  flow_error "the clock tree has [dict size $taps] taps for [llength $partitions] partitions and [dict size $roots] roots"
+}
+stop_on_errors grt
+
+set_propagated_clock [all_clocks]
+register_clock_pins
+set clock_estimate -global_routing
+set below {}
+dict for {key net} $roots { dict set below $key [registers_below $net] }
+
+proc pin_arrivals {} {
+  return [lmap index [lsort -integer [dict keys $::taps]] { format %.1f [expr {[arrival [tap_pin $index]] * 1e12}] }]
+}
+
+# the delay nearest a root comes off first, where a root is later than the target
+proc remove_delay {net count} {
+  set root [[$net getFirstOutput] getInst]
+  set input [$root findITerm A]
+  set removed 0
+  while {$removed < $count} {
+    set delay [[[$input getNet] getFirstOutput] getInst]
+    if {![string match clock_delay_* [$delay getName]]} break
+    set upstream [[$delay findITerm A] getNet]
+    set output [$input getNet]
+    $input disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $output
+    $input connect $upstream
+    incr removed
+  }
+  return $removed
+}
+
+# the changes are found on the global routes and made once the incremental route has started, since the routes
+# cannot be estimated again until it ends
+# taps first, each partition pin brought to the latest one, so that a partition and its part of the band move together
+update_arrivals
+set pin_times {}
+dict for {index net} $taps { dict set pin_times $index [arrival [tap_pin $index]] }
+set latest [tcl::mathfunc::max {*}[dict values $pin_times]]
+set clock_changes {}
+set tap_delay {}
+dict for {index net} $taps {
+  set count [expr {round(($latest - [dict get $pin_times $index]) / 24e-12)}]
+  dict set tap_delay $index [expr {$count * 24e-12}]
+  if {$count > 0} { lappend clock_changes $net $count }
+}
+puts "grt: partition pins [pin_arrivals] ps, [tcl::mathop::+ 0 {*}[lmap {net count} $clock_changes { set count }]] delay buffers ahead of the taps"
+
+# then the roots to the latest pin plus the partition's insertion, in both directions
+set target [expr {$latest + $insertion}]
+set root_changes 0
+dict for {key net} $roots {
+  lassign [split $key ,] index kind
+  set expected [expr {[mean_arrival [dict get $below $key]] + [dict get $tap_delay $index]}]
+  set count [expr {round(($target - $expected) / 24e-12)}]
+  if {$count != 0} {
+    lappend clock_changes $net $count
+    incr root_changes $count
+  }
+}
+puts [format "grt: roots to %.1f ps, %d delay buffers added or removed" [expr {$target * 1e12}] $root_changes]
+
+proc apply_clock_changes {} {
+  set added 0
+  set removed 0
+  foreach {net count} $::clock_changes {
+    if {$count > 0} {
+      add_delay $net $count
+      incr added $count
+    } else {
+      incr removed [remove_delay $net [expr {-$count}]]
+    }
+  }
+  puts "grt: clock tree balanced with $added delay buffers added and $removed removed"
+}
+
+# figures on the global routes once the changes are routed
+proc report_clock_balance {} {
+  update_arrivals
+  set means {}
+  dict for {key net} $::roots { lappend means [expr {[mean_arrival [dict get $::below $key]] * 1e12}] }
+  puts "grt: partition pins after the balance [pin_arrivals] ps"
+  puts [format "grt: root means after the balance from %.1f to %.1f ps" [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+}
