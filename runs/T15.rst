@@ -171,7 +171,7 @@ Results
      - not ended at this record
    * - detailed route, setup / violations
      - -0.692 / 10
-     - running at this record (3,630 violations in its tenth pass)
+     - -0.575 / 1,963 after 13 passes, hold -0.113 / -0.086
      - -
      - -
 
@@ -207,7 +207,15 @@ Not checked
 
 T17 and T18 were not routed, so the band register's chain has no routed
 figure yet. T18's repair after global route had not ended when this
-record was written. T15's detailed route was still running, so its routed
-timing and its sign-off, which would show whether the band's dropped
-rows cured R1's rail shorts, are not known. The hold of the top's scan
+record was written.
+
+T15's detailed route ended after 13 passes with 1,963 violations, where
+R1's ended with 10, and its own extraction gives setup -0.575 ns and hold
+-0.113 ns (SS) and -0.086 ns (FF). Its worst paths are the chains from
+partition 7 to port 0 on R1's RTL, the crossing that the band register
+now takes. The request crossing is no longer among them. The added
+buffers of the repair after global route (844 for slew and capacitance,
+134 for setup) sit in the congested band, which the violations suggest,
+but their places were not read. T15 was not signed off, so whether the
+band's dropped rows cured R1's rail shorts is not known. The hold of the top's scan
 inputs in shift is not repaired (``signoff/pending``, top_shift_hold).

@@ -435,11 +435,11 @@ a figure that the run did not produce.
        (Record T15)
      - bb5c81d, global route of 741ea44
      - -0.086 (tree), -0.529 (global route), -0.479 (after repair),
-       route running
-     - -160.3 (global route)
-     - 0.016 / -0.015 (tree)
+       -0.575 (route)
+     - -213.7 (route)
+     - -0.113 / -0.086 (route)
      - 617
-     - -
+     - 1,963 after the router
      - -
      - 46,061 (placed)
    * - T16
