@@ -625,9 +625,9 @@ stages, about 100 ps per stage:
 
 Release run R1 routed the chain at -0.666 ns. Its worst chain path, from
 partition 0 to port 3, spent 417 ps from the partition's clock pin to its
-``xbar_flit_port`` pin, 250 ps on the stage's port decode and its fan-out
-to 297 AO21 gates, and 1,159 ps on the hops, 94 to 223 ps each where the
-plan allowed 100. A routed hop carried up to 3.9 kohm and 47 fF in jogs,
+``xbar_flit_port`` pin, 152 ps on the stage's port decode and its fan-out
+to 297 AO21 gates, and 1,159 ps on the seven gates and their hops, 94 to
+223 ps each where the plan allowed 100. A routed hop carried up to 3.9 kohm and 47 fF in jogs,
 and its slew grew from stage to stage. The spare cycle is therefore used on
 this crossing (see Latency). Each stage registers its partition's flit and
 the decode of its port in the band, so that a chain starts from a register
