@@ -46,7 +46,8 @@ ci-scan-shift:
 	  --out build/ci/scan_shift_small_break > build/ci/scan_shift_small_break.log 2>&1
 	grep -qE "^0 .* FAIL " build/ci/scan_shift_small_break/report.txt
 
-# the fit and the correlation must fail on a bad spef, a missing database and an unparsed report line
+# the fit and the correlation must fail on a bad spef, a missing database, a values file with a broken term
+# and an unparsed report line
 ci-rc-fit:
 	@mkdir -p build/ci
 	! python3 scripts/rc_fit.py --level pfe_channel --spef tests/cases/rc_fit_bad.spef > build/ci/rc_fit_bad.log 2>&1
@@ -57,6 +58,9 @@ ci-rc-fit:
 	  > build/ci/rc_fit_missing.log 2>&1
 	grep -q "rc_fit: 3 nets in tests/cases/rc_fit_small.spef" build/ci/rc_fit_missing.log
 	grep -q "FAIL tests/cases/rc_fit_missing.odb does not exist" build/ci/rc_fit_missing.log
+	! python3 scripts/rc_fit.py --level pfe_channel --spef tests/cases/rc_fit_small.spef --rc tests/cases/rc_fit_bad_terms.tcl \
+	  > build/ci/rc_fit_bad_terms.log 2>&1
+	grep -q "FAIL tests/cases/rc_fit_bad_terms.tcl: cannot read set runs_c" build/ci/rc_fit_bad_terms.log
 	python3 scripts/correlation.py --level pfe_channel --reports tests/cases/correlation_reports \
 	  --signoff tests/cases/correlation_signoff --out build/ci/correlation.rst
 	! python3 scripts/correlation.py --level pfe_channel --reports tests/cases/correlation_unparsed \

@@ -16,6 +16,8 @@ REQUIRED_SHARE = 0.90
 MIN_NETS = 50
 MIN_LAYER_SHARE = 0.01
 ROBUST_PASSES = 20
+# per-net terms, each a column of the estimate step and a pair of variables in the values file
+TERMS = {"coupling": "density", "runs": "runs", "adjacent": "adjacent"}
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CAP_UNITS = {"FF": 1.0, "PF": 1e3, "NF": 1e6}
@@ -116,18 +118,29 @@ def read_table(path):
     return rows
 
 
-def read_terms(text, variable):
+def read_terms(text, variable, path):
     """The per-net terms, zero where the file has none."""
-    terms = {"coupling_c": {}, "coupling_usage": {}, "pin_c": 0.0}
+    terms = {"pin_c": 0.0}
+    for term in TERMS:
+        terms[f"{term}_c"] = {}
+        terms[f"{term}_usage"] = {}
     for name in terms:
         match = re.search(rf"^set {re.escape(variable(name))} (\{{.*\}}|\S+)$", text, re.M)
         if not match:
             continue
-        if name == "pin_c":
-            terms[name] = float(match[1])
-        else:
-            fields = match[1].strip("{}").split()
-            terms[name] = {fields[index]: float(fields[index + 1]) for index in range(0, len(fields), 2)}
+        try:
+            if name == "pin_c":
+                terms[name] = float(match[1])
+            else:
+                fields = match[1].strip("{}").split()
+                if len(fields) % 2:
+                    raise ValueError
+                terms[name] = {fields[index]: float(fields[index + 1]) for index in range(0, len(fields), 2)}
+        except ValueError:
+            raise Failure(f"{path}: cannot read {match[0]}")
+    for term in TERMS:
+        if set(terms[f"{term}_c"]) != set(terms[f"{term}_usage"]):
+            raise Failure(f"{path}: {variable(term + '_c')} and {variable(term + '_usage')} name different layers")
     return terms
 
 
@@ -141,7 +154,7 @@ def read_kit(path):
     layers = {layer: (float(r), float(c)) for layer, r, c in re.findall(r"(\S+) \{(\S+) (\S+)\}", layer_match[1])}
     fields = via_match[1].split()
     vias = {fields[index]: float(fields[index + 1]) for index in range(0, len(fields), 2)}
-    terms = read_terms(text, lambda name: f"kit({name})")
+    terms = read_terms(text, lambda name: f"kit({name})", path)
     return layers, vias, terms
 
 
@@ -150,14 +163,20 @@ def read_fragment(path):
     vias = {}
     with open(path) as fragment:
         text = fragment.read()
-    for line in text.splitlines():
-        if match := re.match(r"set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)", line):
-            layers[match[1]] = (float(match[2]), float(match[3]))
-        elif match := re.match(r"set_layer_rc -via (\S+) -resistance (\S+)", line):
-            vias[match[1]] = float(match[2])
+    names = ["pin_c"] + [f"{term}_{kind}" for term in TERMS for kind in ("c", "usage")]
+    for number, line in enumerate(text.splitlines(), 1):
+        try:
+            if match := re.match(r"set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)$", line):
+                layers[match[1]] = (float(match[2]), float(match[3]))
+            elif match := re.match(r"set_layer_rc -via (\S+) -resistance (\S+)$", line):
+                vias[match[1]] = float(match[2])
+            elif line.strip() and not line.startswith("#") and line.split()[:2] not in [["set", name] for name in names]:
+                raise ValueError
+        except ValueError:
+            raise Failure(f"{path} line {number}: cannot read {line.strip()}")
     if not layers:
         raise Failure(f"{path} sets no layer rc")
-    return layers, vias, read_terms(text, lambda name: name)
+    return layers, vias, read_terms(text, lambda name: name, path)
 
 
 def solve(matrix, vector):
@@ -234,11 +253,11 @@ def robust_fit(rows, targets, columns):
     return solution
 
 
-def mean_usage(estimates, nets, layers):
+def mean_usage(estimates, nets, layers, column):
     usage = {}
     for layer in layers:
         length = sum(estimates[net][f"grt_{layer}"] for net in nets)
-        used = sum(estimates[net][f"grt_{layer}"] * estimates[net][f"density_{layer}"] for net in nets)
+        used = sum(estimates[net][f"grt_{layer}"] * estimates[net][f"{column}_{layer}"] for net in nets)
         usage[layer] = used / length if length > 0 else 0.0
     return usage
 
@@ -251,16 +270,25 @@ def model_rows(estimates, nets, layers, usage):
         row = {"pins_up": estimate["pins"], "pins_down": -estimate["pins"]}
         for layer in layers:
             length = estimate[f"grt_{layer}"]
-            excess = length * (estimate[f"density_{layer}"] - usage[layer])
-            row.update({f"grt_{layer}": length, f"coupling_{layer}_up": excess, f"coupling_{layer}_down": -excess})
+            row[f"grt_{layer}"] = length
+            for term, column in TERMS.items():
+                excess = length * (estimate[f"{column}_{layer}"] - usage[term][layer])
+                row.update({f"{term}_{layer}_up": excess, f"{term}_{layer}_down": -excess})
         rows.append(row)
     return rows
 
 
 def terms_estimate(estimate, terms):
-    coupling = sum(value * estimate[f"grt_{layer}"] * (estimate[f"density_{layer}"] - terms["coupling_usage"][layer])
-                   for layer, value in terms["coupling_c"].items())
-    return coupling + terms["pin_c"] * estimate["pins"]
+    total = terms["pin_c"] * estimate["pins"]
+    for term, column in TERMS.items():
+        total += sum(value * estimate[f"grt_{layer}"] * (estimate[f"{column}_{layer}"] - terms[f"{term}_usage"][layer])
+                     for layer, value in terms[f"{term}_c"].items())
+    return total
+
+
+# a fixed half of the nets by name, so that a fit on half 0 can be checked on half 1
+def half_of(net):
+    return int(hashlib.sha256(net.encode()).hexdigest(), 16) % 2
 
 
 def share_within(pairs):
@@ -306,9 +334,11 @@ def write_fragment(path, source_line, layers, vias, terms, notes):
         lines.append(f"set_layer_rc -layer {layer} -resistance {resistance:.5E} -capacitance {capacitance:.5E}")
     for via, resistance in vias.items():
         lines.append(f"set_layer_rc -via {via} -resistance {resistance:.3E}")
-    lines.append("# per net, fF/um for each unit of gcell usage above the level's mean, and fF per pin")
-    for name in ("coupling_c", "coupling_usage"):
-        lines.append(f"set {name} {{{' '.join(f'{layer} {value:.5E}' for layer, value in terms[name].items())}}}")
+    lines.append("# per net, fF/um for each unit above the level's mean of the gcells' usage, of other nets' guide runs")
+    lines.append("# and of the usage on the layers below and above, all over capacity, and fF per pin")
+    for term in TERMS:
+        for name in (f"{term}_c", f"{term}_usage"):
+            lines.append(f"set {name} {{{' '.join(f'{layer} {value:.5E}' for layer, value in terms[name].items())}}}")
     lines.append(f"set pin_c {terms['pin_c']:.5E}")
     with open(path, "w") as fragment:
         fragment.write("\n".join(lines) + "\n")
@@ -333,22 +363,28 @@ def main():
     parser.add_argument("--run", help="name of the run that built the databases, for the generated files")
     parser.add_argument("--out", help="default build/rcfit/LEVEL")
     args = parser.parse_args()
+    # paths inside the checkout are given from its root, others in full
     for name in ("routed", "spef", "grt", "kit", "rc", "out"):
         if getattr(args, name):
-            setattr(args, name, os.path.relpath(os.path.abspath(getattr(args, name)), ROOT))
+            path = os.path.abspath(getattr(args, name))
+            setattr(args, name, os.path.relpath(path, ROOT) if not os.path.relpath(path, ROOT).startswith("..") else path)
     os.chdir(ROOT)
     routed = args.routed or f"build/{args.level}/5_2_route.odb"
     spef = args.spef or f"build/{args.level}/5_2_route.spef"
     grt = args.grt or f"build/{args.level}/5_1_grt.odb"
     out = args.out or f"build/rcfit/{args.level}"
 
-    # the extraction is read first, so that a bad one fails before any tool runs
+    # the extraction and the values to check are read first, so that a bad one fails before any tool runs
     if not os.path.isfile(spef):
         raise Failure(f"{spef} does not exist")
     start = time.monotonic()
     extracted = read_spef(spef)
     print(f"rc_fit: {len(extracted)} nets in {spef}, read in {time.monotonic() - start:.0f} s")
-    for path in [routed, grt, args.kit] + ([args.rc] if args.rc else []):
+    if args.rc:
+        if not os.path.isfile(args.rc):
+            raise Failure(f"{args.rc} does not exist")
+        fitted_layers, fitted_vias, fitted_terms = read_fragment(args.rc)
+    for path in [routed, grt, args.kit]:
         if not os.path.isfile(path):
             raise Failure(f"{path} does not exist")
     kit_layers, kit_vias, kit_terms = read_kit(args.kit)
@@ -373,27 +409,40 @@ def main():
     kept = [layer for layer in LAYERS if layer not in used]
 
     run_openroad("estimate", grt, f"{out}/grt_lengths.tsv", f"{out}/grt_lengths.log", args.kit)
-    grt_nets = read_table(f"{out}/grt_lengths.tsv")
+    grt_table = read_table(f"{out}/grt_lengths.tsv")
+    # the route stage renames a net that shares an instance's name (the split clock nets) to NAME_net, and the
+    # global-route database still has it under NAME
+    grt_names = {net: net if net in grt_table else net[:-len("_net")] for net in long_nets
+                 if net in grt_table or (net.endswith("_net") and net[:-len("_net")] in grt_table
+                                         and net[:-len("_net")] not in routed_nets)}
+    grt_nets = {net: grt_table[name] for net, name in grt_names.items()}
     common = [net for net in long_nets if net in grt_nets]
     if len(common) < 0.95 * len(long_nets):
         raise Failure(f"{len(long_nets) - len(common)} of {len(long_nets)} long nets of {routed} are not in {grt}")
+    renamed = sum(1 for net in common if grt_names[net] != net)
+    training = [index for index, net in enumerate(common) if half_of(net) == 0]
+    if len(training) < MIN_NETS or len(common) - len(training) < MIN_NETS:
+        raise Failure(f"{len(training)} and {len(common) - len(training)} nets in the two halves, too few to fit and check")
     targets = [extracted[net][0] for net in common]
-    usage = mean_usage(grt_nets, common, used)
+    usage = {term: mean_usage(grt_nets, [common[index] for index in training], used, column)
+             for term, column in TERMS.items()}
     rows = model_rows(grt_nets, common, used, usage)
     ground_columns = [f"grt_{layer}" for layer in used]
-    term_columns = [f"{name}_{sign}" for name in [f"coupling_{layer}" for layer in used] + ["pins"] for sign in ("up", "down")]
+    term_columns = [f"{name}_{sign}" for name in [f"{term}_{layer}" for term in TERMS for layer in used] + ["pins"]
+                    for sign in ("up", "down")]
+    training_rows = [rows[index] for index in training]
+    training_targets = [targets[index] for index in training]
 
     # per layer alone, as the estimator carries it, for comparison
-    alone = robust_fit(rows, targets, ground_columns)
+    alone = robust_fit(training_rows, training_targets, ground_columns)
     alone_estimates = [sum(alone.get(column, 0.0) * row[column] for column in ground_columns) for row in rows]
 
     if args.rc:
-        fitted_layers, fitted_vias, fitted_terms = read_fragment(args.rc)
         fragment = args.rc
     else:
-        # per layer on the global router's lengths, which the estimator multiplies, then per net the
-        # coupling by the usage of the gcells that the net crosses against the level's mean, and a term per pin
-        capacitance = robust_fit(rows, targets, ground_columns + term_columns)
+        # per layer on the global router's lengths, which the estimator multiplies, then per net the terms by the
+        # gcells that the net's guides cover against the level's mean, and a term per pin, all on half 0 of the nets
+        capacitance = robust_fit(training_rows, training_targets, ground_columns + term_columns)
         wire_capacitance = fit(wire_rows, wire_caps, used)
 
         # OpenRCX gives vias no resistance, so the wire alone is fitted and vias keep the kit's values
@@ -405,29 +454,34 @@ def main():
                          if layer in used else kit_layers[layer] for layer in LAYERS}
         fitted_vias = kit_vias
         signed = {name: capacitance.get(f"{name}_up", 0.0) - capacitance.get(f"{name}_down", 0.0)
-                  for name in [f"coupling_{layer}" for layer in used] + ["pins"]}
-        fitted_terms = {"coupling_c": {layer: signed[f"coupling_{layer}"] for layer in used},
-                        "coupling_usage": usage, "pin_c": signed["pins"]}
+                  for name in [f"{term}_{layer}" for term in TERMS for layer in used] + ["pins"]}
+        fitted_terms = {"pin_c": signed["pins"]}
+        for term in TERMS:
+            fitted_terms[f"{term}_c"] = {layer: signed[f"{term}_{layer}"] for layer in used}
+            fitted_terms[f"{term}_usage"] = usage[term]
         fragment = f"{out}/layer_rc.tcl"
         label = f" (run {args.run})" if args.run else ""
         source_line = (f"# generated by scripts/rc_fit.py from {spef}{label} at global route on {grt},"
-                       f" spef sha256 {digest(spef)}")
+                       f" spef sha256 {digest(spef)}, fitted on half 0 of the nets")
         notes = [f"# {' '.join(kept)} carry under {100 * MIN_LAYER_SHARE:g}% of the wire on {args.level}, so they keep the kit's values"] if kept else []
         write_fragment(fragment, source_line, fitted_layers, fitted_vias, fitted_terms, notes)
 
     # the estimator's own figure with each set of values, and the per-net terms on top
     run_openroad("estimate", grt, f"{out}/grt_estimate.tsv", f"{out}/grt_estimate.log", args.kit,
                  fragment=os.path.abspath(fragment))
-    estimates = read_table(f"{out}/grt_estimate.tsv")
+    estimate_table = read_table(f"{out}/grt_estimate.tsv")
+    estimates = {net: estimate_table[grt_names[net]] for net in common if grt_names[net] in estimate_table}
     checked = [net for net in common if net in estimates]
+    held_out = [net for net in checked if half_of(net) == 1]
     kit_values = {net: estimates[net]["kit_ff"] + terms_estimate(estimates[net], kit_terms) for net in checked}
     fit_values = {net: estimates[net]["fit_ff"] + terms_estimate(estimates[net], fitted_terms) for net in checked}
     alone_values = dict(zip(common, alone_estimates))
 
     # extraction's own coupling on a ground fit, the most that the global route's lengths allow
-    grounds = [extracted[net][0] - extracted[net][2] for net in common]
+    grounds = [extracted[common[index]][0] - extracted[common[index]][2] for index in training]
     bound_columns = ground_columns + ["pins_up", "pins_down"]
-    ground = fit(rows, grounds, bound_columns, [value ** 2 / target ** 2 for target, value in zip(targets, grounds)])
+    ground = fit(training_rows, grounds, bound_columns,
+                 [value ** 2 / target ** 2 for target, value in zip(training_targets, grounds)])
     bound_values = {net: sum(ground.get(column, 0.0) * row[column] for column in bound_columns) + extracted[net][2]
                     for net, row in zip(common, rows)}
 
@@ -436,17 +490,18 @@ def main():
     for name, values in (("kit", kit_values), ("per layer alone", alone_values), (title, fit_values),
                          ("bound, with the extracted coupling", bound_values)):
         inside, total = share_within([(values[net], extracted[net][0]) for net in checked])
+        held_inside, held_total = share_within([(values[net], extracted[net][0]) for net in held_out])
         errors = [values[net] / extracted[net][0] - 1 for net in checked]
         low, middle, high = quantiles(errors)
-        shares.append((name, inside, total, middle, low, high))
+        shares.append((name, inside, total, held_inside / held_total, middle, low, high))
 
     # per-net diagnosis
     with open(f"{out}/nets.tsv", "w") as table:
-        table.write("\t".join(["net", "type", "pins", "routed_um", "grt_um", "vias", "extracted_ff", "coupling_ff",
+        table.write("\t".join(["net", "half", "type", "pins", "routed_um", "grt_um", "vias", "extracted_ff", "coupling_ff",
                                "kit_ff", f"{title}_ff"]) + "\n")
         for net in checked:
             row = routed_nets[net]
-            table.write("\t".join([net, row["type"], f"{estimates[net]['pins']:.0f}",
+            table.write("\t".join([net, f"{half_of(net)}", row["type"], f"{estimates[net]['pins']:.0f}",
                                    f"{sum(row[layer] for layer in LAYERS):.2f}",
                                    f"{sum(estimates[net][f'grt_{layer}'] for layer in LAYERS):.2f}",
                                    f"{sum(row[f'V{number}'] for number in range(1, 8)):.0f}",
@@ -468,15 +523,15 @@ def main():
         kit_r, kit_c = kit_layers[layer]
         new_r, new_c = fitted_layers[layer]
         row = [layer, f"{kit_r * 1e3:.1f}", f"{new_r * 1e3:.1f}", f"{kit_c:.4f}", f"{new_c:.4f}",
-               f"{fitted_terms['coupling_c'][layer]:+.4f}" if layer in fitted_terms["coupling_c"] else "-",
-               f"{fitted_terms['coupling_usage'][layer]:.3f}" if layer in fitted_terms["coupling_usage"] else "-",
                f"{sum(routed_nets[net][layer] for net in checked):.0f}",
                f"{sum(estimates[net][f'grt_{layer}'] for net in checked):.0f}"]
         if not args.rc:
             row.append(f"{wire_capacitance[layer]:.4f}" if layer in wire_capacitance else "-")
         rows_out.append(row)
-    header = ["Layer", "R kit (ohm/um)", f"R {title}", "C kit (fF/um)", f"C {title}", "Coupling per usage (fF/um)", "Mean usage",
-              "Routed um", "Global-route um"]
+    header = ["Layer", "R kit (ohm/um)", f"R {title}", "C kit (fF/um)", f"C {title}", "Routed um", "Global-route um"]
+    term_rows = [[layer] + [f"{fitted_terms[f'{term}_{kind}'][layer]:{form}}" for term in TERMS
+                            for kind, form in (("c", "+.4f"), ("usage", ".3f"))]
+                 for layer in LAYERS if all(layer in fitted_terms[f"{term}_c"] for term in TERMS)]
     if not args.rc:
         header.append("C on routed wires")
     heading = f"RC fit of {args.level}"
@@ -486,30 +541,40 @@ def main():
     lines.append("")
     lines += list_table(header, rows_out)
     lines.append("")
+    if term_rows:
+        lines += list_table(["Layer", "Usage (fF/um)", "Mean", "Other runs (fF/um)", "Mean", "Usage below and above (fF/um)",
+                             "Mean"], term_rows)
+        lines.append("")
     lines.append(f"Each pin adds {fitted_terms['pin_c']:+.4f} fF with the {title} values and {kit_terms['pin_c']:+.4f} fF"
                  f" with the kit's.")
     lines.append("")
     lines += list_table(["Values", f"Nets over {MIN_LENGTH_UM:g} um", f"Within {100 * TOLERANCE:g}%", "Share",
-                         "Median error", "10% / 90% error"],
-                        [[name, f"{total}", f"{inside}", f"{100.0 * inside / total:.1f}%", f"{100 * middle:+.1f}%",
-                          f"{100 * low:+.1f}% / {100 * high:+.1f}%"] for name, inside, total, middle, low, high in shares])
+                         "Share of half 1", "Median error", "10% / 90% error"],
+                        [[name, f"{total}", f"{inside}", f"{100.0 * inside / total:.1f}%", f"{100 * held:.1f}%",
+                          f"{100 * middle:+.1f}%", f"{100 * low:+.1f}% / {100 * high:+.1f}%"]
+                         for name, inside, total, held, middle, low, high in shares])
     lines.append("")
     lines += list_table(["Per net", "10%", "Median", "90%"],
                         [[name] + [form.format(value) for value in quantiles(values)] for name, values, form in diagnosis])
     lines.append("")
     lines.append(f"A net's length is its routed length, and its capacitance is the extraction's total to ground and to"
                  f" other nets, without pins. {len(long_nets) - len(checked)} long nets of the routed database are"
-                 f" missing at global route.")
+                 f" missing at global route, and {renamed} were found there under the name they had before the route"
+                 f" stage renamed them. Values are fitted on half 0 of the nets ({len(training)}) and checked on all"
+                 f" of them and on half 1 ({len(held_out)}), the halves being fixed by a hash of the net's name.")
     if kept and not args.rc:
         lines.append(f"{', '.join(kept)} carry under {100 * MIN_LAYER_SHARE:g}% of the wire and keep the kit's values.")
     with open(f"{out}/rc_fit.rst", "w") as table:
         table.write("\n".join(lines) + "\n")
     print("\n".join(lines))
 
+    # the nets that the values were not fitted on must pass as well as all of them
     inside, total = share_within([(fit_values[net], extracted[net][0]) for net in checked])
-    share = inside / total
+    held_inside, held_total = share_within([(fit_values[net], extracted[net][0]) for net in held_out])
+    share = min(inside / total, held_inside / held_total)
     verdict = "pass" if share >= REQUIRED_SHARE else "FAIL"
-    print(f"{verdict} {100 * share:.1f}% of {total} nets over {MIN_LENGTH_UM:g} um are within {100 * TOLERANCE:g}%"
+    print(f"{verdict} {100 * inside / total:.1f}% of {total} nets over {MIN_LENGTH_UM:g} um and"
+          f" {100 * held_inside / held_total:.1f}% of the {held_total} in half 1 are within {100 * TOLERANCE:g}%"
           f" with the {title} values, {100 * REQUIRED_SHARE:g}% needed")
     return 0 if share >= REQUIRED_SHARE else 1
 

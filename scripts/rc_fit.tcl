@@ -112,45 +112,101 @@ proc signal_nets_of {names} {
   return [lmap name $names { $::block findNet $name }]
 }
 
-# mean usage over capacity of the gcells under a net's guides on each layer,
-# 0 on a layer without guides
+# per layer, the means over the gcells under a net's guides of three measures, 0 on a layer without guides:
+# usage over capacity, other nets' guide runs over capacity, and usage over capacity of the layers below and above
+# the grid's usage counts the capacity that the layer adjustment and the obstructions take as well as the wires,
+# so the guide runs stand in for the wires alone
 proc route_densities {nets} {
   global layers
   set grid [$::block getGCellGrid]
   set grid_x [$grid getGridX]
   set grid_y [$grid getGridY]
+
+  # guide runs of every net, a run being a guide that spans gcells along its layer's direction
+  array unset ::gcell_runs
+  foreach net [signal_nets] {
+    foreach guide [$net getGuides] {
+      lassign [guide_cells $guide $grid_x $grid_y] name first_x last_x first_y last_y run
+      if {!$run} continue
+      for {set x $first_x} {$x <= $last_x} {incr x} {
+        for {set y $first_y} {$y <= $last_y} {incr y} {
+          incr ::gcell_runs($name,$x,$y)
+        }
+      }
+    }
+  }
+
   set densities {}
   foreach net $nets {
     array unset sums
     array unset counts
     foreach guide [$net getGuides] {
-      set layer [$guide getLayer]
-      set name [$layer getName]
-      if {$name ni $layers} continue
-      set box [$guide getBox]
-      set first_x [grid_index $grid_x [$box xMin]]
-      set last_x [grid_index $grid_x [expr {[$box xMax] - 1}]]
-      set first_y [grid_index $grid_y [$box yMin]]
-      set last_y [grid_index $grid_y [expr {[$box yMax] - 1}]]
+      lassign [guide_cells $guide $grid_x $grid_y] name first_x last_x first_y last_y run
+      if {$name eq ""} continue
+      set index [lsearch $layers $name]
+      set neighbours [lmap other [lrange $layers [expr {max(0, $index - 1)}] [expr {$index + 1}]] {
+        if {$other eq $name} continue
+        set other
+      }]
       for {set x $first_x} {$x <= $last_x} {incr x} {
         for {set y $first_y} {$y <= $last_y} {incr y} {
-          set key $name,$x,$y
-          if {![info exists ::gcell_density($key)]} {
-            set capacity [$grid getCapacity $layer $x $y]
-            set ::gcell_density($key) [expr {$capacity > 0 ? min(1.0, [$grid getUsage $layer $x $y] / double($capacity)) : 0.0}]
+          set capacity [gcell_capacity $grid $name $x $y]
+          set runs [expr {[info exists ::gcell_runs($name,$x,$y)] ? $::gcell_runs($name,$x,$y) - $run : 0}]
+          set adjacent {}
+          foreach other $neighbours {
+            if {[gcell_capacity $grid $other $x $y] > 0} { lappend adjacent [gcell_density $grid $other $x $y] }
           }
           incr counts($name)
-          set sums($name) [expr {[info exists sums($name)] ? $sums($name) + $::gcell_density($key) : $::gcell_density($key)}]
+          add sums(density,$name) [gcell_density $grid $name $x $y]
+          add sums(runs,$name) [expr {$capacity > 0 ? min(1.0, max(0, $runs) / double($capacity)) : 0.0}]
+          add sums(adjacent,$name) [expr {[llength $adjacent] ? [tcl::mathop::+ {*}$adjacent] / [llength $adjacent] : 0.0}]
         }
       }
     }
     set density [dict create]
-    foreach layer $layers {
-      dict set density $layer [expr {[info exists counts($layer)] ? $sums($layer) / $counts($layer) : 0.0}]
+    foreach kind {density runs adjacent} {
+      foreach layer $layers {
+        dict set density ${kind}_$layer [expr {[info exists counts($layer)] ? $sums($kind,$layer) / $counts($layer) : 0.0}]
+      }
     }
     lappend densities $density
   }
   return $densities
+}
+
+proc add {variable value} {
+  upvar $variable sum
+  set sum [expr {[info exists sum] ? $sum + $value : $value}]
+}
+
+# layer name, gcell range, and whether the guide is a run
+proc guide_cells {guide grid_x grid_y} {
+  set layer [$guide getLayer]
+  set name [$layer getName]
+  if {$name ni $::layers} { return {{} 0 -1 0 -1 0} }
+  set box [$guide getBox]
+  set first_x [grid_index $grid_x [$box xMin]]
+  set last_x [grid_index $grid_x [expr {[$box xMax] - 1}]]
+  set first_y [grid_index $grid_y [$box yMin]]
+  set last_y [grid_index $grid_y [expr {[$box yMax] - 1}]]
+  set run [expr {[$layer getDirection] eq "HORIZONTAL" ? $last_x > $first_x : $last_y > $first_y}]
+  return [list $name $first_x $last_x $first_y $last_y $run]
+}
+
+proc gcell_capacity {grid name x y} {
+  if {![info exists ::gcell_capacity($name,$x,$y)]} {
+    set ::gcell_capacity($name,$x,$y) [$grid getCapacity [[ord::get_db_tech] findLayer $name] $x $y]
+  }
+  return $::gcell_capacity($name,$x,$y)
+}
+
+proc gcell_density {grid name x y} {
+  set key $name,$x,$y
+  if {![info exists ::gcell_density($key)]} {
+    set capacity [gcell_capacity $grid $name $x $y]
+    set ::gcell_density($key) [expr {$capacity > 0 ? min(1.0, [$grid getUsage [[ord::get_db_tech] findLayer $name] $x $y] / double($capacity)) : 0.0}]
+  }
+  return $::gcell_density($key)
 }
 
 proc grid_index {lines coordinate} {
@@ -192,9 +248,11 @@ proc dump_estimate {file} {
   lappend estimates [lmap net [signal_nets_of $names] { expr {[llength [$net getITerms]] + [llength [$net getBTerms]]} }]
   lappend columns pins
   set densities [route_densities [signal_nets_of $names]]
-  foreach layer $layers {
-    lappend estimates [lmap density $densities { dict get $density $layer }]
-    lappend columns density_$layer
+  foreach kind {density runs adjacent} {
+    foreach layer $layers {
+      lappend estimates [lmap density $densities { dict get $density ${kind}_$layer }]
+      lappend columns ${kind}_$layer
+    }
   }
 
   # a layer's capacitance of 1 fF/um makes the estimate its length in um
