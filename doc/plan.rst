@@ -489,20 +489,25 @@ The extracted value is the net's total to ground plus its coupling to other
 nets, without pins, because sign-off grounds the coupling capacitors at full
 value.
 
-The estimate is built from three parts, fitted together per level:
+The estimate is built from these parts, fitted together per level on a
+fixed half of the nets and checked on the other half as well as on all:
 
 * a capacitance per um on each layer, applied by the estimator to the global
   route's lengths,
-* a coupling term per net on each layer, in proportion to the net's length
-  on that layer and to how far the usage of the gcells under its guides lies
-  above the level's mean usage,
+* three terms per net on each layer, each in proportion to the net's length
+  on that layer and to how far a measure of the gcells under its guides lies
+  above the level's mean: the usage over capacity, the other nets' guide runs
+  over capacity, and the usage over capacity of the layers below and above,
 * a term per pin, which corrects the global route's stub at each pin.
 
-Coupling is 60% of a net's capacitance on the partition at the median and
-depends on the tracks beside the net, which are only known after detailed
-route. With the extracted coupling in place of the estimated one and a fitted
-ground part, 89.6% of the partition's nets lie within 10% (run P4), so the
-requirement is not met from the global route alone on that run.
+The usage that the global router records includes the capacity taken by the
+layer adjustment and the obstructions, which is why the other nets' guide
+runs are counted on their own. Coupling is 60% of a net's capacitance on the
+partition at the median and depends on the tracks beside the net, which are
+only known after detailed route. On run P18 the fit reaches 84.2% of the
+partition's nets (83.4% of the half not fitted), and no measure of the gcells
+at global route that was tried gets past about 84%, so the requirement is
+not met from the global route alone.
 
 Port budgets
 ------------
