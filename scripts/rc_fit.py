@@ -473,6 +473,8 @@ def main():
     estimates = {net: estimate_table[grt_names[net]] for net in common if grt_names[net] in estimate_table}
     checked = [net for net in common if net in estimates]
     held_out = [net for net in checked if half_of(net) == 1]
+    if len(held_out) < MIN_NETS:
+        raise Failure(f"{len(held_out)} nets of half 1 have an estimate in {out}/grt_estimate.tsv, too few to check")
     kit_values = {net: estimates[net]["kit_ff"] + terms_estimate(estimates[net], kit_terms) for net in checked}
     fit_values = {net: estimates[net]["fit_ff"] + terms_estimate(estimates[net], fitted_terms) for net in checked}
     alone_values = dict(zip(common, alone_estimates))
