@@ -19,6 +19,7 @@
     "rtl/pfe_slice_throttle.sv",
     "rtl/pfe_token_bucket.sv",
     "rtl/pfe_apb_bridge.sv",
+    "rtl/pfe_event_bank.sv",
     "rtl/pfe_regs.sv",
     "rtl/pfe_reset_ctrl.sv",
     "rtl/pfe_top.sv"

@@ -77,7 +77,6 @@ module pfe_regs
   logic                                             select_throttle_time;
   logic [CHANNELS-1:0]                              select_bucket;
   logic [PORTS-1:0]                                 select_port_status;
-  logic [CHANNELS-1:0][EVENTS-1:0]                  select_event;
   logic [PORTS-1:0]                                 select_timeout_drops;
   logic [PORTS-1:0]                                 select_throttle_drops;
   logic [PORTS-1:0]                                 select_refusals;
@@ -86,9 +85,8 @@ module pfe_regs
   logic                                             wait_timeout_write;
   logic                                             throttle_time_write;
   logic [CHANNELS-1:0]                              bucket_write;
-  logic [CHANNELS-1:0][EVENTS-1:0]                  evt_input;
-  logic [CHANNELS-1:0][EVENTS-1:0]                  evt_stage;
-  logic [COUNTER_W-1:0]                             event_count [CHANNELS][EVENTS];
+  logic                                             read_events;
+  logic [APB_DATA_W-1:0]                            bank_read [CHANNELS+1];
   logic                                             wait_timeout_clk;
   logic                                             throttle_time_clk;
 
@@ -151,7 +149,6 @@ module pfe_regs
     select_throttle_time <= read && hit_throttle_time;
     select_bucket <= {CHANNELS{read}} & hit_bucket;
     select_port_status <= {PORTS{read}} & hit_port_status;
-    select_event <= {CHANNELS*EVENTS{read}} & hit_event;
     select_timeout_drops <= {PORTS{read}} & hit_timeout_drops;
     select_throttle_drops <= {PORTS{read}} & hit_throttle_drops;
     select_refusals <= {PORTS{read}} & hit_refusals;
@@ -203,11 +200,7 @@ module pfe_regs
       read_data = read_data | ({APB_DATA_W{select_throttle_drops[port]}} & throttle_drops_copy[port]);
       read_data = read_data | ({APB_DATA_W{select_refusals[port]}} & refusals_copy[port]);
     end
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      for (int event_number = 0; event_number < EVENTS; event_number++) begin
-        read_data = read_data | ({APB_DATA_W{select_event[channel][event_number]}} & event_count[channel][event_number]);
-      end
-    end
+    read_data = read_data | bank_read[0];
   end
 
   // control registers
@@ -294,40 +287,24 @@ module pfe_regs
     end
   end
 
-  // event pipeline and counters
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      evt_input <= '0;
-      evt_stage <= '0;
-    end else begin
-      evt_input <= evt_pulse;
-      evt_stage <= evt_input;
-    end
-  end
+  // event counters, one bank under each partition
+  assign read_events = read && event_block;
+  assign bank_read[CHANNELS] = '0;
 
-  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
-    for (genvar event_number = 0; event_number < EVENTS; event_number++) begin : g_event
-      logic                 count_clk;
-
-      pfe_clock_gate u_gate (
-        .clk(clk),
-        .enable(evt_stage[channel][event_number] || !rst_n),
-        .scan_en(scan_en),
-        .gated_clk(count_clk)
-      );
-
-      logic [COUNTER_W-1:0] count;
-
-      always_ff @(posedge count_clk) begin
-        if (!rst_n) begin
-          count <= '0;
-        end else begin
-          count <= count + 1'b1;
-        end
-      end
-
-      assign event_count[channel][event_number] = count;
-    end
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_bank
+    pfe_event_bank #(
+      .CHANNEL(channel)
+    ) u_bank (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .evt_pulse(evt_pulse[channel]),
+      .read_events(read_events),
+      .event_channel(event_channel),
+      .event_select(event_select),
+      .read_in(bank_read[channel + 1]),
+      .read_out(bank_read[channel])
+    );
   end
 
 endmodule

@@ -65,6 +65,10 @@ def read_modules(path):
     return modules
 
 
+def module_unit(module):
+    return "counters" if module.startswith("pfe_event_bank") else "stages"
+
+
 def register_unit(name):
     bare = re.sub(r"\$_.*$", "", name)
     for pattern, unit in REGISTER_UNITS:
@@ -80,14 +84,17 @@ def count(path, top, max_fanout):
     cells = Counter()
     flops = Counter()
 
-    # stages are modules of their own, the partitions are left out
+    # stages and event banks are modules of their own, the partitions are left out
     instances = []
     for cell, instance, pins in modules[top]:
         if cell in modules:
             for inner_cell, _, _ in modules[cell]:
-                cells["repeaters" if inner_cell.startswith("BUF") else "stages"] += 1
+                inner_unit = module_unit(cell)
+                if inner_unit == "stages" and inner_cell.startswith("BUF"):
+                    inner_unit = "repeaters"
+                cells[inner_unit] += 1
                 if inner_cell.startswith("DFF"):
-                    flops["stages"] += 1
+                    flops[inner_unit] += 1
             instances.append((cell, instance, pins))
         elif "ASAP7" in cell:
             instances.append((cell, instance, pins))
@@ -95,7 +102,7 @@ def count(path, top, max_fanout):
     drivers = {}
     loads = defaultdict(list)
     for index, (cell, instance, pins) in enumerate(instances):
-        outputs = OUTPUT_PINS if "ASAP7" in cell else {"chain_out"}
+        outputs = OUTPUT_PINS if "ASAP7" in cell else {"chain_out", "read_out"}
         for pin, bits in pins.items():
             for bit in bits:
                 if pin in outputs:
@@ -107,7 +114,7 @@ def count(path, top, max_fanout):
     unknown = []
     for index, (cell, instance, pins) in enumerate(instances):
         if "ASAP7" not in cell:
-            unit[index] = "stages"
+            unit[index] = module_unit(cell)
         elif cell.startswith(("DFF", "ICG")):
             unit[index] = register_unit(instance)
             if unit[index] is None:

@@ -335,7 +335,7 @@ proc region_of {name} {
   if {[regexp {^channel_reset_n\[(\d+)\]} $name -> index]} { return stage_$index }
   if {[regexp {^bucket_(?:period|burst)\[} $name]} { return centre }
   if {[regexp {^u_regs\.(?:g_bucket\[\d+\]\.u_gate|u_wait_timeout_gate|u_throttle_time_gate)\.} $name]} { return centre }
-  if {[regexp {^u_regs\.evt_input\[(\d+)\]} $name -> bit]} { return stage_[expr {$bit / 6}] }
+  if {[regexp {^u_regs\.g_bank\[(\d+)\]\.u_bank} $name -> index]} { return events_$index }
   # synthesis names these configuration registers after the port inputs that they feed
   if {[regexp {^g_port\[\d+\]\.(?:u_arbiter\.wait_timeout|u_throttle\.throttle_time)\[} $name]} { return centre }
   if {[regexp {^g_port\[(\d+)\]\.} $name -> port]} { return port_$port }
@@ -479,9 +479,9 @@ dict for {inst region_name} $region_of_inst {
 
 # sizes from the grouped area at the region density, so that the band keeps room for the cells of no group
 # the ports take the lower part of the band, astride their cut and 14 um wider than their pins each side, the
-# stages the upper part against their partition, and the centre group the middle rows at the centre of the strip
-# stage 0 starts at the west end of its partition's south pins, and the west group takes the band's height west
-# of it and the rows below it
+# stages the upper part against their partition, the event banks the middle rows under their partition, and the
+# centre group the middle rows at the centre of the strip
+# stage 0 starts at the west end of its partition's south pins
 set region_density 0.25
 set band_split [snap [expr {$core_bottom + 0.45 * ($partition_y - $core_bottom)}] $row_height]
 set region_boxes {}
@@ -505,22 +505,31 @@ for {set index 0} {$index < $partition_count} {incr index} {
   set height [snap_up [expr {[dict get $region_area stage_$index] / $region_density / ($right - $left)}] $row_height]
   set bottom [expr {max($partition_y - $height, $band_split + $row_height)}]
   dict lappend region_boxes stage_$index [list $left $bottom $right $partition_y]
-  if {$index == 0} { set stage_0_bottom $bottom }
 }
-set west_right [expr {[lindex [dict get $region_boxes port_0] 0 0] - 1.0}]
-set port_0_right [expr {[lindex [dict get $region_boxes port_0] 0 2] + 1.0}]
-set port_1_left [expr {[lindex [dict get $region_boxes port_1] 0 0] - 1.0}]
-# the west group also takes the rows above port 0 up to stage 0 and the lower band from port 0 to half way to
-# port 1, since at 51% in its corner and above port 0 it overflowed the global route there (runs T6 and T7)
-dict lappend region_boxes west [list $core_left $core_bottom $west_right $stage_0_bottom] \
-  [list $core_left $stage_0_bottom $stage_0_left $partition_y] \
-  [list $west_right [expr {$band_split + $row_height}] $port_0_right $stage_0_bottom] \
-  [list $port_0_right $core_bottom [snap [expr {($port_0_right + $port_1_left) / 2}] $x_grid] $band_split]
 set middle [expr {$die_width / 2}]
 set bottom [expr {$band_split + $row_height}]
 set height [expr {[lindex [dict get $region_boxes stage_1] 0 1] - $row_height - $bottom}]
 set width [snap_up [expr {[dict get $region_area centre] / $region_density / $height}] $x_grid]
-dict lappend region_boxes centre [list [expr {$middle - $width / 2}] $bottom [expr {$middle + $width / 2}] [expr {$bottom + $height}]]
+set centre_left [expr {$middle - $width / 2}]
+set centre_right [expr {$middle + $width / 2}]
+dict lappend region_boxes centre [list $centre_left $bottom $centre_right [expr {$bottom + $height}]]
+
+# each partition's event bank takes the middle rows under it, between its port and its stage, so that the
+# counters leave the west end, where they filled the band to half and overflowed the global route beside
+# port 0 (runs T15 to T18)
+for {set index 0} {$index < $partition_count} {incr index} {
+  set left [expr {$index == 0 ? $stage_0_left : [partition_left $index]}]
+  set right [partition_right $index]
+  if {$right > $centre_left && $left < $centre_left} { set right [expr {$centre_left - 1.0}] }
+  if {$left < $centre_right && $right > $centre_right} { set left [expr {$centre_right + 1.0}] }
+  set top [lindex [dict get $region_boxes stage_$index] 0 1]
+  dict lappend region_boxes events_$index [list $left $bottom $right $top]
+}
+
+# the west group keeps the lower rows west of port 0 and the strip west of stage 0
+set west_right [expr {[lindex [dict get $region_boxes port_0] 0 0] - 1.0}]
+dict lappend region_boxes west [list $core_left $core_bottom $west_right $band_split] \
+  [list $core_left $band_split $stage_0_left $partition_y]
 set groups {}
 dict for {region_name boxes} $region_boxes {
   set region [odb::dbRegion_create $block $region_name]
