@@ -2,6 +2,9 @@
 // as its own module so that it is placed under its partition. The banks pass
 // the read data along the band from channel 7 to channel 0, so that 32 wires
 // cross the band in place of every counter bit.
+// the selected count is registered in the access cycle from the value that the
+// counter takes at the same edge, so the bank's output in the next cycle equals
+// the counter and the long wires start from a register.
 (* keep_hierarchy *)
 module pfe_event_bank
   import pfe_pkg::*;
@@ -21,8 +24,10 @@ module pfe_event_bank
 
   logic [EVENTS-1:0]      evt_input;
   logic [EVENTS-1:0]      evt_stage;
-  logic [EVENTS-1:0]      select;
-  logic [COUNTER_W-1:0]   event_count [EVENTS];
+  logic [EVENTS-1:0]      hit;
+  logic [COUNTER_W-1:0]   count_next [EVENTS];
+  logic [APB_DATA_W-1:0]  selected;
+  logic [APB_DATA_W-1:0]  read_value;
 
   // event pipeline
   always_ff @(posedge clk) begin
@@ -36,9 +41,9 @@ module pfe_event_bank
   end
 
   // read selects
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int event_number = 0; event_number < EVENTS; event_number++) begin
-      select[event_number] <= read_events && event_channel == CHANNEL_W'(CHANNEL) && event_select == 3'(event_number);
+      hit[event_number] = read_events && event_channel == CHANNEL_W'(CHANNEL) && event_select == 3'(event_number);
     end
   end
 
@@ -62,15 +67,21 @@ module pfe_event_bank
       end
     end
 
-    assign event_count[event_number] = count;
+    assign count_next[event_number] = !rst_n ? '0 : evt_stage[event_number] ? count + 1'b1 : count;
   end
 
   // read data
   always_comb begin
-    read_out = read_in;
+    selected = '0;
     for (int event_number = 0; event_number < EVENTS; event_number++) begin
-      read_out = read_out | ({APB_DATA_W{select[event_number]}} & event_count[event_number]);
+      selected = selected | ({APB_DATA_W{hit[event_number]}} & count_next[event_number]);
     end
   end
+
+  always_ff @(posedge clk) begin
+    read_value <= selected;
+  end
+
+  assign read_out = read_in | read_value;
 
 endmodule
