@@ -366,6 +366,18 @@ dict for {kind copies} $reset_copies {
   if {[llength $copies] == 1} { dict set region_of_inst [lindex $copies 0] centre }
 }
 
+# the arbiters' first wait counts are equal, so synthesis keeps port 0's alone, which missed port 3 by
+# 0.6 ns at global route (run T18). A lone set stands at the centre, like the reset copies.
+set wait_ports {}
+dict for {inst region_name} $region_of_inst {
+  if {[regexp {^g_port\[(\d+)\]\.u_arbiter\.wait_start\[} [string map {\\ ""} [$inst getName]] -> port]} {
+    dict lappend wait_ports $port $inst
+  }
+}
+if {[dict size $wait_ports] == 1} {
+  foreach inst [lindex [dict values $wait_ports] 0] { dict set region_of_inst $inst centre }
+}
+
 # the unnamed logic joins a region through its loads, once all of them are settled
 # a cell whose loads lie in one region joins it, and one that feeds several regions, or only partitions and
 # ports, is left to the placer, since joining by any neighbour let one early pick spread along a whole cone
