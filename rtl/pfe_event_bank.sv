@@ -25,7 +25,10 @@ module pfe_event_bank
   logic [EVENTS-1:0]      evt_input;
   logic [EVENTS-1:0]      evt_stage;
   logic [EVENTS-1:0]      hit;
-  logic [COUNTER_W-1:0]   count_next [EVENTS];
+  logic [EVENTS-1:0]      hit_held;
+  logic [EVENTS-1:0]      hit_stepped;
+  logic [COUNTER_W-1:0]   count_held [EVENTS];
+  logic [COUNTER_W-1:0]   count_stepped [EVENTS];
   logic [APB_DATA_W-1:0]  selected;
   logic [APB_DATA_W-1:0]  read_value;
 
@@ -40,10 +43,13 @@ module pfe_event_bank
     end
   end
 
-  // read selects
+  // read selects, split by whether the counter steps at the same edge
   always_comb begin
     for (int event_number = 0; event_number < EVENTS; event_number++) begin
-      hit[event_number] = read_events && event_channel == CHANNEL_W'(CHANNEL) && event_select == 3'(event_number);
+      hit[event_number] = read_events && event_channel == CHANNEL_W'(CHANNEL) && event_select == 3'(event_number)
+        && rst_n;
+      hit_held[event_number] = hit[event_number] && !evt_stage[event_number];
+      hit_stepped[event_number] = hit[event_number] && evt_stage[event_number];
     end
   end
 
@@ -51,6 +57,7 @@ module pfe_event_bank
   for (genvar event_number = 0; event_number < EVENTS; event_number++) begin : g_event
     logic                 count_clk;
     logic [COUNTER_W-1:0] count;
+    logic [COUNTER_W-1:0] count_step;
 
     pfe_clock_gate u_gate (
       .clk(clk),
@@ -59,22 +66,26 @@ module pfe_event_bank
       .gated_clk(count_clk)
     );
 
+    assign count_step = count + 1'b1;
+
     always_ff @(posedge count_clk) begin
       if (!rst_n) begin
         count <= '0;
       end else begin
-        count <= count + 1'b1;
+        count <= count_step;
       end
     end
 
-    assign count_next[event_number] = !rst_n ? '0 : evt_stage[event_number] ? count + 1'b1 : count;
+    assign count_held[event_number] = count;
+    assign count_stepped[event_number] = count_step;
   end
 
   // read data
   always_comb begin
     selected = '0;
     for (int event_number = 0; event_number < EVENTS; event_number++) begin
-      selected = selected | ({APB_DATA_W{hit[event_number]}} & count_next[event_number]);
+      selected = selected | ({APB_DATA_W{hit_held[event_number]}} & count_held[event_number])
+        | ({APB_DATA_W{hit_stepped[event_number]}} & count_stepped[event_number]);
     end
   end
 
