@@ -19,7 +19,8 @@
     "rtl/pfe_slice_throttle.sv",
     "rtl/pfe_token_bucket.sv",
     "rtl/pfe_apb_bridge.sv",
-    "rtl/pfe_event_bank.sv",
+    "rtl/pfe_channel_bank.sv",
+    "rtl/pfe_port_bank.sv",
     "rtl/pfe_regs.sv",
     "rtl/pfe_reset_ctrl.sv",
     "rtl/pfe_top.sv"

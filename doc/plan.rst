@@ -114,8 +114,15 @@ Units
      - read-ahead cap of one channel
    * - ``pfe_apb_bridge``, ``pfe_regs``
      - top
-     - APB slave, request and acknowledge to the core clock, registers and
-       event counters
+     - APB slave, request and acknowledge to the core clock, the shared
+       registers and the read multiplexer
+   * - ``pfe_channel_bank`` (x8)
+     - top
+     - one channel's event pipeline, six event counters and bucket rate
+       register, and their share of the read multiplexer
+   * - ``pfe_port_bank`` (x4)
+     - top
+     - one port's status and drop counts for the read multiplexer
    * - ``pfe_reset_ctrl``
      - top
      - reset synchronizers and the reset pipeline
@@ -299,10 +306,38 @@ x = 124 + 246p.
      - west end, beside the west pins
    * - ``pfe_xbar_stage`` k, ``pfe_token_bucket`` k
      - under partition k, below its ``xbar_*`` pins
+   * - ``pfe_channel_bank`` k
+     - under partition k, in the middle rows between its stage and the ports
+   * - ``pfe_port_bank`` p
+     - with port p
    * - ``pfe_xbar_port`` p, ``pfe_port_arbiter`` p, ``pfe_slice_throttle`` p
      - astride the cut of port p, above its ``mesh_*`` pins
-   * - reset, configuration and event pipeline registers
+   * - reset and configuration pipeline registers
      - along the band, at the taps of the clock tree
+
+Each channel bank stands under the partition whose events it counts and
+whose bucket it serves, and each port bank with its port, so the event
+wires, the bucket rates and the port figures stay where they are used. The
+band's west end holds only the APB bridge, the shared registers and the
+reset controller. A read is decoded in the access cycle, and every bank
+registers its selected value at the access edge from the value that the
+register takes at that edge, so the read data in the next cycle is the
+same as with read selects. The channel banks pass the read data from
+channel 7 to channel 0 with an OR each, each port bank's value joins the
+chain at the even partition beside its port, and ``pfe_regs`` takes the
+result from bank 0. The read path therefore adds 32 wires along the band,
+and the write data, the bucket write and the read decodes are broadcast to
+the banks on about 45 wires.
+
+With the counters at the west end, about 1,400 um2 of cells stood between
+x = 120 and 240 um beside port 0, half the band's area there. The
+congestion reports of runs T15, T17 and T18 put 98% or more of their
+overflow between x = 100 and 250 um, and run T15's 1,963 routing
+violations all lay between x = 150 and 250 um. With the counters in banks
+(run T19) the overflow fell from 1,992 to 727 and spread along the west
+half of the band, where the placement buffers in the overflowed gcells
+were mostly on the bucket rates (355 nets) and the port drop counts (584
+nets) on their way to and from the west end.
 
 .. list-table::
    :header-rows: 1
@@ -775,6 +810,12 @@ A cycle leaves 1,111 - 35 = 1,076 ps for logic and setup at SS.
      - top
      - 746 ps
      - partition share, port compare and 800 um of wire (see Port budgets)
+   * - Register read
+     - top
+     - 1,050 ps
+     - registered value in bank 7, seven hops of 117 um along the banks at
+       about 125 ps each (an OR and two buffers, run T20 placed), the shared
+       registers' terms and the bridge's capture
    * - Kill compare
      - partition
      - 450 ps
@@ -989,14 +1030,19 @@ clock tree, and 20,000 to 26,000 for the top.
      - 42,388 cells, partitions not counted
      - 55,515 placed with the chain repeaters, not yet routed
      - T17, T18
+   * - ``pfe_top`` with the event banks
+     - 44,063 cells, partitions not counted
+     - see runs records
+     - T19
 
 The partition came in under its estimate, so its outline is set by the
 measured area (see Partition floorplan). The top came to about 14,000
 cells over the upper end of its estimate at run T4, mostly in the counters,
 the arbiters and the tie cells of the stages. The top is synthesized flat
-except for the eight crossbar stages, so the table below counts its cells by
-unit from the synthesized netlist of run T17, which has the stages' band
-registers and the arbiters' request registers, with every register and
+except for the eight crossbar stages and the eight event banks, so the table
+below counts its cells by unit from the synthesized netlist of run T19, which
+has the stages' band registers, the arbiters' request registers and the
+event banks, with every register and
 clock gate taken by its name and other logic by the unit of its loads, or
 of its drivers where the loads lie in several units. It is written by
 ``scripts/cells_by_unit.py``.
@@ -1014,34 +1060,34 @@ of its drivers where the loads lie in several units. It is written by
      - 1,180
      - 0
    * - Repeaters
-     - 2,150
+     - 1,758
      - 0
    * - Port registers
      - 2,360
      - 1,180
    * - Arbiters
-     - 7,499
+     - 7,640
      - 1,264
    * - Buckets
-     - 1,556
+     - 1,578
      - 232
    * - Counters
-     - 7,785
-     - 2,016
+     - 10,819
+     - 2,064
    * - Registers
-     - 1,172
-     - 700
+     - 1,034
+     - 652
    * - APB
-     - 1,862
+     - 869
      - 158
    * - Reset
      - 17
      - 10
    * - Between units
-     - 87
+     - 88
      - 0
    * - Top
-     - 42,388
+     - 44,063
      - 7,944
 
 The stages hold 2,384 flops, the band register of each partition's flit
@@ -1055,8 +1101,12 @@ the 1,180 gates that merge the two legs of each chain ahead of the port
 registers, and the port registers include the inverters behind their
 flops. The arbiters include the slice throttles and the registers of the
 requests where they arrive. The counters are the 60 event and drop
-counters of 32 bits with the event pipeline, so they carry 2,016 flops and
-their incrementers. Reset counts the synchronizers and the reset pipeline.
+counters of 32 bits with the event pipeline and the banks' read selects and
+read multiplexer, so they carry 2,064 flops and their incrementers. With
+the banks the top has 1,675 cells more than in run T17, and the read
+multiplexer's gates, which synthesis had counted with the APB bridge by
+their loads, are now counted with the counters. Reset counts the
+synchronizers and the reset pipeline.
 The cells between units feed several units or only the partitions. Run T4
 had 40,095 cells, 5,412 of them flops, before the band registers.
 

@@ -31,7 +31,6 @@ module pfe_regs
   localparam logic [DISTANCE_W-1:0] DISTANCE_RESET = 6'd4;
   localparam logic [TIMER_W-1:0] WAIT_TIMEOUT_RESET = 16'd256;
   localparam logic [TIMER_W-1:0] THROTTLE_TIME_RESET = 16'd512;
-  localparam logic [BURST_W-1:0] BURST_RESET = 8'd8;
 
   localparam logic [APB_ADDR_W-1:0] ADDR_ID = 12'h000;
   localparam logic [APB_ADDR_W-1:0] ADDR_CTRL = 12'h004;
@@ -75,18 +74,13 @@ module pfe_regs
   logic                                             select_stream;
   logic                                             select_wait_timeout;
   logic                                             select_throttle_time;
-  logic [CHANNELS-1:0]                              select_bucket;
-  logic [PORTS-1:0]                                 select_port_status;
-  logic [PORTS-1:0]                                 select_timeout_drops;
-  logic [PORTS-1:0]                                 select_throttle_drops;
-  logic [PORTS-1:0]                                 select_refusals;
   logic                                             ctrl_write;
   logic                                             stream_write;
   logic                                             wait_timeout_write;
   logic                                             throttle_time_write;
-  logic [CHANNELS-1:0]                              bucket_write;
   logic                                             read_events;
-  logic [APB_DATA_W-1:0]                            bank_read [CHANNELS+1];
+  logic [APB_DATA_W-1:0]                            channel_read [CHANNELS+1];
+  logic [APB_DATA_W-1:0]                            port_read [PORTS];
   logic                                             wait_timeout_clk;
   logic                                             throttle_time_clk;
 
@@ -135,7 +129,6 @@ module pfe_regs
   assign stream_write = write && hit_stream;
   assign wait_timeout_write = write && hit_wait_timeout;
   assign throttle_time_write = write && hit_throttle_time;
-  assign bucket_write = {CHANNELS{write}} & hit_bucket;
 
   // read selects and response
   // the decode is registered to keep it out of the read multiplexer path, so
@@ -147,38 +140,7 @@ module pfe_regs
     select_stream <= read && hit_stream;
     select_wait_timeout <= read && hit_wait_timeout;
     select_throttle_time <= read && hit_throttle_time;
-    select_bucket <= {CHANNELS{read}} & hit_bucket;
-    select_port_status <= {PORTS{read}} & hit_port_status;
-    select_timeout_drops <= {PORTS{read}} & hit_timeout_drops;
-    select_throttle_drops <= {PORTS{read}} & hit_throttle_drops;
-    select_refusals <= {PORTS{read}} & hit_refusals;
     read_error <= access && (!mapped || (access_write && !writable));
-  end
-
-  // port figures
-  // the ports sit up to 800 um east, so their figures are copied at the access
-  // edge and the multiplexer reads the copies, which gives those wires a cycle
-  // of their own
-  logic port_copy_clock;
-  logic [PORTS-1:0][CREDIT_W-1:0] port_credits_copy;
-  logic [PORTS-1:0][SLICES_PER_PORT-1:0] port_throttled_copy;
-  logic [PORTS-1:0][COUNTER_W-1:0] timeout_drops_copy;
-  logic [PORTS-1:0][COUNTER_W-1:0] throttle_drops_copy;
-  logic [PORTS-1:0][COUNTER_W-1:0] refusals_copy;
-
-  pfe_clock_gate u_port_copy_gate (
-    .clk(clk),
-    .enable(read),
-    .scan_en(scan_en),
-    .gated_clk(port_copy_clock)
-  );
-
-  always_ff @(posedge port_copy_clock) begin
-    port_credits_copy <= port_credits;
-    port_throttled_copy <= port_throttled;
-    timeout_drops_copy <= timeout_drops;
-    throttle_drops_copy <= throttle_drops;
-    refusals_copy <= refusals;
   end
 
   // read multiplexer
@@ -189,18 +151,7 @@ module pfe_regs
     read_data[8 +: DISTANCE_W] = read_data[8 +: DISTANCE_W] | ({DISTANCE_W{select_stream}} & cfg_distance);
     read_data[TIMER_W-1:0] = read_data[TIMER_W-1:0] | ({TIMER_W{select_wait_timeout}} & wait_timeout);
     read_data[TIMER_W-1:0] = read_data[TIMER_W-1:0] | ({TIMER_W{select_throttle_time}} & throttle_time);
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      read_data[TIMER_W-1:0] = read_data[TIMER_W-1:0] | ({TIMER_W{select_bucket[channel]}} & bucket_period[channel]);
-      read_data[16 +: BURST_W] = read_data[16 +: BURST_W] | ({BURST_W{select_bucket[channel]}} & bucket_burst[channel]);
-    end
-    for (int port = 0; port < PORTS; port++) begin
-      read_data[CREDIT_W-1:0] = read_data[CREDIT_W-1:0] | ({CREDIT_W{select_port_status[port]}} & port_credits_copy[port]);
-      read_data[8 +: SLICES_PER_PORT] = read_data[8 +: SLICES_PER_PORT] | ({SLICES_PER_PORT{select_port_status[port]}} & port_throttled_copy[port]);
-      read_data = read_data | ({APB_DATA_W{select_timeout_drops[port]}} & timeout_drops_copy[port]);
-      read_data = read_data | ({APB_DATA_W{select_throttle_drops[port]}} & throttle_drops_copy[port]);
-      read_data = read_data | ({APB_DATA_W{select_refusals[port]}} & refusals_copy[port]);
-    end
-    read_data = read_data | bank_read[0];
+    read_data = read_data | channel_read[0];
   end
 
   // control registers
@@ -250,49 +201,21 @@ module pfe_regs
     end
   end
 
-  // bucket registers
-  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_bucket
-    logic bucket_clk;
-
-    pfe_clock_gate u_gate (
-      .clk(clk),
-      .enable(bucket_write[channel] || !rst_n),
-      .scan_en(scan_en),
-      .gated_clk(bucket_clk)
-    );
-
-    logic [TIMER_W-1:0] period;
-    logic [BURST_W-1:0] burst;
-
-    always_ff @(posedge bucket_clk) begin
-      if (!rst_n) begin
-        period <= '0;
-        burst <= BURST_RESET;
-      end else begin
-        period <= access_wdata[TIMER_W-1:0];
-        burst <= access_wdata[16 +: BURST_W];
-      end
-    end
-
-    assign bucket_period[channel] = period;
-    assign bucket_burst[channel] = burst;
-  end
-
-  // the bucket reloads in the cycle after its register is written
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bucket_load <= '0;
-    end else begin
-      bucket_load <= bucket_write;
-    end
-  end
-
-  // event counters, one bank under each partition
+  // channel banks under the partitions and port banks at the ports
+  // the port banks' reads join the channels' chain where each port stands, between its two partitions
   assign read_events = read && event_block;
-  assign bank_read[CHANNELS] = '0;
+  assign channel_read[CHANNELS] = '0;
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_bank
-    pfe_event_bank #(
+    logic [APB_DATA_W-1:0] read_in;
+
+    if (channel % 2 == 0) begin : g_port_join
+      assign read_in = channel_read[channel + 1] | port_read[channel / 2];
+    end else begin : g_chain
+      assign read_in = channel_read[channel + 1];
+    end
+
+    pfe_channel_bank #(
       .CHANNEL(channel)
     ) u_bank (
       .clk(clk),
@@ -302,8 +225,34 @@ module pfe_regs
       .read_events(read_events),
       .event_channel(event_channel),
       .event_select(event_select),
-      .read_in(bank_read[channel + 1]),
-      .read_out(bank_read[channel])
+      .write_bucket_page(write && bucket_page),
+      .read_bucket_page(read && bucket_page),
+      .bucket_channel(bucket_channel),
+      .access_wdata(access_wdata),
+      .read_in(read_in),
+      .read_out(channel_read[channel]),
+      .bucket_period(bucket_period[channel]),
+      .bucket_burst(bucket_burst[channel]),
+      .bucket_load(bucket_load[channel])
+    );
+  end
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_port_bank
+    pfe_port_bank #(
+      .PORT(port)
+    ) u_bank (
+      .clk(clk),
+      .read_status_page(read && port_status_page),
+      .read_timeout_page(read && aligned && page == PAGE_TIMEOUT_DROPS),
+      .read_throttle_page(read && aligned && page == PAGE_THROTTLE_DROPS),
+      .read_refusals_page(read && aligned && page == PAGE_REFUSALS),
+      .port_select(port_select),
+      .credits(port_credits[port]),
+      .throttled(port_throttled[port]),
+      .timeout_drops(timeout_drops[port]),
+      .throttle_drops(throttle_drops[port]),
+      .refusals(refusals[port]),
+      .read_out(port_read[port])
     );
   end
 

@@ -66,7 +66,11 @@ def read_modules(path):
 
 
 def module_unit(module):
-    return "counters" if module.startswith("pfe_event_bank") else "stages"
+    if module.startswith("pfe_channel_bank"):
+        return "counters"
+    if module.startswith("pfe_port_bank"):
+        return "registers"
+    return "stages"
 
 
 def register_unit(name):

@@ -323,19 +323,18 @@ foreach inst [$block getInsts] {
 puts "chain: $kept_buffers stage buffers kept, $bare_hops nets between stages left unbuffered"
 
 # placement regions
-# members are found by name, since synthesis keeps the names of registers and of the stage modules
-# the first event register of a partition goes with the partition, so that the long hop to the west end runs from
-# register to register
-# configuration that is used across the band (bucket rates, wait time-out, throttle time) stands at its centre
-# with its clock gates, so that no hop to or from it is longer than half the strip
+# members are found by name, since synthesis keeps the names of registers and of the kept modules
+# each channel bank goes under its partition and each port bank with its port
+# configuration that is used across the band (wait time-out, throttle time) stands at its centre with its clock
+# gates, so that no hop to or from it is longer than half the strip
 proc region_of {name} {
   set name [string map {\\ ""} $name]
   set field_width {mesh_push_valid 1 mesh_push_flit 1 mesh_push_data 256 mesh_push_addr 34 mesh_push_channel 3 mesh_push_slice 2}
   if {[regexp {^(?:g_stage|g_bucket)\[(\d+)\]\.} $name -> index]} { return stage_$index }
   if {[regexp {^channel_reset_n\[(\d+)\]} $name -> index]} { return stage_$index }
-  if {[regexp {^bucket_(?:period|burst)\[} $name]} { return centre }
-  if {[regexp {^u_regs\.(?:g_bucket\[\d+\]\.u_gate|u_wait_timeout_gate|u_throttle_time_gate)\.} $name]} { return centre }
+  if {[regexp {^u_regs\.(?:u_wait_timeout_gate|u_throttle_time_gate)\.} $name]} { return centre }
   if {[regexp {^u_regs\.g_bank\[(\d+)\]\.u_bank} $name -> index]} { return events_$index }
+  if {[regexp {^u_regs\.g_port_bank\[(\d+)\]\.u_bank} $name -> port]} { return port_$port }
   # synthesis names these configuration registers after the port inputs that they feed
   if {[regexp {^g_port\[\d+\]\.(?:u_arbiter\.wait_timeout|u_throttle\.throttle_time)\[} $name]} { return centre }
   if {[regexp {^g_port\[(\d+)\]\.} $name -> port]} { return port_$port }
@@ -382,17 +381,13 @@ if {[dict size $wait_ports] == 1} {
 # a cell whose loads lie in one region joins it, and one that feeds several regions, or only partitions and
 # ports, is left to the placer, since joining by any neighbour let one early pick spread along a whole cone
 # loads on nets of high fanout (clock, reset, scan enable, configuration) say nothing about a cell's place
-# the copy registers of the port figures take their inputs across the band, so they draw no logic west, where
-# they once pulled the arbiters' credit and grant logic 700 um from its port
 set max_fanout 16
 set settled {}
-set no_pull {}
 set pending {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
   if {[dict exists $region_of_inst $inst]} {
     dict set settled $inst [list [dict get $region_of_inst $inst]]
-    if {[regexp {^u_regs\.\w+_copy\[} [string map {\\ ""} [$inst getName]]]} { dict set no_pull $inst 1 }
   } else {
     lappend pending $inst
   }
@@ -411,7 +406,7 @@ while {[llength $pending] > 0} {
       if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > $max_fanout} continue
       foreach load [$net getITerms] {
         set other [$load getInst]
-        if {$other eq $inst || [dict exists $no_pull $other]} continue
+        if {$other eq $inst} continue
         if {[dict exists $settled $other]} {
           foreach region_name [dict get $settled $other] { dict set found $region_name 1 }
         } elseif {![[$other getMaster] isBlock]} {

@@ -1,12 +1,12 @@
-// one channel's event counters and their share of the read multiplexer, kept
-// as its own module so that it is placed under its partition. The banks pass
-// the read data along the band from channel 7 to channel 0, so that 32 wires
-// cross the band in place of every counter bit.
-// the selected count is registered in the access cycle from the value that the
-// counter takes at the same edge, so the bank's output in the next cycle equals
-// the counter and the long wires start from a register.
+// one channel's registers, kept as its own module so that it is placed under
+// its partition: the event pipeline and counters, and the bucket rate. The
+// banks pass the read data along the band from channel 7 to channel 0, so that
+// 32 wires cross the band in place of every register bit.
+// a read registers the selected value in the access cycle, from the value that
+// the register takes at the same edge, so the bank's output in the next cycle
+// is what a read select gave and the long wires start from a register.
 (* keep_hierarchy *)
-module pfe_event_bank
+module pfe_channel_bank
   import pfe_pkg::*;
 #(
   parameter int CHANNEL = 0
@@ -18,9 +18,18 @@ module pfe_event_bank
   input  logic                   read_events,
   input  logic [CHANNEL_W-1:0]   event_channel,
   input  logic [2:0]             event_select,
+  input  logic                   write_bucket_page,
+  input  logic                   read_bucket_page,
+  input  logic [CHANNEL_W-1:0]   bucket_channel,
+  input  logic [APB_DATA_W-1:0]  access_wdata,
   input  logic [APB_DATA_W-1:0]  read_in,
-  output logic [APB_DATA_W-1:0]  read_out
+  output logic [APB_DATA_W-1:0]  read_out,
+  output logic [TIMER_W-1:0]     bucket_period,
+  output logic [BURST_W-1:0]     bucket_burst,
+  output logic                   bucket_load
 );
+
+  localparam logic [BURST_W-1:0] BURST_RESET = 8'd8;
 
   logic [EVENTS-1:0]      evt_input;
   logic [EVENTS-1:0]      evt_stage;
@@ -29,6 +38,9 @@ module pfe_event_bank
   logic [EVENTS-1:0]      hit_stepped;
   logic [COUNTER_W-1:0]   count_held [EVENTS];
   logic [COUNTER_W-1:0]   count_stepped [EVENTS];
+  logic                   bucket_write;
+  logic                   bucket_read;
+  logic                   bucket_clk;
   logic [APB_DATA_W-1:0]  selected;
   logic [APB_DATA_W-1:0]  read_value;
 
@@ -80,12 +92,46 @@ module pfe_event_bank
     assign count_stepped[event_number] = count_step;
   end
 
+  // bucket rate
+  assign bucket_write = write_bucket_page && bucket_channel == CHANNEL_W'(CHANNEL);
+  assign bucket_read = read_bucket_page && bucket_channel == CHANNEL_W'(CHANNEL);
+
+  pfe_clock_gate u_bucket_gate (
+    .clk(clk),
+    .enable(bucket_write || !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(bucket_clk)
+  );
+
+  always_ff @(posedge bucket_clk) begin
+    if (!rst_n) begin
+      bucket_period <= '0;
+      bucket_burst <= BURST_RESET;
+    end else begin
+      bucket_period <= access_wdata[TIMER_W-1:0];
+      bucket_burst <= access_wdata[16 +: BURST_W];
+    end
+  end
+
+  // the bucket reloads in the cycle after its register is written
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bucket_load <= 1'b0;
+    end else begin
+      bucket_load <= bucket_write;
+    end
+  end
+
   // read data
   always_comb begin
     selected = '0;
     for (int event_number = 0; event_number < EVENTS; event_number++) begin
       selected = selected | ({APB_DATA_W{hit_held[event_number]}} & count_held[event_number])
         | ({APB_DATA_W{hit_stepped[event_number]}} & count_stepped[event_number]);
+    end
+    if (bucket_read) begin
+      selected[TIMER_W-1:0] = selected[TIMER_W-1:0] | (rst_n ? bucket_period : '0);
+      selected[16 +: BURST_W] = selected[16 +: BURST_W] | (rst_n ? bucket_burst : BURST_RESET);
     end
   end
 
