@@ -120,10 +120,13 @@ set grt_setup_after_shift 1
 set grt_checkpoint 1
 # the tree is balanced again on the global routes, ahead of the repair
 set grt_clock_script flow/pfe_top/clock_balance.tcl
-# repair after global route, bounded, since on the congested route of run T6 repair_design had not finished its
-# first pass in 30 minutes and repair_timing made no progress in 15 minutes over 1,107 endpoints, most of them on
-# the chains whose hops it may not touch; with the route uncongested repair_design took 46 s on a routed top (E1)
-set grt_repair 1
+# two rounds, since the first round's buffers come out of the global route other than estimated, and left the
+# roots 965 to 1,101 ps apart, which a second round brought to 1,079 to 1,101 ps (run T20)
+set grt_clock_rounds 2
+# no repair after global route, since with overflow left repair_design had not ended its first pass after 30
+# minutes on run T6 and after 10 to 25 minutes on runs T17 to T19 (727 to 1,992 of overflow), while on an
+# uncongested route it took 46 s (E1); the settings below are kept for a route without overflow
+set grt_repair 0
 set grt_repair_design 1
 set grt_setup_options {-max_iterations 1000}
 # hold is repaired at the clock tree alone, since at global route each hold buffer sent its nets through the
