@@ -475,6 +475,29 @@ a figure that the run did not produce.
      - -
      - -
      - 55,515 (placed)
+   * - T19
+     - ``pfe_top`` to global route, the event counters in banks under the
+       partitions (Record T19)
+     - 12715b6
+     - -0.086 (placement), -0.161 (tree), -0.608 (global route), -0.545 (after the balance, before repair)
+     - -200.2 (global route)
+     - -0.076 / -0.070 (after the balance)
+     - 727
+     - -
+     - -
+     - 57,181 (placed)
+   * - T20
+     - ``pfe_top`` to global route, the banks' reads registered and the
+       first wait counts at the centre (Record T19)
+     - 2e7c776
+     - -0.000 (placement), -0.000 (tree), -0.474 (global route), -0.420 (after the balance, before repair),
+       -0.424 (after two rounds of the balance, from the same routes)
+     - -222.0 (global route)
+     - -0.062 / -0.073 (after the balance), -0.039 / -0.076 (two rounds)
+     - 935
+     - -
+     - -
+     - 59,582 (placed)
    * - B1
      - bench, twelve runs on the RTL (``signoff run --only
        lock,design,bench``)

@@ -1,0 +1,117 @@
+Runs T19 to T22: register banks under the partitions
+====================================================
+
+Runs T15 to T18 each put 98% or more of their global-route overflow
+between x = 100 and 250 um, beside port 0, and the 1,963 routing
+violations of run T15 all lay between x = 150 and 250 um. The cells there
+were the 48 event counters of ``pfe_regs``, which the west group's region
+let the placer pack into the lower band east of port 0 (42% to 58% of the
+band's area in each 20 um column from x = 120 to 240 um, against 6% to
+15% in the west corner that the group was meant to fill). Every run places
+the top on P18's views.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Commit
+   * - T19
+     - ``pfe_event_bank``: one channel's event pipeline, counters and read
+       selects, kept as a module, placed in the middle rows under its
+       partition, and passing the read data from channel 7 to channel 0;
+       the west group keeps only the rows west of port 0
+     - 12715b6
+   * - T20
+     - each bank registers its selected count in the access cycle from the
+       value that the counter takes at that edge, so the chain starts from
+       a register with one OR a hop; a lone set of the arbiters' first wait
+       counts stands at the centre
+     - 2e7c776
+   * - T21
+     - the bucket rates join the channel banks (``pfe_channel_bank``) and
+       each port's figures are registered for a read in ``pfe_port_bank``
+       at the port, whose value joins the channels' chain beside it
+     - d1438eb
+   * - T22
+     - T21 with repair at placement and after the tree aiming 300 ps above
+       the placement estimate
+     - d1438eb with the margins
+
+Results
+-------
+
+Setup WNS at SS in ns, with the global route's figures before its repair
+and after the clock tree's balance on the global routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Synthesized cells
+     - Placed
+     - Tree
+     - Global route
+     - After the balance
+     - Hold SS / FF after the balance
+     - Overflow (M2, M4, M6, M7)
+   * - T18
+     - 42,388
+     - +0.025
+     - -0.000
+     - -0.651
+     - -0.818
+     - -0.064 / -0.079
+     - 1,992 (482, 554, 505, 443)
+   * - T19
+     - 44,071
+     - -0.086
+     - -0.161
+     - -0.608
+     - -0.545
+     - -0.076 / -0.070
+     - 727 (110, 247, 202, 167)
+   * - T20
+     - 46,600
+     - -0.000
+     - -0.000
+     - -0.474
+     - -0.420
+     - -0.062 / -0.073
+     - 935 (204, 377, 202, 148)
+
+Causes read
+-----------
+
+T19 left no hotspot. Its congestion map shows columns of horizontal
+overflow spread along the west half of the band, and the placement buffers
+in its overflowed gcells were mostly on the bucket rates (226 nets of
+``bucket_period`` and 129 of ``bucket_burst``), which ran from the
+centre to their buckets and to the read multiplexer in the west, and on
+the port drop counts (584 nets), which ran from each port to their copies
+in the west. Its worst path at global route, from ``bucket_period[26]``
+at the centre to the bridge's answer register in the west, was launched
+at 1,296 ps behind the bucket clock gate and captured at 922 ps, so 374 ps
+of the tree's spread stood against it, and placement buffers of size 2
+and 3 drove 40 to 65 fF each on it. The global route turns the tree's
+48 ps of spread among the top's registers at the tree stage into several
+hundred, which the balance of the partition pins and the roots does not
+reach below the taps.
+
+T19's event read ran from the select register in bank 7 through the
+six-way multiplexer and seven OR4 hops (1,139 ps placed), so T20 registers
+the selected value in each bank. T20's hops are still about 125 ps each (an
+OR and two buffers), and its worst paths at global route are the
+``cfg_*`` outputs to partition 7 (-0.474 ns), the access strobe to
+bucket 7's reload, the reset register at the centre to bank 7's counter
+clock gates, the west leg from stage 0 to port 3, and the requests from
+partitions 0 and 7 to port 3, all between -0.35 and -0.47 ns. T20 has more
+overflow than T19 with 2,500 more cells, most of them on M4.
+
+Every global route took 35 to 45 minutes, most of it in the 15 extra
+rounds, and T19's repair after global route had not finished its first
+pass of ``repair_design`` after 10 minutes, as in T17 and T18, so none of
+these runs was repaired after global route or routed.
