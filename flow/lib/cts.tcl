@@ -23,7 +23,8 @@ report_stage cts_before_repair
 
 # setup, then hold at ss and ff in func and hold of the chains in shift
 # hold buffers are taken from the slowest vt, and the sram inputs alone need about five each
-repair_timing -setup -skip_pin_swap
+if {![info exists cts_setup_margin]} { set cts_setup_margin 0 }
+repair_timing -setup -skip_pin_swap -setup_margin $cts_setup_margin
 set fast_buffers {}
 foreach vt $vts {
   if {$vt ne $hold_buffer_vt} {

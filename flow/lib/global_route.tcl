@@ -47,19 +47,23 @@ if {![info exists grt_hold_repair]} { set grt_hold_repair 1 }
 set grt_repair_on [expr {![info exists grt_repair] || $grt_repair}]
 # the clock changes are routed in an incremental round of their own, and the tree is reported on the new routes
 if {[info exists grt_clock_script]} {
-  source $grt_clock_script
-  global_route -start_incremental
-  apply_clock_changes
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental -allow_congestion -congestion_report_file $out/5_1_grt_congestion_clock.rpt
-  # the estimate starts afresh, since the buffers made in odb left it inconsistent for the repair (EST-0104 in run
-  # T15), which a placement estimate ahead of the routed one clears
-  estimate_parasitics -placement
-  estimate_parasitics -global_routing
-  read_constraints
-  report_stage grt_after_clock
-  report_clock_balance
+  # a second round measures the first one's buffers on their own routes and corrects what is left
+  if {![info exists grt_clock_rounds]} { set grt_clock_rounds 1 }
+  for {set clock_round 1} {$clock_round <= $grt_clock_rounds} {incr clock_round} {
+    source $grt_clock_script
+    global_route -start_incremental
+    apply_clock_changes
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -allow_congestion -congestion_report_file $out/5_1_grt_congestion_clock.rpt
+    # the estimate starts afresh, since the buffers made in odb left it inconsistent for the repair (EST-0104 in
+    # run T15), which a placement estimate ahead of the routed one clears
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    read_constraints
+    report_stage grt_after_clock
+    report_clock_balance
+  }
 }
 if {$grt_repair_on} {
   global_route -start_incremental
@@ -86,7 +90,7 @@ if {$grt_repair_on} {
     set func_endpoints [concat [all_outputs] [func_data_pins]]
     set_false_path -to $func_endpoints
     repair_timing -setup -skip_pin_swap -skip_buffer_removal
-    if {$grt_hold_repair} {
+    if {$grt_hold_repair && (![info exists grt_shift_hold_repair] || $grt_shift_hold_repair)} {
       repair_timing -hold -hold_margin $hold_margin
     }
     reset_paths $func_endpoints

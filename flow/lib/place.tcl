@@ -67,7 +67,8 @@ check_placement -verbose
 
 # setup repair
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+if {![info exists place_setup_margin]} { set place_setup_margin 0 }
+repair_timing -setup -skip_pin_swap -setup_margin $place_setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -75,6 +75,9 @@ set chain_port_order {1 2 0 3}
 # 20 to 50 um on M5, at 3.9 kohm a hop (run T11)
 set chain_rows_per_port 38
 set chain_edge_rows 2
+# ps of setup that repair aims above the placement estimate at placement and after the tree, since the global
+# route read the band's long crossings 0.44 to 0.47 ns worse than the tree did (runs T19 and T20)
+set place_setup_margin 300
 # percent below the slew limit that repair aims at, since routed wires come out slower than the estimate
 set slew_margin 10
 # um, longer than a hop between stages, whose nets repair leaves alone
@@ -92,6 +95,7 @@ set scan_lockup_cell DLLx1_ASAP7_75t_R
 set clock_port clk
 set clock_layer M6
 set hold_margin 10
+set cts_setup_margin 300
 set hold_buffer_vt RVT
 set hold_buffer_percent 40
 # the scan inputs are not repaired for hold in shift, since with the stages' registers that repair recomputed the
@@ -120,15 +124,21 @@ set grt_setup_after_shift 1
 set grt_checkpoint 1
 # the tree is balanced again on the global routes, ahead of the repair
 set grt_clock_script flow/pfe_top/clock_balance.tcl
-# repair after global route, bounded, since on the congested route of run T6 repair_design had not finished its
-# first pass in 30 minutes and repair_timing made no progress in 15 minutes over 1,107 endpoints, most of them on
-# the chains whose hops it may not touch; with the route uncongested repair_design took 46 s on a routed top (E1)
+# two rounds, since the first round's buffers come out of the global route other than estimated, and left the
+# roots 965 to 1,101 ps apart, which a second round brought to 1,079 to 1,101 ps (run T20)
+set grt_clock_rounds 2
+# repair after global route, bounded, which needs a route without overflow: with overflow left repair_design had
+# not ended its first pass after 30 minutes on run T6 and after 10 to 25 minutes on runs T17 to T19, while T22's
+# repair took ten minutes in all and brought setup from -0.160 to -0.087 ns
 set grt_repair 1
 set grt_repair_design 1
 set grt_setup_options {-max_iterations 1000}
-# hold is repaired at the clock tree alone, since at global route each hold buffer sent its nets through the
-# global router again, and 1,282 endpoints had not been repaired after 20 minutes (run T15)
-set grt_hold_repair 0
+# func hold is repaired again after global route, which on a route without overflow is quick, where with the
+# overflow of run T15 each hold buffer sent its nets through the global router again
+set grt_hold_repair 1
+# hold in shift is left to sign-off's figure, since the scan inputs behind the tree, unrepaired at the tree stage,
+# came to 1,611 endpoints and -0.72 ns at global route (run T22), more than a bounded repair can buffer
+set grt_shift_hold_repair 0
 
 # detailed route
 # the router alone runs wider, pinned so that its result repeats
