@@ -90,7 +90,7 @@ if {$grt_repair_on} {
     set func_endpoints [concat [all_outputs] [func_data_pins]]
     set_false_path -to $func_endpoints
     repair_timing -setup -skip_pin_swap -skip_buffer_removal
-    if {$grt_hold_repair} {
+    if {$grt_hold_repair && (![info exists grt_shift_hold_repair] || $grt_shift_hold_repair)} {
       repair_timing -hold -hold_margin $hold_margin
     }
     reset_paths $func_endpoints
