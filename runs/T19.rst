@@ -82,6 +82,22 @@ and after the clock tree's balance on the global routes.
      - -0.420
      - -0.062 / -0.073
      - 935 (204, 377, 202, 148)
+   * - T21
+     - 47,256
+     - +0.000
+     - +0.000
+     - -0.168
+     - -0.192
+     - -0.002 / -0.023
+     - 0
+   * - T22
+     - 47,256
+     - +0.086
+     - +0.016
+     - -0.149
+     - -0.160
+     - -0.010 / -0.027
+     - 0
 
 Causes read
 -----------
@@ -111,7 +127,47 @@ clock gates, the west leg from stage 0 to port 3, and the requests from
 partitions 0 and 7 to port 3, all between -0.35 and -0.47 ns. T20 has more
 overflow than T19 with 2,500 more cells, most of them on M4.
 
-Every global route took 35 to 45 minutes, most of it in the 15 extra
-rounds, and T19's repair after global route had not finished its first
-pass of ``repair_design`` after 10 minutes, as in T17 and T18, so none of
-these runs was repaired after global route or routed.
+The global routes of T19 and T20 took 35 to 45 minutes, most of it in the
+15 extra rounds, and T19's repair after global route had not finished its
+first pass of ``repair_design`` after 10 minutes, as in T17 and T18.
+
+With the bucket rates and the port figures in their banks, T21 routes
+globally without overflow in four minutes, at 55% on M2 and M4 and 21% on
+M6, and the partition pins come out of the global route within 7 ps of
+each other (496 to 504 ps) before any balance, where T20's lay 651 to
+824 ps apart. The worst paths at global route are now the two seven-stage
+legs, from stage 7 to port 0 and from stage 0 to port 3, at about 130 to
+160 ps a hop (an AO21 and a repeater) against the plan's 100 ps, with the
+port register clocked about 85 ps before the stage register that starts
+the leg. T22's repair aims 300 ps above the placement estimate and gains
+32 ps on those legs at global route, for 3.8 points more SLVT (20.6% of
+the placed cells).
+
+Hold in ``shift`` was not repaired at the tree stage from T16 on, and at
+T22's global route the shift pass found 1,611 endpoints up to -0.72 ns, so
+repair after global route takes func hold only.
+
+With no overflow, T22's repair after global route was run again from its
+routed checkpoint and took ten minutes, where it had not ended its first
+pass on any congested route since T6:
+
+.. code-block:: text
+
+   func setup  1,684 resized, 19 buffers    -0.160 -> -0.087 ns, 353 endpoints left
+   func hold   468 buffers                  448 endpoints -> 22, worst -0.026 ns
+   shift setup 110 resized, 14 buffers      scan enable to +0.016 ns
+   func setup  1,195 resized, 41 buffers    -0.087 ns, 167 endpoints left
+   grt: setup_wns_ss_ns -0.087  setup_tns_ss_ns -3.555
+   grt: hold_slack_ss_ns -0.005 hold_slack_ff_ns -0.026
+   slvt_share_pct 23.11 (14369 of 62179 cells, limit 25%)
+
+The setup left is on the seven-stage legs, whose hops repair may not
+touch, and the hold left is on ``sch_ret_tag`` inputs of partition 1.
+T22 then went on to detailed route.
+
+.. image:: ../doc/images/pfe_top_place_t21.png
+   :width: 100%
+
+T21's placement, with the channel banks (green) in the middle rows under
+each partition, the ports (red) astride their cuts and the chain gates in
+their rows by port.
