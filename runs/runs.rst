@@ -498,6 +498,28 @@ a figure that the run did not produce.
      - -
      - -
      - 59,582 (placed)
+   * - T21
+     - ``pfe_top`` to global route, the bucket rates and the port figures in
+       banks as well (Record T19)
+     - d1438eb
+     - +0.000 (placement), +0.000 (tree), -0.168 (global route), -0.192 (after two rounds of the balance)
+     - -27.9 (global route)
+     - -0.002 / -0.023 (global route)
+     - 0
+     - -
+     - -
+     - 61,483 (placed)
+   * - T22
+     - ``pfe_top``, T21 with repair 300 ps above the placement estimate, repair after global route from its
+       checkpoint, then detailed route (Record T19)
+     - 8f98924
+     - +0.086 (placement), +0.016 (tree), -0.149 (global route), -0.160 (after the balance), -0.087 (after repair)
+     - -3.6 (after repair)
+     - -0.005 / -0.026 (after repair)
+     - 0
+     - -
+     - -
+     - 62,179 (after repair)
    * - B1
      - bench, twelve runs on the RTL (``signoff run --only
        lock,design,bench``)
