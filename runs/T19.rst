@@ -163,6 +163,20 @@ pass on any congested route since T6:
 
 The setup left is on the seven-stage legs, whose hops repair may not
 touch, and the hold left is on ``sch_ret_tag`` inputs of partition 1.
+
+The project's cut script on T22's global route before repair
+(``scripts/cut_overflow.tcl``) gives the band's fill at each cut, with
+the router's total overflow at 0 and so no congestion report to read:
+
+.. code-block:: text
+
+   0|1   all   band                          2428    1469    61%
+   1|2   all   band                          2428    1397    58%
+   2|3   all   band                          2428    1514    62%
+   3|4   all   band                          2428    1409    58%
+   4|5   all   band                          2428    1520    63%
+   5|6   all   band                          2428    1360    56%
+   6|7   all   band                          2428    1492    61%
 T22 then went on to detailed route.
 
 .. image:: ../doc/images/pfe_top_place_t21.png
