@@ -544,6 +544,12 @@ partition's nets (83.4% of the half not fitted), and no measure of the gcells
 at global route that was tried gets past about 84%, so the requirement is
 not met from the global route alone.
 
+At the top, repair at placement and after the clock tree aims 300 ps above
+the placement estimate, since the global routes of runs T19 and T20 read the
+band's long crossings 0.44 to 0.47 ns worse than the tree stage did, and the
+top repairs again after global route, which is only practical on a route
+without overflow (run T22). The partition repairs to the estimate itself.
+
 Port budgets
 ------------
 
