@@ -94,6 +94,30 @@ package pfe_tb_records;
     int slice;
   endclass
 
+  class apb_transfer;
+    bit write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    logic [31:0] expected_data;
+    bit expected_error;
+    int serial;
+
+    function new(bit write, logic [11:0] address, logic [31:0] wdata);
+      this.write = write;
+      this.address = address;
+      this.wdata = wdata;
+      rdata = '0;
+      error = 0;
+      aborted = 0;
+      expected_data = '0;
+      expected_error = 0;
+      serial = 0;
+    endfunction
+  endclass
+
 endpackage
 
 module pfe_tb;
@@ -1521,65 +1545,72 @@ module pfe_tb;
     apb_penable <= 1'b0;
   end
 
-  // one transfer at a time, requested by the runs
-  bit apb_request = 0;
-  bit apb_request_write = 0;
-  logic [11:0] apb_request_address = '0;
-  logic [31:0] apb_request_data = '0;
-  logic [31:0] apb_response_data = '0;
-  bit apb_response_error = 0;
-  bit apb_response_aborted = 0;
+  // transfers in the order queued by the runs
+  apb_transfer apb_queue [$];
+  int apb_queued = 0;
+  int apb_finished = 0;
+  int apb_chained = 0;
 
   initial begin
+    apb_transfer transfer;
+    bit chained;
     int waits;
+    chained = 0;
     forever begin
-      wait (apb_request);
-      apb_response_data = '0;
-      apb_response_error = 0;
-      apb_response_aborted = 0;
-      @(posedge pclk);
+      if (!chained) begin
+        wait (apb_queued > apb_finished);
+        @(posedge pclk);
+      end
+      transfer = apb_queue.pop_front();
       if (!presetn) begin
-        apb_response_aborted = 1;
+        transfer.aborted = 1;
       end else begin
         apb_psel <= #0.5 1'b1;
         apb_penable <= #0.5 1'b0;
-        apb_pwrite <= #0.5 apb_request_write;
-        apb_paddr <= #0.5 apb_request_address;
-        apb_pwdata <= #0.5 apb_request_data;
+        apb_pwrite <= #0.5 transfer.write;
+        apb_paddr <= #0.5 transfer.address;
+        apb_pwdata <= #0.5 transfer.wdata;
         -> apb_setup;
         @(posedge pclk);
         if (!presetn) begin
-          apb_response_aborted = 1;
+          transfer.aborted = 1;
         end else begin
           apb_penable <= #0.5 1'b1;
           waits = 0;
           forever begin
             @(posedge pclk);
             if (!presetn) begin
-              apb_response_aborted = 1;
+              transfer.aborted = 1;
               break;
             end
             if (apb_pready) begin
-              apb_response_data = apb_prdata;
-              apb_response_error = apb_pslverr;
-              if ((apb_request_write || apb_pslverr) && apb_prdata !== '0) begin
-                fail($sformatf("APB %s of %h ends with prdata %h (pslverr %b)", apb_request_write ? "write" : "read",
-                               apb_request_address, apb_prdata, apb_pslverr));
+              transfer.rdata = apb_prdata;
+              transfer.error = apb_pslverr;
+              if ((transfer.write || apb_pslverr) && apb_prdata !== '0) begin
+                fail($sformatf("APB %s of %h ends with prdata %h (pslverr %b)", transfer.write ? "write" : "read",
+                               transfer.address, apb_prdata, apb_pslverr));
               end
               break;
             end
             waits = waits + 1;
             if (waits > 60) begin
-              fail($sformatf("APB transfer to %h did not complete", apb_request_address));
-              apb_response_aborted = 1;
+              fail($sformatf("APB transfer to %h did not complete", transfer.address));
+              transfer.aborted = 1;
               break;
             end
           end
         end
+      end
+
+      // a transfer already queued takes the setup phase of the next cycle, with psel held high
+      chained = apb_queue.size() != 0 && presetn && !transfer.aborted;
+      if (chained) begin
+        apb_chained = apb_chained + 1;
+      end else begin
         apb_psel <= #0.5 1'b0;
         apb_penable <= #0.5 1'b0;
       end
-      apb_request = 0;
+      apb_finished = apb_finished + 1;
     end
   end
 
@@ -1601,19 +1632,40 @@ module pfe_tb;
     end
   end
 
+  task automatic apb_queue_transfer(apb_transfer transfer);
+    transfer.serial = apb_queued;
+    apb_queued = apb_queued + 1;
+    apb_queue.push_back(transfer);
+  endtask
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error, output bit aborted);
-    apb_request_write = write;
-    apb_request_address = address;
-    apb_request_data = wdata;
-    apb_request = 1;
-    wait (!apb_request);
-    rdata = apb_response_data;
-    error = apb_response_error;
-    aborted = apb_response_aborted;
+    apb_transfer transfer;
+    int serial;
+    transfer = new(write, address, wdata);
+    apb_queue_transfer(transfer);
+    serial = transfer.serial;
+    while (apb_finished <= serial) begin
+      @(apb_finished);
+    end
+    rdata = transfer.rdata;
+    error = transfer.error;
+    aborted = transfer.aborted;
   endtask
 
   // configuration mirror follows every write
+  function automatic void mirror_write(logic [11:0] address, logic [31:0] data);
+    if (address == REG_WAIT_TIMEOUT) begin
+      cfg_wait_timeout = int'(data[15:0]);
+    end
+    if (address == REG_THROTTLE_TIME) begin
+      cfg_throttle_time = int'(data[15:0]);
+    end
+    if (address >= REG_BUCKET && address < REG_BUCKET + 32) begin
+      bucket_period[(address - REG_BUCKET) / 4] = int'(data[15:0]);
+    end
+  endfunction
+
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data, output bit error);
     logic [31:0] ignored;
     bit aborted;
@@ -1648,15 +1700,7 @@ module pfe_tb;
       end
     end
     if (!error && !aborted) begin
-      if (address == REG_WAIT_TIMEOUT) begin
-        cfg_wait_timeout = int'(data[15:0]);
-      end
-      if (address == REG_THROTTLE_TIME) begin
-        cfg_throttle_time = int'(data[15:0]);
-      end
-      if (address >= REG_BUCKET && address < REG_BUCKET + 32) begin
-        bucket_period[(address - REG_BUCKET) / 4] = int'(data[15:0]);
-      end
+      mirror_write(address, data);
     end
   endtask
 
@@ -1686,6 +1730,54 @@ module pfe_tb;
     read_ok(address, data);
     if (data !== expected) begin
       fail($sformatf("%s (%h) reads %h, expected %h", what, address, data, expected));
+    end
+  endtask
+
+  // back-to-back chains
+  function automatic apb_transfer chain_read(logic [11:0] address, logic [31:0] expected, bit expected_error);
+    apb_transfer transfer;
+    transfer = new(0, address, '0);
+    transfer.expected_data = expected;
+    transfer.expected_error = expected_error;
+    return transfer;
+  endfunction
+
+  function automatic apb_transfer chain_write(logic [11:0] address, logic [31:0] data, bit expected_error);
+    apb_transfer transfer;
+    transfer = new(1, address, data);
+    transfer.expected_error = expected_error;
+    return transfer;
+  endfunction
+
+  // chains write neither CTRL nor STREAM, whose writes must open a prediction window in reg_write
+  task automatic run_chain(apb_transfer chain [$], string what);
+    int chained_before;
+    int last;
+    chained_before = apb_chained;
+    foreach (chain[i]) begin
+      apb_queue_transfer(chain[i]);
+    end
+    last = chain[chain.size() - 1].serial;
+    while (apb_finished <= last) begin
+      @(apb_finished);
+    end
+    if (apb_chained - chained_before != chain.size() - 1) begin
+      fail($sformatf("%s: %0d of %0d transfers followed the one before back to back", what,
+                     apb_chained - chained_before, chain.size() - 1));
+    end
+    foreach (chain[i]) begin
+      if (chain[i].aborted) begin
+        fail($sformatf("%s: transfer %0d to %h abandoned", what, i, chain[i].address));
+      end else if (chain[i].error != chain[i].expected_error) begin
+        fail($sformatf("%s: %s %0d of %h answered with pslverr %b, expected %b", what, chain[i].write ? "write" : "read",
+                       i, chain[i].address, chain[i].error, chain[i].expected_error));
+      end else if (!chain[i].write && chain[i].rdata !== chain[i].expected_data) begin
+        fail($sformatf("%s: read %0d of %h returned %h, expected %h", what, i, chain[i].address, chain[i].rdata,
+                       chain[i].expected_data));
+      end
+      if (chain[i].write && !chain[i].error && !chain[i].aborted) begin
+        mirror_write(chain[i].address, chain[i].wdata);
+      end
     end
   endtask
 
@@ -3497,6 +3589,8 @@ module pfe_tb;
   endtask
 
   task automatic test_registers();
+    apb_transfer chain [$];
+    logic [31:0] bucket_word [8];
     int guard;
     int ports [8];
     logic [31:0] value;
@@ -3580,6 +3674,44 @@ module pfe_tb;
 
     note("read-only and unmapped addresses checked");
 
+    // back-to-back transfers
+    chain.delete();
+    chain.push_back(chain_read(REG_ID, ID_VALUE, 0));
+    chain.push_back(chain_read(REG_STREAM, 32'h0000_0402, 0));
+    chain.push_back(chain_read(REG_THROTTLE_TIME, 32'd512, 0));
+    chain.push_back(chain_write(REG_WAIT_TIMEOUT, 32'hbeef_1234, 0));
+    chain.push_back(chain_read(REG_WAIT_TIMEOUT, 32'h0000_1234, 0));
+    chain.push_back(chain_read(REG_ID, ID_VALUE, 0));
+    for (int c = 0; c < 8; c++) begin
+      bucket_word[c] = {8'h96, 8'(3 + 29 * c), 16'(16'h0f11 * (c + 1))};
+      chain.push_back(chain_write(REG_BUCKET + 12'(4 * c), bucket_word[c], 0));
+      chain.push_back(chain_read(REG_BUCKET + 12'(4 * c), bucket_word[c] & 32'h00ff_ffff, 0));
+      if (c % 2 == 1) begin
+        chain.push_back(chain_read(REG_BUCKET + 12'(4 * (c - 1)), bucket_word[c - 1] & 32'h00ff_ffff, 0));
+      end
+    end
+    chain.push_back(chain_read(12'h014, 32'h0, 1));
+    chain.push_back(chain_read(REG_ID, ID_VALUE, 0));
+    chain.push_back(chain_write(REG_ID, 32'h0000_0003, 1));
+    chain.push_back(chain_read(REG_WAIT_TIMEOUT, 32'h0000_1234, 0));
+    chain.push_back(chain_write(12'h800, 32'hffff_ffff, 1));
+    chain.push_back(chain_read(REG_THROTTLE_TIME, 32'd512, 0));
+    chain.push_back(chain_write(REG_THROTTLE_TIME, 32'h0000_0abc, 0));
+    chain.push_back(chain_read(12'h0fc, 32'h0, 1));
+    chain.push_back(chain_read(REG_THROTTLE_TIME, 32'h0000_0abc, 0));
+    chain.push_back(chain_read(12'h230, 32'h0, 1));
+    chain.push_back(chain_read(REG_PORT_STATUS + 12'd4, 32'd16, 0));
+    chain.push_back(chain_write(REG_WAIT_TIMEOUT, 32'd256, 0));
+    chain.push_back(chain_write(REG_THROTTLE_TIME, 32'd512, 0));
+    for (int c = 0; c < 8; c++) begin
+      chain.push_back(chain_write(REG_BUCKET + 12'(4 * c), 32'h0008_0000, 0));
+    end
+    chain.push_back(chain_read(REG_BUCKET + 12'd28, 32'h0008_0000, 0));
+    chain.push_back(chain_read(REG_WAIT_TIMEOUT, 32'd256, 0));
+    run_chain(chain, "configuration chain");
+
+    note("back-to-back configuration transfers checked");
+
     // configuration written during traffic
     write_ok(REG_CTRL, 32'h1);
     for (int c = 0; c < 8; c++) begin
@@ -3647,6 +3779,24 @@ module pfe_tb;
       fail($sformatf("PORT_STATUS_2 shows %0d free credits with %0d flits unanswered", value[4:0], flits_out[2]));
     end
     drain();
+
+    // back-to-back counter reads
+    chain.delete();
+    for (int c = 0; c < 8; c++) begin
+      chain.push_back(chain_read(event_address(c, EVENT_DEMAND), 32'(demands[c]), 0));
+      chain.push_back(chain_read(event_address(c, EVENT_PUSH), 32'(pushed_count[c]), 0));
+      chain.push_back(chain_read(event_address(c, EVENT_READAHEAD), 32'(made[c]), 0));
+    end
+    for (int p = 0; p < 4; p++) begin
+      chain.push_back(chain_read(REG_REFUSALS + 12'(4 * p), 32'(refusals[p]), 0));
+      chain.push_back(chain_read(event_address(p, EVENT_STRAY), 32'(strays[p]), 0));
+    end
+    chain.push_back(chain_read(12'h118, 32'h0, 1));
+    chain.push_back(chain_read(event_address(7, EVENT_DEMAND), 32'(demands[7]), 0));
+    chain.push_back(chain_write(REG_REFUSALS, 32'h0000_0001, 1));
+    chain.push_back(chain_read(event_address(7, EVENT_PUSH), 32'(pushed_count[7]), 0));
+    run_chain(chain, "counter chain");
+
     check_accounting(0);
   endtask
 
