@@ -61,8 +61,11 @@ Partner models
        installs the line. A run can refuse chosen lines or hold back an
        answer. The model empties its queues when ``rst_n`` falls.
    * - APB master
-     - APB3 on ``pclk``, one transfer at a time, abandoned when
-       ``presetn`` falls.
+     - APB3 on ``pclk``, with transfers in the order in which the runs
+       queue them. A transfer that is queued before the one ahead of it
+       ends follows that one back to back. Its setup phase is in the cycle
+       after the one with ``apb_pready`` high, and ``apb_psel`` stays high.
+       A transfer is abandoned when ``presetn`` falls.
 
 The reference model keeps the stream table of every channel as the section
 Stream detector states it, with tree pseudo-LRU over the four ways (the
@@ -274,13 +277,19 @@ Runs
    * - ``registers``
      - Every register and unmapped addresses, configuration writes during
        traffic, random traffic with time-outs, refusals and stray beats,
-       and credits held at one port.
+       and credits held at one port. Two chains of back-to-back transfers,
+       one over the configuration registers before the traffic and one
+       over the counters after it. Each chain reads registers of different
+       values in turn, reads a register at once after its write, and reads
+       after every error answer.
      - Reset values, read and write of all ones, all zeros and two
        complementary patterns with unused bits 0, errors for
        read-only writes and unmapped accesses without effect, predictions
        around configuration writes, all counters, free credits in
-       ``PORT_STATUS``.
-     - configuration write during traffic
+       ``PORT_STATUS``. In a chain every transfer after the first follows
+       the one before back to back, and every answer carries the data and
+       ``apb_pslverr`` that the register mirror or the bench's counts give.
+     - configuration write during traffic, back-to-back APB transfers
    * - ``random`` with ``+seed=7``
      - Five epochs of random modes, configuration, caps, held credits,
        refusals, kills after the grant and stray beats.
@@ -308,5 +317,5 @@ Interface specification gives it only as typical. The partition ports are
 seen only through the crossbar, which passes ``xbar_flit_*`` only in cycles
 with ``xbar_flit_valid`` high. It does not check scan, which the scan shift
 simulation covers, and it does not simulate netlists by itself. All twelve
-runs take about 30 s of wall time on RTL together, and about 29,000 cycles
+runs take about 37 s of wall time on RTL together, and about 30,000 cycles
 at most in one run.
