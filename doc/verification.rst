@@ -313,9 +313,21 @@ because elsewhere the pins do not show which requests a port held together.
 The round robin of a channel's ready lines is checked only where the port
 has held them long enough for the bench to know the waiting line and every
 ready one. The number of APB wait states is not checked, because the
-Interface specification gives it only as typical. The partition ports are
-seen only through the crossbar, which passes ``xbar_flit_*`` only in cycles
-with ``xbar_flit_valid`` high. It does not check scan, which the scan shift
-simulation covers, and it does not simulate netlists by itself. All twelve
-runs take about 37 s of wall time on RTL together, and about 30,000 cycles
-at most in one run.
+Interface specification gives it only as typical.
+
+The APB bridge's wait for the core's acknowledge to fall after a transfer
+cannot be seen at the pins and is not checked. With ``clk`` at 1.111 ns the
+acknowledge falls within three ``clk`` cycles (3.3 ns) after the request
+falls, which is before the first ``pclk`` edge after ``apb_pready`` rises.
+Even a back-to-back transfer raises its request no earlier than the fourth
+edge. A bridge that ends its drain state without the wait answers every
+transfer as the real one does, and the mutant of this kind survives the
+mutation check. With that mutant in place the ``registers`` run fails with
+``clk`` at 13 ns and passes at 12 ns. Both periods are slower than ``pclk``
+and outside the clocks that the Interface specification defines.
+
+The partition ports are seen only through the crossbar, which passes
+``xbar_flit_*`` only in cycles with ``xbar_flit_valid`` high. The bench does
+not check scan, which the scan shift simulation covers, and it does not
+simulate netlists by itself. All twelve runs take about 37 s of wall time on
+RTL together, and about 30,000 cycles at most in one run.
