@@ -1,0 +1,91 @@
+#!/bin/bash
+# bounded check that pfe_regs gives the same outputs as pfe_regs of 40d32bd, before its channel and port banks, given
+# the same inputs in every cycle after a reset
+#   scripts/regs_equiv.sh [--cycles N] [--limit S] [--reference]
+# --reference writes tests/regs/regs_reference.sv again from 40d32bd
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+cycles=10
+limit=1200
+release=40d32bd
+out=build/regs_equiv
+while [ $# -gt 0 ]; do
+  case $1 in
+    --cycles) cycles=$2; shift 2 ;;
+    --limit) limit=$2; shift 2 ;;
+    --reference) regenerate=1; shift ;;
+    *) echo "regs_equiv: unknown option $1"; exit 2 ;;
+  esac
+done
+
+reference=tests/regs/regs_reference.sv
+if [ -n "${regenerate:-}" ]; then
+  {
+    echo "// pfe_regs as of commit $release, before its channel and port banks, with the module renamed,"
+    echo "// generated from that commit by scripts/regs_equiv.sh --reference"
+    git show $release:rtl/pfe_regs.sv | sed -e 's/^module pfe_regs/module regs_reference/'
+  } > $reference
+fi
+
+mkdir -p $out
+rm -f $out/*.counterexample
+cp $reference $out/regs_reference.sv
+
+# the clock gates are modelled with their latch and clk2fflogic turns every register into one of the global clock, so
+# each cycle takes two time steps, clk low and then high
+cat > $out/prepare.ys <<SCRIPT
+read_slang -D SYNTHESIS rtl/pfe_pkg.sv tests/regs/clock_gate_model.sv $out/regs_reference.sv rtl/pfe_channel_bank.sv rtl/pfe_port_bank.sv rtl/pfe_regs.sv tests/regs/regs_pair.sv --top regs_pair
+hierarchy -check -top regs_pair
+setattr -mod -unset keep_hierarchy
+proc; flatten; opt; wreduce; opt_clean
+clk2fflogic
+opt -fast
+SCRIPT
+
+show=""
+for name in read_data read_error enable threshold distance wait_timeout throttle_time period burst load; do
+  show+=" -show ${name}_a -show ${name}_b"
+done
+
+# bounded from a reset held for two cycles, after which every input but scan_en is free in every step
+steps=$((2 * cycles))
+clock=""
+for ((step = 1; step <= steps; step++)); do
+  clock+=" -set-at $step clk $((1 - step % 2))"
+done
+{
+  echo "script $out/prepare.ys"
+  echo "sat -verify -prove differ 0 -seq $steps -prove-skip 2$clock -set-at 1 rst_n 0 -set-at 2 rst_n 0" \
+    "-set-at 3 rst_n 0 -set-at 4 rst_n 0 -set scan_en 0$show -show-inputs -dump_vcd $out/bounded.vcd regs_pair"
+} > $out/bounded.ys
+
+ulimit -v $((8 * 1024 * 1024))
+result=""
+failed=0
+for check in bounded; do
+  start=$SECONDS
+  status=0
+  timeout $limit yosys -q -l $out/$check.log $out/$check.ys > /dev/null 2>&1 || status=$?
+  seconds=$((SECONDS - start))
+  proofs=$(grep -c "SAT proof finished - no model found: SUCCESS" $out/$check.log 2> /dev/null || true)
+  if [ $status -eq 124 ]; then
+    result+=" $check timed out after $limit s,"
+    failed=1
+  elif [ $status -ne 0 ] || [ "${proofs:-0}" -ne "$(grep -c '^sat ' $out/$check.ys)" ]; then
+    result+=" $check failed in $seconds s (see $out/$check.log),"
+    failed=1
+    if grep -q "model found: FAIL" $out/$check.log; then
+      { echo "$check:"; awk -v skip=2 -f tests/regs/counterexample.awk $out/$check.log; } > $out/$check.counterexample
+    fi
+  else
+    result+=" $check passed in $seconds s,"
+  fi
+done
+
+if [ $failed -ne 0 ]; then
+  echo "regs_equiv: FAIL,${result%,}"
+  cat $out/*.counterexample 2> /dev/null || true
+  exit 1
+fi
+echo "regs_equiv: PASS, no difference within $cycles cycles after a reset,${result%,}"
