@@ -172,6 +172,13 @@ arbiter-equiv:
 	scripts/arbiter_equiv.sh --cycles 10
 	! scripts/arbiter_equiv.sh --three-cycle-reference --cycles 10
 
+# the register block against its form before the channel and port banks for ten cycles after a reset, and again
+# against a reference that reads the burst in the wrong bits and one that counts each event a cycle early
+regs-equiv:
+	scripts/regs_equiv.sh --cycles 10
+	! scripts/regs_equiv.sh --wrong-reference burst --cycles 10
+	! scripts/regs_equiv.sh --wrong-reference event --cycles 10
+
 # the flat load must fail on a cell without liberty, a foreign spef, an sdc pattern that matches nothing and a clock slew limit
 FLAT_CASE := FLAT_LEVEL=pfe_channel FLAT_CORNER=ss FLAT_MODE=func FLAT_OUT=build/flat/cases
 check-flat-inputs:
@@ -203,7 +210,7 @@ SIGNOFF_STEPS_pfe_channel := "signoff run signoff/pfe_channel.toml $(SIGNOFF_OPT
   "$(MAKE) clock-skew-channel" "$(MAKE) rcfit-pfe_channel" "$(MAKE) correlation-pfe_channel"
 SIGNOFF_STEPS_pfe_top := "signoff run signoff/pfe_top.toml $(SIGNOFF_OPTIONS)" "$(MAKE) scan-shift-pfe_top" \
   "$(MAKE) clock-skew" "$(MAKE) flat-timing" "$(MAKE) check-flat-inputs" "$(MAKE) rcfit-pfe_top"
-.PHONY: signoff signoff-steps-pfe_channel signoff-steps-pfe_top arbiter-equiv
+.PHONY: signoff signoff-steps-pfe_channel signoff-steps-pfe_top arbiter-equiv regs-equiv
 # the partition's steps run beside the top's build in a make of their own with their own log, because under one
 # make -j2 the sign-off's children took the second job slot and the top's build never started
 signoff:

@@ -1,20 +1,23 @@
 #!/bin/bash
 # bounded check that pfe_regs gives the same outputs as pfe_regs of 40d32bd, before its channel and port banks, given
 # the same inputs in every cycle after a reset
-#   scripts/regs_equiv.sh [--cycles N] [--limit S] [--reference]
-# --reference writes tests/regs/regs_reference.sv again from 40d32bd
+#   scripts/regs_equiv.sh [--cycles N] [--limit S] [--reference] [--wrong-reference burst|event]
+# --reference writes tests/regs/regs_reference.sv again from 40d32bd; --wrong-reference checks against a reference
+# that reads the burst in bits [31:24] or counts each event a cycle early, which must fail
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 cycles=10
 limit=1200
 release=40d32bd
+wrong=""
 out=build/regs_equiv
 while [ $# -gt 0 ]; do
   case $1 in
     --cycles) cycles=$2; shift 2 ;;
     --limit) limit=$2; shift 2 ;;
     --reference) regenerate=1; shift ;;
+    --wrong-reference) wrong=$2; out=build/regs_equiv_$2; shift 2 ;;
     *) echo "regs_equiv: unknown option $1"; exit 2 ;;
   esac
 done
@@ -28,9 +31,20 @@ if [ -n "${regenerate:-}" ]; then
   } > $reference
 fi
 
+# wrong references
 mkdir -p $out
 rm -f $out/*.counterexample
-cp $reference $out/regs_reference.sv
+case $wrong in
+  "") cp $reference $out/regs_reference.sv ;;
+  burst) sed 's/read_data\[16 +: BURST_W\] = read_data\[16 +: BURST_W\]/read_data[24 +: BURST_W] = read_data[24 +: BURST_W]/' \
+    $reference > $out/regs_reference.sv ;;
+  event) sed 's/evt_stage <= evt_input;/evt_stage <= evt_pulse;/' $reference > $out/regs_reference.sv ;;
+  *) echo "regs_equiv: unknown wrong reference $wrong"; exit 2 ;;
+esac
+if [ -n "$wrong" ] && cmp -s $reference $out/regs_reference.sv; then
+  echo "regs_equiv: FAIL, the $wrong reference is unchanged"
+  exit 1
+fi
 
 # the clock gates are modelled with their latch and clk2fflogic turns every register into one of the global clock, so
 # each cycle takes two time steps, clk low and then high

@@ -1,4 +1,4 @@
-# step 2k-1 carries the inputs of cycle k and step 2k the outputs of cycle k+1, after its rising edge
+# step 2k-1 holds the inputs of cycle k, which its rising edge k takes, and step 2k the outputs after that edge
 function hex(bits,    text, i, j, digit) {
   while (length(bits) % 4) bits = "0" bits
   text = ""
@@ -22,7 +22,7 @@ END {
     for (i = 1; i <= count; i++)
       if (value[step, outputs[i] "_a"] != value[step, outputs[i] "_b"]) {
         found = step
-        print "  cycle " int(step / 2) + 1 ": " outputs[i] " " value[step, outputs[i] "_a"] " in the reference, " \
+        print "  after edge " int(step / 2) ": " outputs[i] " " value[step, outputs[i] "_a"] " in the reference, " \
           value[step, outputs[i] "_b"] " in pfe_regs (hex)"
       }
   if (!found) {
