@@ -172,8 +172,8 @@ arbiter-equiv:
 	scripts/arbiter_equiv.sh --cycles 10
 	! scripts/arbiter_equiv.sh --three-cycle-reference --cycles 10
 
-# the register block against its form before the channel and port banks for ten cycles after a reset, and again
-# against a reference that reads the burst in the wrong bits and one that counts each event a cycle early
+# the register block against its form before the channel and port banks for ten cycles after a reset and by induction,
+# and again against a reference that reads the burst in the wrong bits and one that counts each event a cycle early
 regs-equiv:
 	scripts/regs_equiv.sh --cycles 10
 	! scripts/regs_equiv.sh --wrong-reference burst --cycles 10

@@ -1,6 +1,6 @@
 #!/bin/bash
-# bounded check that pfe_regs gives the same outputs as pfe_regs of 40d32bd, before its channel and port banks, given
-# the same inputs in every cycle after a reset
+# check that pfe_regs gives the same outputs as pfe_regs of 40d32bd, before its channel and port banks, given the same
+# inputs in every cycle: bounded from a reset, then by induction over the registers that the two hold in common
 #   scripts/regs_equiv.sh [--cycles N] [--limit S] [--reference] [--wrong-reference burst|event]
 # --reference writes tests/regs/regs_reference.sv again from 40d32bd; --wrong-reference checks against a reference
 # that reads the burst in bits [31:24] or counts each event a cycle early, which must fail
@@ -74,10 +74,41 @@ done
     "-set-at 3 rst_n 0 -set-at 4 rst_n 0 -set scan_en 0$show -show-inputs -dump_vcd $out/bounded.vcd regs_pair"
 } > $out/bounded.ys
 
+# registers held in common: settings, bucket rates, event pipelines and counts
+pairs=()
+for name in enable threshold distance wait_timeout throttle_time period burst load; do
+  pairs+=("${name}_a ${name}_b")
+done
+for ((channel = 0; channel < 8; channel++)); do
+  low=$((channel * 6))
+  pairs+=("u_reference.evt_input[$((low + 5)):$low] u_design.g_bank[$channel].u_bank.evt_input")
+  pairs+=("u_reference.evt_stage[$((low + 5)):$low] u_design.g_bank[$channel].u_bank.evt_stage")
+  for ((event = 0; event < 6; event++)); do
+    pairs+=("u_reference.g_channel[$channel].g_event[$event].count u_design.g_bank[$channel].u_bank.g_event[$event].count")
+  done
+done
+tie=""
+hold=""
+for pair in "${pairs[@]}"; do
+  tie+=" -set-at 1 $pair"
+  hold+=" -prove $pair"
+done
+
+# induction: from any state in which the common registers agree, a cycle keeps them in agreement and the outputs equal,
+# and a cycle of reset from any state brings them into agreement. The state is free at a step with clk low, where no
+# register can take a value, so free sampled clocks of clk2fflogic cannot make up an edge.
+{
+  echo "script $out/prepare.ys"
+  echo "sat -verify -prove differ 0$hold -seq 3 -prove-skip 1 -set-at 1 clk 0 -set-at 2 clk 1 -set-at 3 clk 0" \
+    "-set scan_en 0$tie$show -show-inputs -dump_vcd $out/step.vcd regs_pair"
+  echo "sat -verify$hold -seq 3 -prove-skip 2 -set-at 1 clk 0 -set-at 2 clk 1 -set-at 3 clk 0 -set-at 1 rst_n 0" \
+    "-set scan_en 0 regs_pair"
+} > $out/step.ys
+
 ulimit -v $((8 * 1024 * 1024))
 result=""
 failed=0
-for check in bounded; do
+for check in bounded step; do
   start=$SECONDS
   status=0
   timeout $limit yosys -q -l $out/$check.log $out/$check.ys > /dev/null 2>&1 || status=$?
@@ -90,7 +121,8 @@ for check in bounded; do
     result+=" $check failed in $seconds s (see $out/$check.log),"
     failed=1
     if grep -q "model found: FAIL" $out/$check.log; then
-      { echo "$check:"; awk -v skip=2 -f tests/regs/counterexample.awk $out/$check.log; } > $out/$check.counterexample
+      skip=$([ $check = bounded ] && echo 2 || echo 1)
+      { echo "$check:"; awk -v skip=$skip -f tests/regs/counterexample.awk $out/$check.log; } > $out/$check.counterexample
     fi
   else
     result+=" $check passed in $seconds s,"
@@ -102,4 +134,4 @@ if [ $failed -ne 0 ]; then
   cat $out/*.counterexample 2> /dev/null || true
   exit 1
 fi
-echo "regs_equiv: PASS, no difference within $cycles cycles after a reset,${result%,}"
+echo "regs_equiv: PASS, no difference in $cycles cycles after a reset nor, by induction, in any later cycle,${result%,}"
