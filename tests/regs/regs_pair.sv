@@ -16,6 +16,7 @@ module regs_pair
   input  logic [PORTS-1:0][COUNTER_W-1:0]           refusals,
   output logic                                      differ
 );
+  // kept because opt merges the registers that the two designs build alike, and the check shows and ties these names
   (* keep *) logic [APB_DATA_W-1:0] read_data_a, read_data_b;
   (* keep *) logic read_error_a, read_error_b, enable_a, enable_b;
   (* keep *) logic [CONF_W-1:0] threshold_a, threshold_b;
