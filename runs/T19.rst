@@ -164,6 +164,16 @@ pass on any congested route since T6:
 The setup left is on the seven-stage legs, whose hops repair may not
 touch, and the hold left is on ``sch_ret_tag`` inputs of partition 1.
 
+T22's detailed route, with eight threads, ended without a violation after
+five passes, in 54 minutes, where R1 needed thirteen passes and kept 10
+violations and T15 kept 1,963:
+
+.. code-block:: text
+
+   passes 0 to 4   44,653  9,721  7,199  210  0 violations
+   route: setup_wns_ss_ns -0.116   setup_tns_ss_ns -24.893
+   route: hold_slack_ss_ns -0.015  hold_slack_ff_ns -0.035
+
 The project's cut script on T22's global route before repair
 (``scripts/cut_overflow.tcl``) gives the band's fill at each cut, with
 the router's total overflow at 0 and so no congestion report to read:
@@ -177,7 +187,6 @@ the router's total overflow at 0 and so no congestion report to read:
    4|5   all   band                          2428    1520    63%
    5|6   all   band                          2428    1360    56%
    6|7   all   band                          2428    1492    61%
-T22 then went on to detailed route.
 
 .. image:: ../doc/images/pfe_top_place_t21.png
    :width: 100%
