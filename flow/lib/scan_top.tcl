@@ -65,9 +65,12 @@ proc column_order {flops column_width westward} {
     lappend order {*}[lmap flop $members { lindex $flop 0 }]
     set upward [expr {!$upward}]
   }
-  # a chain must not end on the first stage of a synchronizer
-  if {[llength $order] > 1 && [string match *stage_1* [[lindex $order end] getName]]} {
-    set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+  # a chain must not end on the first stage of a synchronizer, so the last flop that is none goes to the end, since
+  # a swap of the last two can leave another first stage last, as u_state_sync's was on run T22
+  set last [llength $order]
+  while {[incr last -1] >= 0 && [string match *stage_1* [[lindex $order $last] getName]]} {}
+  if {$last >= 0 && $last < [llength $order] - 1} {
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
   }
   return $order
 }
