@@ -21,7 +21,7 @@ module pfe_channel_bank
   input  logic                   write_bucket_page,
   input  logic                   read_bucket_page,
   input  logic [CHANNEL_W-1:0]   bucket_channel,
-  input  logic [APB_DATA_W-1:0]  access_wdata,
+  input  logic [16+BURST_W-1:0] access_wdata,
   input  logic [APB_DATA_W-1:0]  read_in,
   output logic [APB_DATA_W-1:0]  read_out,
   output logic [TIMER_W-1:0]     bucket_period,

@@ -228,7 +228,7 @@ module pfe_regs
       .write_bucket_page(write && bucket_page),
       .read_bucket_page(read && bucket_page),
       .bucket_channel(bucket_channel),
-      .access_wdata(access_wdata),
+      .access_wdata(access_wdata[16+BURST_W-1:0]),
       .read_in(read_in),
       .read_out(channel_read[channel]),
       .bucket_period(bucket_period[channel]),
