@@ -174,6 +174,52 @@ violations and T15 kept 1,963:
    route: setup_wns_ss_ns -0.116   setup_tns_ss_ns -24.893
    route: hold_slack_ss_ns -0.015  hold_slack_ff_ns -0.035
 
+Sign-off of T22
+---------------
+
+T22 was signed off on P18's partition with ``signoff run
+signoff/pfe_top.toml -j 8``. It is LVS clean, meets IR drop, power, the
+grid, placement, the macros, corners and parasitics, the SDC checks, and
+every logic check (equivalence, RTL, gate-level simulation, bench,
+coverage, mutants), and it fails on these items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Finding
+     - Cause
+   * - slack
+     - setup -0.116 ns at SS, stage 7 to port 0; func hold -0.016 /
+       -0.030 / -0.036 ns (SS / TT / FF) on ``sch_ret_tag`` inputs to
+       partition pins; shift hold -0.745 ns at SS on the scan enable
+     - hops of 130 to 160 ps on the seven-stage legs; no hold repair on
+       the inputs that run straight to a partition pin; no hold repair of
+       the scan enable in ``shift``
+   * - electrical
+     - two scan inputs at 0.325 and 0.335 ns of slew (0.32 ns allowed);
+       ``scan_en`` meets logic with no buffer
+     - ``buffer_ports`` skips an input under case analysis
+   * - clocks
+     - one clock pin at 68.4 ps of slew at TT (60 ps allowed); every mesh
+       port register within 55.5 ps of the mean
+     - not read
+   * - crossings
+     - scan chain 8 ends on ``u_state_sync``'s first stage
+     - the stitch swapped only the last two flops; fixed after T22, not
+       yet placed
+   * - structure
+     - ``apb_pwdata[31:24]`` no longer unread, so eight listed names match
+       nothing
+     - the banks took all 32 write data bits at a port; fixed after T22,
+       not yet synthesized
+
+The project's own scripts on T22 with P18: flat timing misses setup by
+0.115 ns at SS and hold by 0.042 / 0.037 ns (SS / FF) in ``func``, and the
+clock skew script gives 148.4 ps (SS) and 144.8 ps (FF) over both levels
+against 100 ps, with the mesh port registers up to 41.6 ps (SS) from the
+mean against the plan's 25 ps (R1: 329.8 ps and 138.6 ps).
+
 The project's cut script on T22's global route before repair
 (``scripts/cut_overflow.tcl``) gives the band's fill at each cut, with
 the router's total overflow at 0 and so no congestion report to read:
