@@ -178,8 +178,9 @@ Sign-off of T22
 ---------------
 
 T22 was signed off on P18's partition with ``signoff run
-signoff/pfe_top.toml -j 8``. It is LVS clean, meets IR drop, power, the
-grid, placement, the macros, corners and parasitics, the SDC checks, and
+signoff/pfe_top.toml -j 8``. It routes clean and is LVS clean, meets IR
+drop, power, the grid, placement, the macros, corners and parasitics, the
+SDC checks, and
 every logic check (equivalence, RTL, gate-level simulation, bench,
 coverage, mutants), and it fails on these items:
 
