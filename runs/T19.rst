@@ -178,9 +178,10 @@ Sign-off of T22
 ---------------
 
 T22 was signed off on P18's partition with ``signoff run
-signoff/pfe_top.toml -j 8``. It routes clean and is LVS clean, meets IR
-drop, power, the grid, placement, the macros, corners and parasitics, the
-SDC checks, and
+signoff/pfe_top.toml -j 8``. It routes clean, is LVS clean and DRC clean
+on the 301 of 1,504 windows that the deck ran on, meets IR drop, power,
+the grid, placement, the macros, corners and parasitics, the SDC checks,
+and
 every logic check (equivalence, RTL, gate-level simulation, bench,
 coverage, mutants), and it fails on these items:
 
@@ -214,6 +215,17 @@ coverage, mutants), and it fails on these items:
        nothing
      - the banks took all 32 write data bits at a port; fixed after T22,
        not yet synthesized
+
+The routing, DRC and LVS items failed only on their stale rows of the
+pending list, which are removed. The levels item stayed open, because the
+partition's sign-off of record (P18) was run before the top's RTL files
+changed, and it needs a run of the partition on the same RTL. The verdict
+line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL pfe_top (not signed off): 20 passed; failed: structure, crossings, routing, drc, lvs;
+   open: slack, clocks, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
 
 The project's own scripts on T22 with P18: flat timing misses setup by
 0.115 ns at SS and hold by 0.042 / 0.037 ns (SS / FF) in ``func``, and the
