@@ -513,12 +513,13 @@ a figure that the run did not produce.
      - ``pfe_top``, T21 with repair 300 ps above the placement estimate, repair after global route from its
        checkpoint, then detailed route (Record T19)
      - 8f98924
-     - +0.086 (placement), +0.016 (tree), -0.149 (global route), -0.160 (after the balance), -0.087 (after repair)
-     - -3.6 (after repair)
-     - -0.005 / -0.026 (after repair)
+     - +0.086 (placement), +0.016 (tree), -0.149 (global route), -0.160 (after the balance), -0.087 (after repair),
+       -0.116 (route and sign-off)
+     - -3.6 (after repair), -24.9 (route)
+     - -0.005 / -0.026 (after repair), -0.016 / -0.036 (sign-off, func), -0.745 (sign-off, shift at SS)
      - 0
-     - -
-     - -
+     - 0 after route, clean at sign-off on the sampled windows
+     - 8,346
      - 62,179 (after repair)
    * - B1
      - bench, twelve runs on the RTL (``signoff run --only
