@@ -1041,19 +1041,20 @@ clock tree, and 20,000 to 26,000 for the top.
      - 42,388 cells, partitions not counted
      - 55,515 placed with the chain repeaters, not yet routed
      - T17, T18
-   * - ``pfe_top`` with the event banks
-     - 44,063 cells, partitions not counted
-     - see runs records
-     - T19
+   * - ``pfe_top`` with the register banks
+     - 47,089 cells, partitions not counted
+     - 62,179 after the repair after global route (T22, with all 32
+       write data bits into the banks, 47,256 at synthesis)
+     - T22, T23
 
 The partition came in under its estimate, so its outline is set by the
 measured area (see Partition floorplan). The top came to about 14,000
 cells over the upper end of its estimate at run T4, mostly in the counters,
 the arbiters and the tie cells of the stages. The top is synthesized flat
-except for the eight crossbar stages and the eight event banks, so the table
-below counts its cells by unit from the synthesized netlist of run T19, which
-has the stages' band registers, the arbiters' request registers and the
-event banks, with every register and
+except for the eight crossbar stages and the twelve register banks, so the
+table below counts its cells by unit from the synthesized netlist of run
+T23, which has the stages' band registers, the arbiters' request registers
+and the channel and port banks, with every register and
 clock gate taken by its name and other logic by the unit of its loads, or
 of its drivers where the loads lie in several units. It is written by
 ``scripts/cells_by_unit.py``.
@@ -1071,35 +1072,35 @@ of its drivers where the loads lie in several units. It is written by
      - 1,180
      - 0
    * - Repeaters
-     - 1,758
+     - 1,701
      - 0
    * - Port registers
      - 2,360
      - 1,180
    * - Arbiters
-     - 7,640
+     - 7,547
      - 1,264
    * - Buckets
-     - 1,578
-     - 232
+     - 1,506
+     - 224
    * - Counters
-     - 10,819
-     - 2,064
+     - 14,572
+     - 2,472
    * - Registers
-     - 1,034
-     - 652
+     - 962
+     - 144
    * - APB
-     - 869
+     - 450
      - 158
    * - Reset
-     - 17
+     - 18
      - 10
    * - Between units
-     - 88
+     - 73
      - 0
    * - Top
-     - 44,063
-     - 7,944
+     - 47,089
+     - 7,836
 
 The stages hold 2,384 flops, the band register of each partition's flit
 and port decode and its reset register, 2,400 tie cells, which keep the
@@ -1112,12 +1113,13 @@ the 1,180 gates that merge the two legs of each chain ahead of the port
 registers, and the port registers include the inverters behind their
 flops. The arbiters include the slice throttles and the registers of the
 requests where they arrive. The counters are the 60 event and drop
-counters of 32 bits with the event pipeline and the banks' read selects and
-read multiplexer, so they carry 2,064 flops and their incrementers. With
-the banks the top has 1,675 cells more than in run T17, and the read
-multiplexer's gates, which synthesis had counted with the APB bridge by
-their loads, are now counted with the counters. Reset counts the
-synchronizers and the reset pipeline.
+counters of 32 bits with the event pipeline, and the channel banks with
+their bucket rates, read values and share of the read multiplexer, so they
+carry 2,472 flops and their incrementers. The registers include the port
+banks' read values. With the banks the top has 4,701 cells more than in
+run T17, and the read multiplexer's gates, which synthesis had counted
+with the APB bridge by their loads, are now counted with the banks. Reset
+counts the synchronizers and the reset pipeline.
 The cells between units feed several units or only the partitions. Run T4
 had 40,095 cells, 5,412 of them flops, before the band registers.
 
