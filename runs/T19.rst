@@ -219,8 +219,11 @@ coverage, mutants), and it fails on these items:
 The routing, DRC and LVS items failed only on their stale rows of the
 pending list, which are removed. The levels item stayed open, because the
 partition's sign-off of record (P18) was run before the top's RTL files
-changed, and it needs a run of the partition on the same RTL. The verdict
-line:
+changed, and it needs a run of the partition on the same RTL. The
+partition was then signed off again on P18's layout at T22's RTL
+(``signoff run signoff/pfe_channel.toml -j 4``: SIGNOFF PASS, 29 items
+passed), after which T22's levels item passes (``--only levels``). The
+full run's verdict line:
 
 .. code-block:: text
 
