@@ -256,3 +256,18 @@ the router's total overflow at 0 and so no congestion report to read:
 T21's placement, with the channel banks (green) in the middle rows under
 each partition, the ports (red) astride their cuts and the chain gates in
 their rows by port.
+
+Run T23
+-------
+
+T23 runs the flow of commit 604325c from synthesis, with the two fixes
+found at T22's sign-off (the channel banks take write data bits 23 to 0,
+and no top scan chain ends on a synchronizer's first stage). It
+synthesizes to 47,089 cells, places at +0.088 ns, is +0.017 ns after the
+tree, and routes globally without overflow at -0.117 ns before repair and
+-0.079 ns after it (hold -0.029 / -0.042 ns on ``sch_ret_tag`` inputs,
+SLVT 22.3% of 62,730 cells). Its repair after global route took 25
+minutes, of which the func hold pass took 22 (1,101 buffers for 902
+endpoints, against 468 for 448 on T22). Its detailed route had started at
+this writing, and its sign-off has not been run.
+

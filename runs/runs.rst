@@ -521,6 +521,17 @@ a figure that the run did not produce.
      - 0 after route, clean at sign-off on the sampled windows
      - 8,346
      - 62,179 (after repair)
+   * - T23
+     - ``pfe_top`` from synthesis with the fixes found at T22's sign-off, to global route and its repair
+       (Record T19)
+     - 604325c
+     - +0.088 (placement), +0.017 (tree), -0.117 (global route), -0.079 (after repair)
+     - -2.8 (after repair)
+     - -0.029 / -0.042 (after repair)
+     - 0
+     - -
+     - -
+     - 62,730 (after repair)
    * - B1
      - bench, twelve runs on the RTL (``signoff run --only
        lock,design,bench``)
