@@ -266,8 +266,8 @@ and no top scan chain ends on a synchronizer's first stage). It
 synthesizes to 47,089 cells, places at +0.088 ns, is +0.017 ns after the
 tree, and routes globally without overflow at -0.117 ns before repair and
 -0.079 ns after it (hold -0.029 / -0.042 ns on ``sch_ret_tag`` inputs,
-SLVT 22.3% of 62,730 cells). Its repair after global route took 25
-minutes, of which the func hold pass took 22 (1,101 buffers for 902
+SLVT 22.3% of 62,730 cells). Its repair after global route took about 25
+minutes, of which the func hold pass took about 22 (1,101 buffers for 902
 endpoints, against 468 for 448 on T22). Its detailed route had started at
 this writing, and its sign-off has not been run.
 
