@@ -525,11 +525,11 @@ a figure that the run did not produce.
      - ``pfe_top`` from synthesis with the fixes found at T22's sign-off, to global route and its repair
        (Record T19)
      - 604325c
-     - +0.088 (placement), +0.017 (tree), -0.117 (global route), -0.079 (after repair)
-     - -2.8 (after repair)
-     - -0.029 / -0.042 (after repair)
+     - +0.088 (placement), +0.017 (tree), -0.117 (global route), -0.079 (after repair), -0.102 (route)
+     - -2.8 (after repair), -29.922 (route)
+     - -0.029 / -0.042 (after repair), -0.040 / -0.052 (route)
      - 0
-     - -
+     - 0 after route
      - -
      - 62,730 (after repair)
    * - B1
