@@ -269,7 +269,7 @@ tree, and routes globally without overflow at -0.117 ns before repair and
 SLVT 22.3% of 62,730 cells). Its repair after global route took about 25
 minutes, of which the func hold pass took about 22 (1,101 buffers for 902
 endpoints, against 468 for 448 on T22). Its detailed route, with eight
-threads, ended with 0 violations after 8 passes (40565 8635 5980 217 4 1 1 0), at
+threads, ended with 0 violations after 8 passes (40,565, 8,635, 5,980, 217, 4, 1, 1 and 0), at
 -0.102 ns of setup (TNS -29.922 ns) and -0.040 / -0.052 ns of hold (SS / FF) on
 the route stage's own extraction. Its finish and sign-off have not been
 run.
