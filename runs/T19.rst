@@ -271,6 +271,8 @@ minutes, of which the func hold pass took about 22 (1,101 buffers for 902
 endpoints, against 468 for 448 on T22). Its detailed route, with eight
 threads, ended with 0 violations after 8 passes (40,565, 8,635, 5,980, 217, 4, 1, 1 and 0), at
 -0.102 ns of setup (TNS -29.922 ns) and -0.040 / -0.052 ns of hold (SS / FF) on
-the route stage's own extraction. Its finish and sign-off have not been
-run.
+the route stage's own extraction. After its finish, ``signoff run
+signoff/pfe_top.toml --only structure,crossings`` passes both items on
+T23 (each fails only on its pending row, which is removed), so the two
+fixes hold. The rest of T23's sign-off has not been run.
 
