@@ -32,10 +32,11 @@ report_stage eco_before
 set block [ord::get_db_block]
 set violation_report $out/5_2_route_drc.rpt
 
-# rounds of repair and route, each timed on the last extraction, until the extraction meets setup and hold or the
-# level's count of rounds is spent: run P20's first round left two registers 1.1 and 0.2 ps short of hold at ff
-# after the route had moved their wires
+# rounds of repair and route, each timed on the last extraction, until the extraction meets hold and holds setup
+# by the level's goal, or the level's count of rounds is spent: run P20's first round left two registers 1.1 and
+# 0.2 ps short of hold at ff after the route had moved their wires
 if {![info exists route_eco_rounds]} { set route_eco_rounds 1 }
+if {![info exists route_eco_setup_goal]} { set route_eco_setup_goal 0 }
 for {set round 1} {$round <= $route_eco_rounds} {incr round} {
   # each cell's master and place before the repair, to find what it changed
   set before {}
@@ -182,7 +183,7 @@ for {set round 1} {$round <= $route_eco_rounds} {incr round} {
   read_constraints
   puts [format "eco: round %d, setup %.4f ns, hold %.4f / %.4f ns (ss / ff) on its extraction" $round \
     [expr {[scene_slack ss max] * 1e9}] [expr {[scene_slack ss min] * 1e9}] [expr {[scene_slack ff min] * 1e9}]]
-  if {[scene_slack ss max] >= 0 && [scene_slack ss min] >= 0 && [scene_slack ff min] >= 0} break
+  if {[scene_slack ss max] * 1e12 >= $route_eco_setup_goal && [scene_slack ss min] >= 0 && [scene_slack ff min] >= 0} break
   set violation_report $out/5_3_eco_drc.rpt
 }
 

@@ -94,8 +94,11 @@ set route_end_iteration 20
 set route_eco 1
 # ps of setup that the repair on the routed database aims above the route stage's extraction
 set route_eco_setup_margin 5
-# rounds of repair and route on the routed database, until its extraction meets setup and hold
+# rounds of repair and route on the routed database, until its extraction meets hold and holds setup by the goal
 set route_eco_rounds 3
+# ps of setup that ends the rounds, since the first round of run P20 stopped at +0.6 ps on the stage's extraction
+# and sign-off's extraction read the same output path, xbar_req_port[0], 1.2 ps lower
+set route_eco_setup_goal 2
 
 # stage margins
 # ps by which each stage's setup estimate leads the extracted sign-off, frozen from the stage correlation of the
