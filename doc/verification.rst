@@ -379,9 +379,11 @@ not check scan, which the scan shift simulation covers, and it does not
 simulate netlists by itself. All twelve runs take about 37 s of wall time on
 RTL together, and about 30,000 cycles at most in one run.
 
-The flat timing script judges setup at SS alone and reports setup at FF
-without judging it, on the view that the slow corner bounds it. On run
-T25 that view is wrong in ``shift``: the script reads -1.002 ns there,
-while it passes the session, and sign-off fails setup at FF in ``shift``
-by 0.341 ns on the scan enable's tree. Until the script judges FF setup
-too, its FF sessions are no evidence for setup.
+The flat timing script judged setup at SS alone up to run T25, on the
+view that the slow corner bounds it. On T25 that view was wrong in
+``shift``: the script read -1.002 ns at FF and passed the session, while
+sign-off failed setup at FF in ``shift`` by 0.341 ns on the scan enable's
+tree. The script now judges setup at every corner; its FF ``shift``
+session on T25's netlists and extraction, run again with the change,
+fails on that figure (exit status 1). Flat timing of runs before T26 is
+no evidence for setup at FF.

@@ -71,8 +71,9 @@ proc worst_crossing {side} {
 }
 
 # judgement
-# setup at ff is reported but not judged, since the slow corner bounds it
-if {$corner eq "ss" && $setup_wns < 0} { problem "setup slack [ns $setup_wns] ns at $corner in $mode" }
+# setup is judged at every corner: the slow corner does not bound it, since on run T25 shift setup read -1.002 ns
+# at ff on the scan enable's tree, which an earlier version of this script reported without judging
+if {$setup_wns < 0} { problem "setup slack [ns $setup_wns] ns at $corner in $mode" }
 if {$hold_wns < 0} { problem "hold slack [ns $hold_wns] ns at $corner in $mode" }
 
 sta::redirect_string_begin
@@ -93,7 +94,6 @@ puts $report ""
 puts $report "$level at $corner in $mode, flat over [llength $channels] instances of $partition"
 foreach file $inputs { puts $report "  $file" }
 puts $report "setup slack [ns $setup_wns] ns, hold slack [ns $hold_wns] ns"
-if {$corner ne "ss"} { puts $report "setup at $corner is reported, not judged" }
 
 puts $report "\nparasitic annotation"
 puts $report [join $annotation_lines "\n"]
