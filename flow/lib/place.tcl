@@ -58,6 +58,7 @@ if {[info exists scan_enable_buffer]} {
     -buffer_name input_$scan_enable]
   puts "place: port buffer [get_full_name $enable_buffer] on $scan_enable"
 }
+source flow/lib/scan_enable_tree.tcl
 repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 
 # the scan enable is constant under the func constraints, which repair then

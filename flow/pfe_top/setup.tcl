@@ -91,6 +91,10 @@ set scan_column_width 5.0
 set scan_stitch_script flow/lib/scan_top.tcl
 # the scan enable's port buffer, which buffer_ports leaves out under the func case analysis (run T22's sign-off)
 set scan_enable_buffer BUFx6f_ASAP7_75t
+# the enable's tree below it (flow/lib/scan_enable_tree.tcl): at most 24 SE pins a leaf buffer, and 8 buffers a
+# buffer above the leaves, so that a leaf's net stays inside about 30 um of the band
+set scan_enable_tree_fanout {24 8}
+set scan_enable_tree_cells {BUFx6f_ASAP7_75t BUFx12f_ASAP7_75t}
 set scan_lockup_cell DLLx1_ASAP7_75t_R
 
 # clock tree
