@@ -67,8 +67,12 @@ proc column_order {flops column_width westward} {
   }
   # a chain must not end on the first stage of a synchronizer, so the last flop that is none goes to the end, since
   # a swap of the last two can leave another first stage last, as u_state_sync's was on run T22
+  # nor on a flop behind a clock gate: the flop that drives scan_out is a port register, which the plan holds near
+  # the mean clock, and run T25's chain 5 ended on access_wdata[0] behind the capture gate, which the top clocks
+  # ahead, 104 ps from the mean
   set last [llength $order]
-  while {[incr last -1] >= 0 && [string match *stage_1* [[lindex $order $last] getName]]} {}
+  while {[incr last -1] >= 0 && ([string match *stage_1* [[lindex $order $last] getName]] ||
+    [llength [[[[lindex $order $last] findITerm CLK] getNet] getBTerms]] == 0)} {}
   if {$last >= 0 && $last < [llength $order] - 1} {
     set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
   }
