@@ -939,6 +939,22 @@ This is useful skew against the skew target above: the led registers
 arrive up to about 180 ps before the band's mean, which widens the spread
 of the strip's arrivals that the skew script reports.
 
+The flit registers of stages 0 and 7, whose legs to ports 3 and 0 pass
+seven AO21s, take a root of their own at each tap, balanced 60 ps (SS)
+ahead of the other roots. On T25's sign-off those legs missed setup by
+0.041 ns at SS: the launch at the west or east end and the capture at the
+other side share the tree only up to the centre, and the derates of the
+remaining 0.53 ns of tree cost about 50 ps. The flit registers' own inputs
+kept 866 ps of setup or more there. Their one-hop legs (stage 0 to port 0,
+stage 7 to port 3) kept 37 ps of hold at FF, where the lead comes to about
+35 ps, so the hold repair buffers those legs on the OR2 input that carries
+them alone, where they have about 800 ps of setup to spare.
+
+The lockup latches above the partitions take their root at their own
+centre, not in the band, since on T25 the root of the one latch at tap 7
+drove its 110 um alone and gave the latch's clock pin 68.95 ps of slew at
+TT against the limit of 60 ps.
+
 The partition tree starts at the south-edge clock pin and is built on M4
 and M5, where M5 has a fraction of the platform's average clock-wire
 resistance. The tree builder treats the 79 clock gates as sinks of a tree
@@ -1045,13 +1061,24 @@ holds about 5,100 flops and takes about 51 us to load at 100 MHz.
 The scan enable is timed against ``clk`` alone in ``shift``, since the
 tester sets it once for both clocks, which shift runs at one period. Its
 port gets a buffer by name, because ``buffer_ports`` leaves out an input
-under case analysis, and its tree is built under the shift constraints.
-The tree reaches the SE pins ahead of the latest clocks, so after the
+under case analysis. Below it the flow builds the enable's tree after
+global placement by halving the SE pins at the median of their box's
+longer side, until a group holds at most 24 pins for a leaf BUFx6f, and
+the leaves in turn in groups of at most 8 for a BUFx12f, so that every SE
+pin is three levels below the port buffer. The repair under the shift
+constraints then mends the long wires between the levels. On T25, where
+that repair built the tree alone, it came out as one chain of about 60
+BUFx24 with 70 to 90 SE pins each, 5.4 ns from the port to the last SE pin
+at SS; on T26's placement the worst SE pin is 913 ps from the port. A
+chain ends on a flop clocked straight from its clock port, since the flop
+that drives ``scan_out`` is a port register, and T25's chains 4 and 5
+ended on access registers behind the capture gate, which is clocked
+ahead. The tree reaches the SE pins ahead of the latest clocks, so after the
 repair at global route a chain of BUFx2 at the enable's root, behind the
 port buffer, is counted from the worst hold slack from the enable at SS
 and FF, aiming 120 ps above hold on the estimate, since on T23 the
 extraction moved the band's register clocks up to 100 ps from it. The
-enable has about 4.5 ns of setup to spare in ``shift``.
+enable has about 4 ns of setup to spare in ``shift``.
 
 Each hand-over from a partition to its neighbour or to the band passes
 through a lockup latch (DLLx1), which is open while ``clk`` is low. The 56

@@ -94,6 +94,18 @@ proc port_registers {} {
   return $found
 }
 
+# the flit registers of the stages whose longest leg has clock_flit_lead_hops hops or more take a root of their own,
+# set ahead of the target by the lead that clock_root_leads gives the kind (Design plan, section Clock plan)
+proc flit_register_led {inst} {
+  if {![info exists ::clock_flit_lead_hops]} { return 0 }
+  if {![regexp {^g_stage\[(\d+)\]\.u_xbar_stage/flit_bits\[} [string map {\\ ""} [$inst getName]] -> stage]} { return 0 }
+  set longest 0
+  for {set port 0} {$port < $::partition_count / 2} {incr port} {
+    set longest [expr {max($longest, [select_hops $stage $port])}]
+  }
+  return [expr {$longest >= $::clock_flit_lead_hops}]
+}
+
 # each tap clocks its partition and the top's registers nearest to it
 # the registers get roots by kind, so that each kind's delay is matched apart: the mesh port registers, which the
 # port budgets count from, the clock gates, the lockup latches above the band, and the rest
@@ -116,6 +128,8 @@ foreach iterm [$clock_net getITerms] {
     set kind gate
   } elseif {[dict exists $on_ports $inst]} {
     set kind port
+  } elseif {[flit_register_led $inst]} {
+    set kind flit
   } elseif {$y / $dbu > $band_top} {
     set kind north
   } else {
@@ -134,7 +148,21 @@ set roots {}
 dict for {key members} $sinks {
   lassign [split $key ,] index kind
   set x [partition_centre $index]
-  set net [clock_buffer clock_${kind}_$index $tap_buffer $x [expr {$trunk_y + 2.0}] [dict get $clusters $index]]
+  set y [expr {$trunk_y + 2.0}]
+  # the lockup latches above the partitions take their root at their centre, since from the band the root of run
+  # T25's one latch at tap 7 drove its 110 um alone and gave its clock pin 68.95 ps of slew at tt (limit 60)
+  if {$kind eq "north"} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] found member_x member_y
+      set sum_x [expr {$sum_x + $member_x}]
+      set sum_y [expr {$sum_y + $member_y}]
+    }
+    set x [expr {$sum_x / [llength $members] / $dbu}]
+    set y [expr {$sum_y / [llength $members] / $dbu}]
+  }
+  set net [clock_buffer clock_${kind}_$index $tap_buffer $x $y [dict get $clusters $index]]
   foreach iterm $members { move_sink $iterm $net }
   dict set roots $key $net
 }

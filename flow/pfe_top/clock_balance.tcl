@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^clock_tap_(\d+)$} $name -> index]} {
     dict set taps $index [[$inst findITerm Y] getNet]
-  } elseif {[regexp {^clock_(port|gate|north|register)_(\d+)$} $name -> kind index]} {
+  } elseif {[regexp {^clock_(port|gate|north|register|flit)_(\d+)$} $name -> kind index]} {
     dict set roots $index,$kind [[$inst findITerm Y] getNet]
   } elseif {[regexp {^clock_delay_(.+)_(\d+)$} $name -> root count]} {
     if {![info exists delay_count($root)] || $delay_count($root) < $count} { set delay_count($root) $count }
@@ -79,13 +79,13 @@ dict for {index net} $taps {
 }
 puts "grt: partition pins [pin_arrivals] ps, [tcl::mathop::+ 0 {*}[lmap {net count} $clock_changes { set count }]] delay buffers ahead of the taps"
 
-# then the roots to the latest pin plus the partition's insertion, in both directions
+# then the roots to the latest pin plus the partition's insertion, less their kind's lead, in both directions
 set target [expr {$latest + $insertion}]
 set root_changes 0
 dict for {key net} $roots {
   lassign [split $key ,] index kind
   set expected [expr {[mean_arrival [dict get $below $key]] + [dict get $tap_delay $index]}]
-  set count [expr {round(($target - $expected) / 24e-12)}]
+  set count [expr {round(($target - [root_lead $kind] - $expected) / 24e-12)}]
   if {$count != 0} {
     lappend clock_changes $net $count
     incr root_changes $count
@@ -100,11 +100,6 @@ puts [format "grt: roots to %.1f ps, %d delay buffers added or removed" [expr {$
 # to spare, and a leg of five hops or more keeps its hold, so the lead costs neither setup nor hold. It is useful
 # skew against the skew target: the led pins come about 180 ps ahead of the band's mean, and run T25's skew over
 # both levels read 269.6 ps at SS against T22's 148.4 ps.
-proc select_hops {stage port} {
-  # port p stands between partitions 2p and 2p+1, and a leg counts the AO21 of every stage that it passes
-  return [expr {$stage <= 2 * $port ? 2 * $port - $stage + 1 : $stage - 2 * $port}]
-}
-
 proc clock_root_of {iterm} {
   # up the tree from a register's clock pin to the root buffer over it
   set net [$iterm getNet]
@@ -112,7 +107,7 @@ proc clock_root_of {iterm} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return "" }
     set inst [$driver getInst]
-    if {[regexp {^clock_(port|gate|north|register)_\d+$} [$inst getName]]} { return $inst }
+    if {[regexp {^clock_(port|gate|north|register|flit)_\d+$} [$inst getName]]} { return $inst }
     set input [$inst findITerm A]
     if {$input eq "NULL"} { return "" }
     set net [$input getNet]

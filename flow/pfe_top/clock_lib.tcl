@@ -87,7 +87,22 @@ proc add_delay {net count} {
   }
 }
 
-# one target for all roots, the mean partition pin plus the insertion, so that the port registers stay on the mean
+# hops of the leg from a stage to a port: port p stands between partitions 2p and 2p+1, and a leg counts the AO21
+# of every stage that it passes
+proc select_hops {stage port} {
+  return [expr {$stage <= 2 * $port ? 2 * $port - $stage + 1 : $stage - 2 * $port}]
+}
+
+# seconds by which a kind of root is set ahead of the target (clock_root_leads, in ps), none for the rest
+proc root_lead {kind} {
+  if {[info exists ::clock_root_leads] && [dict exists $::clock_root_leads $kind]} {
+    return [expr {[dict get $::clock_root_leads $kind] * 1e-12}]
+  }
+  return 0.0
+}
+
+# one target for all roots, the mean partition pin plus the insertion, so that the port registers stay on the mean,
+# less the lead of the root's kind
 # a stage of the smallest clock buffer driving its neighbour gives about 24 ps at ss
 proc balance_roots {roots below stage} {
   for {set round 0} {$round < 4} {incr round} {
@@ -96,7 +111,7 @@ proc balance_roots {roots below stage} {
     set target [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $::insertion}]
     set added 0
     dict for {key net} $roots {
-      set short [expr {$target - [mean_arrival [dict get $below $key]]}]
+      set short [expr {$target - [root_lead [lindex [split $key ,] 1]] - [mean_arrival [dict get $below $key]]}]
       set count [expr {round($short / 24e-12)}]
       if {$count > 0} {
         add_delay $net $count

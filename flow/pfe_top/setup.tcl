@@ -135,6 +135,12 @@ set grt_clock_script flow/pfe_top/clock_balance.tcl
 set grt_clock_rounds 2
 # the port selects of legs of this many hops or more take their clock ahead of their root (flow/pfe_top/clock_balance.tcl)
 set clock_lead_hops 5
+# the flit registers of the stages with a leg of seven hops, 0 and 7, take a root of their own, set 60 ps ahead of
+# the target at ss (flow/pfe_top/clock.tcl): on run T25's sign-off those legs missed setup by 0.041 ns at ss, the
+# flit registers' inputs kept 866 ps or more, and the legs of one hop from the same registers kept 37 ps of hold
+# at ff, where the lead comes to about 35 ps, so that the repair of hold buffers the one-hop legs only
+set clock_flit_lead_hops 7
+set clock_root_leads {flit 60}
 # and so do the access registers, whose address reaches bank 7 across the strip for a read that registers in the
 # access cycle: run T23's routed top missed it by 0.102 ns, and on T23's global routes a lead took it off the
 # worst paths. The capture gate clocks the address, write data and write flag; what they feed at the west end
@@ -176,3 +182,9 @@ set route_eco_setup_margin 5
 # one round of repair and route on the routed database, since a round of the top's detailed route takes 15 to 30
 # minutes where the partition's takes five
 set route_eco_rounds 1
+
+# stage margins
+# ps by which each stage's setup estimate leads the extracted sign-off, frozen from the stage correlation of run
+# T25, the top's first run to route without violations and sign off with its extraction; make correlation-pfe_top
+# checks the stages with them applied
+set stage_margins {place 130 cts 60 grt 45}
