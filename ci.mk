@@ -2,13 +2,34 @@
 CI_GROUPS := function-top function-channel place-channel early-channel early-top floorplan four-state scan-shift rc-fit
 SIGNOFF := signoff run
 
+# groups that run side by side, each with its log in build/ci/logs, printed in group order once all have ended;
+# one after another the nine groups took 34 minutes on a clean clone, of which the top's function checks took 15
+CI_JOBS ?= 4
+
 .PHONY: ci $(addprefix ci-,$(CI_GROUPS))
 
+# the kit comes first, since two groups that generate it at once collide on its stamp
 ci:
-	@mkdir -p build/ci; status=0; \
+	@rm -rf build/ci/logs; mkdir -p build/ci/logs
+	@$(MAKE) --no-print-directory kit > build/ci/logs/kit.log 2>&1 || { cat build/ci/logs/kit.log; echo "ci: kit failed"; exit 1; }
+	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix ci-group-,$(CI_GROUPS)); \
+	status=0; \
 	for group in $(CI_GROUPS); do \
-	  if $(MAKE) --no-print-directory ci-$$group; then echo "ci: $$group passed"; else echo "ci: $$group failed"; status=1; fi; \
+	  echo "== $$group"; \
+	  cat build/ci/logs/$$group.log 2>/dev/null || echo "not run, since a group that it needs failed"; \
+	  if [ -f build/ci/logs/$$group.passed ]; then echo "ci: $$group passed"; else echo "ci: $$group failed"; status=1; fi; \
 	done; \
+	exit $$status
+
+# a group that needs the partition's placement starts only once that group has passed, so that two makes never
+# build it
+ci-group-early-channel ci-group-floorplan: ci-group-place-channel
+
+ci-group-%:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory ci-$* > build/ci/logs/$*.log 2>&1 || status=$$?; \
+	echo "$* took $$(( $$(date +%s) - start )) s" >> build/ci/logs/$*.log; \
+	if [ $$status -eq 0 ]; then touch build/ci/logs/$*.passed; fi; \
 	exit $$status
 
 ci-function-top:

@@ -1,8 +1,10 @@
 #!/bin/sh
 # rewrites the stamp only when the content of its inputs changed, so that make judges by content, not by date
+# the new stamp takes a name of its own per process, since makes that run side by side check the kit's stamp at once
 set -e
 stamp=$1
 shift
+new="$stamp.new.$$"
 mkdir -p "$(dirname "$stamp")"
 for input in "$@"; do
   if [ -f "$input" ]; then
@@ -10,9 +12,9 @@ for input in "$@"; do
   else
     echo "missing $input"
   fi
-done > "$stamp.new"
-if cmp -s "$stamp.new" "$stamp"; then
-  rm "$stamp.new"
+done > "$new"
+if cmp -s "$new" "$stamp"; then
+  rm "$new"
 else
-  mv "$stamp.new" "$stamp"
+  mv "$new" "$stamp"
 fi
