@@ -64,7 +64,8 @@ build/%/2_floorplan.odb: build/%/.floorplan.sum
 place-%: build/%/3_place.odb ;
 
 build/%/.place.sum: build/%/2_floorplan.odb FORCE
-	@$(STAMP) $@ flow/lib/common.tcl flow/lib/scan.tcl flow/lib/scan_top.tcl flow/lib/place.tcl flow/$*/setup.tcl $(wildcard flow/$*/stages.tcl) \
+	@$(STAMP) $@ flow/lib/common.tcl flow/lib/scan.tcl flow/lib/scan_top.tcl flow/lib/scan_enable_tree.tcl flow/lib/port_registers.tcl \
+	  flow/lib/place.tcl flow/$*/setup.tcl $(wildcard flow/$*/stages.tcl) \
 	  $(KIT)/kit.tcl constraints/$*.sdc scripts/utilization.tcl scripts/slvt_share.tcl build/$*/2_floorplan.odb
 
 build/%/3_place.odb: build/%/.place.sum

@@ -39,6 +39,10 @@ if {![info exists global_place_options]} {
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1 {*}$global_place_options
 foreach inst $scripted_cells { $inst setPlacementStatus PLACED }
 
+if {[info exists port_register_outputs]} {
+  source flow/lib/port_registers.tcl
+}
+
 # chains by location
 if {[info exists scan_stitch_script]} {
   source $scan_stitch_script

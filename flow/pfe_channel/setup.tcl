@@ -44,6 +44,11 @@ set max_wire_length 50
 # (108 at ss in run P16). Placement times the gates' enables against it, because with the clock still ideal it
 # placed the tag compare as if the enables had that much more time.
 set place_gate_leads {u_push_buffer.g_half*.g_word*.u_gate.u_icg 108}
+# the request outputs' registers go beside their pins after global placement (flow/lib/port_registers.tcl), since
+# on run P21 the register of xbar_req_port[0] stood 70 um from its pin and missed the 80% output budget by 1.7 ps
+# at sign-off, while its D input kept 188 ps and its loads inside 742 ps. The top has 3.6 ps on those pins.
+set port_register_outputs {xbar_req_*}
+set port_register_distance 15
 set scan_chains 8
 set scan_enable scan_en
 set scan_in_port scan_in
