@@ -152,6 +152,9 @@ set clock_lead_cells {u_apb_bridge.u_capture_gate.u_icg access$_SDFF_PN0_}
 set grt_repair 1
 set grt_repair_design 1
 set grt_setup_options {-max_iterations 1000}
+# the repair after global route aims at the stage's frozen margin below, since run T26 repaired to 0 and left the
+# read of bank 6 at -0.022 ns on the global routes, about -0.067 ns with the margin applied
+set grt_setup_margin 45
 # func hold is repaired again after global route, which on a route without overflow is quick, where with the
 # overflow of run T15 each hold buffer sent its nets through the global router again
 set grt_hold_repair 1
