@@ -182,9 +182,10 @@ set route_end_iteration 12
 set route_eco 1
 # ps of setup that the repair on the routed database aims above the route stage's extraction
 set route_eco_setup_margin 5
-# one round of repair and route on the routed database, since a round of the top's detailed route takes 15 to 30
-# minutes where the partition's takes five
-set route_eco_rounds 1
+# two rounds of repair and route on the routed database, since a round of the top's detailed route takes 15 to 30
+# minutes where the partition's takes five, and T25's one round left setup at -0.041 ns on its extraction, which
+# sign-off read alike
+set route_eco_rounds 2
 
 # stage margins
 # ps by which each stage's setup estimate leads the extracted sign-off, frozen from the stage correlation of run
