@@ -115,7 +115,8 @@ def main():
     elif os.path.exists(route_report):
         reference = read_stage(route_report)
         source = (f"the flow's own extraction in {route_report}, since {source} does not exist. "
-                  "Note that this extraction gives vias no resistance, unlike the sign-off's, so it can read a little optimistic")
+                  "Note that this session picks the reference register of the port budgets at SS and FF together, where "
+                  "sign-off picks it at SS alone, so port paths can read a few ps apart from sign-off's")
     else:
         raise Failure(f"neither {source} nor {route_report} exists")
 

@@ -445,7 +445,8 @@ def main():
         capacitance = robust_fit(training_rows, training_targets, ground_columns + term_columns)
         wire_capacitance = fit(wire_rows, wire_caps, used)
 
-        # OpenRCX gives vias no resistance, so the wire alone is fitted and vias keep the kit's values
+        # the extraction gives each via the kit's resistance (17.2 ohm on V1 to V3 on run P21), which this fit per
+        # layer of wire takes in with the wire's own, and the vias keep the kit's values
         resistive = [net for net in long_nets if extracted[net][1] > 0]
         resistance = fit([routed_nets[net] for net in resistive], [extracted[net][1] for net in resistive], used)
 
