@@ -1,18 +1,18 @@
 name,figure,value
 pfe_channel,bench_cycles,9451
 pfe_channel,bench_push_lines_per_kcycle,999
-pfe_channel,cell_area_um2,3660.24
+pfe_channel,cell_area_um2,3611.23
 pfe_channel,core_area_um2,11337.4
 pfe_channel,die_area_um2,11802.1
 pfe_channel,excepted_endpoints,0
 pfe_channel,exceptions,1
-pfe_channel,hold_slack_ns,0.002622
+pfe_channel,hold_slack_ns,0.009632
 pfe_channel,period_ns,1.111
-pfe_channel,power_mw,30.4349
-pfe_channel,setup_slack_ns,-0.000644
+pfe_channel,power_mw,30.3999
+pfe_channel,setup_slack_ns,0.006451
 pfe_channel,synth_cells,15288
 pfe_channel,timed_endpoints,22417
-pfe_channel,wire_length_um,219203
+pfe_channel,wire_length_um,217824
 pfe_top,bench_cycles,9451
 pfe_top,bench_push_lines_per_kcycle,999
 pfe_top,cell_area_um2,8236.37
