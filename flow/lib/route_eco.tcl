@@ -8,7 +8,10 @@ if {![info exists route_eco] || !$route_eco} {
   exit 0
 }
 
-read_db $out/5_2_route.odb
+# ECO_RESUME takes the rounds up again after the first, from its database and extraction
+set eco_resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)}]
+set eco_input [expr {$eco_resume ? "$out/5_3_eco" : "$out/5_2_route"}]
+read_db $eco_input.odb
 read_corners {ss ff}
 set_flow_dont_use
 set_parasitic_estimate
@@ -25,19 +28,19 @@ if {[info exists grt_upper_adjustment]} {
 }
 estimate_parasitics -placement
 foreach corner {ss ff} {
-  read_spef -corner $corner $out/5_2_route.spef
+  read_spef -corner $corner $eco_input.spef
 }
 read_constraints
 report_stage eco_before
 set block [ord::get_db_block]
-set violation_report $out/5_2_route_drc.rpt
+set violation_report [expr {$eco_resume ? "$out/5_3_eco_drc.rpt" : "$out/5_2_route_drc.rpt"}]
 
 # rounds of repair and route, each timed on the last extraction, until the extraction meets hold and holds setup
 # by the level's goal, or the level's count of rounds is spent: run P20's first round left two registers 1.1 and
 # 0.2 ps short of hold at ff after the route had moved their wires
 if {![info exists route_eco_rounds]} { set route_eco_rounds 1 }
 if {![info exists route_eco_setup_goal]} { set route_eco_setup_goal 0 }
-for {set round 1} {$round <= $route_eco_rounds} {incr round} {
+for {set round [expr {$eco_resume ? 2 : 1}]} {$round <= $route_eco_rounds} {incr round} {
   # each cell's master and place before the repair, to find what it changed
   set before {}
   foreach inst [$block getInsts] {
@@ -56,9 +59,12 @@ for {set round 1} {$round <= $route_eco_rounds} {incr round} {
   # 0.6 ps short that the stage had met
   if {![info exists route_eco_setup_options]} { set route_eco_setup_options {} }
   if {![info exists route_eco_setup_margin]} { set route_eco_setup_margin 0 }
+  # after the first round the setup repair sizes alone, since the global routes of an incremental round miss pins
+  # and buffering stopped on them (RSZ-0074 in run T26's second round)
+  set round_options [expr {$round > 1 ? "-skip_buffering" : ""}]
   if {[scene_slack ss max] * 1e12 < $route_eco_setup_margin} {
     repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -setup_margin $route_eco_setup_margin \
-      {*}$route_eco_setup_options
+      {*}$round_options {*}$route_eco_setup_options
   }
   # hold buffers come from the hold vt, as at the tree: run P20's repair took SLVT BUFx2, whose 9 ps at ff left
   # grant_valid 0.85 ps short through three rounds
