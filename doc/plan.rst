@@ -620,6 +620,25 @@ from 60 ps (run P19) took 636 hold buffers and left two shorts at an
 SRAM's write-data pins. The chains' ``scan_in`` pins, which T23 missed by
 25 ps at FF, are held from 60 ps as well.
 
+The 187 ps that an output keeps leaves no room for a register placed far
+from its pin, and the placer puts the request registers, whose inputs and
+loads inside have hundreds of ps to spare, where those pull them. On run
+P21 the register of ``xbar_req_port[0]`` stood 70 um from its pin and
+missed by 1.7 ps at sign-off. After global placement the flow moves each
+register that drives a ``xbar_req_*`` output through inverters and
+buffers alone, with those cells, to its pin when it stands more than
+15 um away (``flow/lib/port_registers.tcl``), and legalization follows;
+on P22 four of the five moved, and the partition met setup by 6.5 ps.
+
+The flow and sign-off time the port paths from different reference
+registers. ``at_mean_arrival`` takes the register nearest the mean at every
+corner of the session, and the flow's sessions hold SS and FF while each
+sign-off session holds one corner. On P21 the flow's reference came 5.6 ps
+later at SS, so an output read 3.9 ps of slack in the flow and -1.7 ps at
+sign-off on the same extraction. The flow does not correct for this. The
+partition's repair on the routed database aims 5 ps above setup and ends
+its rounds at 2 ps, which covers part of it.
+
 The input budgets of the band's signals come from the arrivals that flat
 timing of run T4 measured at each partition pin, against the mean clock
 arrival of that partition's registers (``scripts/port_arrivals.tcl``).

@@ -588,6 +588,40 @@ a figure that the run did not produce.
      - 0 after six passes
      - 8,217 (after repair)
      - 61,973 (after repair)
+   * - P21
+     - P20's routed database repaired again, rounds ending at 2 ps of setup (Record T26)
+     - eb0cde9, repair of 78a8f52
+     - +0.0006, +0.0006, +0.0002 (three rounds), -0.001659 (sign-off, the output ``xbar_req_port[0]``)
+     - 0.000 (repair)
+     - 0.013 / 0.001 (repair)
+     - 0
+     - 0 after each round
+     - -
+     - -
+   * - P22
+     - ``pfe_channel`` from synthesis (``make abstract-pfe_channel``) with the request registers beside their pins
+       (Record T26)
+     - 32c9d35
+     - +0.001 (placement), -0.003 (global route), -0.013 (route), +0.0023 (repair), +0.006451 (sign-off, SIGNOFF
+       PASS)
+     - -0.031 (route), 0.000 (repair)
+     - 0.008 / 0.000 (route), 0.011 / 0.010 (repair), sign-off hold +0.009632
+     - 0
+     - 0 after route and after each round
+     - 3,611 (sign-off)
+     - 23,166 (after repair)
+   * - T26
+     - ``pfe_top`` from T25's synthesis and floorplan with the flow of dc0574f, on P21's views to the route and P22's
+       for the repair: the scan enable's tree, flit roots 60 ps ahead, repair to the 45 ps margin (Record T26)
+     - dc0574f
+     - +0.084 (placement), +0.022 (tree), -0.143 (global route), -0.061 (after the leads and the balance), -0.003
+       (after repair), -0.077 (route), -0.089 (two rounds of repair)
+     - -13.115 (global route), -0.015 (after repair), -3.429 (route), -1.776 (repair)
+     - 0.020 / 0.010 (tree), 0.028 / 0.010 (after repair), 0.023 / -0.021 (route), 0.026 / -0.001 (repair)
+     - 0
+     - 0 after route and after each round
+     - 8,352 (after repair)
+     - 63,174 (after repair)
    * - B1
      - bench, twelve runs on the RTL (``signoff run --only
        lock,design,bench``)
