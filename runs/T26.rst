@@ -195,3 +195,84 @@ paths, and the read of bank 7 is the limiter again, as on T23. The hold
 that the repair could not mend is at a partition's ``sch_ra_ready`` pin,
 whose setup keeps 8 ps on the global routes, so a hold buffer there fails
 setup.
+
+T26's sign-off (``signoff run signoff/pfe_top.toml -j8 --record``, on P22's
+GDS and views, with P22's sign-off under ``build/signoff``): SIGNOFF FAIL,
+27 items passed, clocks failed, slack open.
+
+* **Pass:** lock, size, design, structure, equiv, lvs, bench, crossings,
+  coverage, rtl, gatesim, grid, macros, placement, electrical, parasitics,
+  corners, power (262.5 mW), mutants, drc, ir, constrained, exceptions,
+  sdc, routing, levels and goals. Electrical now passes: no SE pin is over
+  the slew limit. Levels passes on P22's SIGNOFF PASS.
+* **Setup:** ``shift`` passes at every corner (T25: -1.142 ns at SS). ``func`` misses by 0.089387
+  ns at SS on 38 endpoints, all the read of bank 7 from ``access_write``
+  and ``access_addr``.
+* **Hold:** one endpoint misses by 0.00113 ns at FF in ``func`` and
+  ``shift``, the top input ``sch_ra_ready[2]`` to partition 2's pin.
+* **Clocks:** 2 of 7,900 clock pins are over the 60 ps slew limit at TT,
+  up to 68.315 ps at ``g_port[1].u_arbiter.held_wait[10]``. The north
+  lockup latch and the led chain end of T25 are gone. Its cause was not
+  read.
+
+The project's own scripts on T26 (``make clock-skew``, ``make
+flat-timing``) and the stage correlation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - T26
+     - T25
+   * - Skew over both levels, SS / FF
+     - 287.8 / 213.4 ps
+     - 269.6 / 194.7 ps
+   * - Port-path registers from the mean, SS / FF
+     - 51.7 / 45.4 ps
+     - 31.6 / 25.8 ps
+   * - Mean arrival, partitions / band, SS
+     - 830.2 / 797.5 ps
+     - 790.5 / 784.2 ps
+   * - Flat timing, setup SS ``func`` / ``shift``
+     - -0.099 / pass
+     - -0.041 / -2.446 ns
+   * - Flat timing, crossings SS setup / hold
+     - -0.022 / +0.032 ns
+     - -0.013 / +0.005 ns
+   * - Flat timing at FF, both modes
+     - pass (setup judged)
+     - setup not judged
+   * - Stage correlation with T25's margins
+     - place +43, tree +51, global route +41 ps; fails at the tree by 1 ps
+     - within 4 ps (margins set from it)
+
+The band's registers were balanced at the tree and at global route on
+P21's views and signed off against P22's. On the final extraction the
+partitions' registers came 33 ps after the band's at SS (T25: 6 ps), which
+is most of the wider port-register offsets. P22's clock insertion in its
+view is 7 ps shorter than P21's, so the gap is not that, and its cause was
+not read. On P22's views the repair on the routed database met 563 hold
+endpoints at -0.040 ns at FF where the route stage had read -0.021 ns on
+P21's. After the 996 hold buffers of that round the read of bank 7 read
+12 ps worse than at the route.
+
+RC fit: P22's partition gives 84.7% of 3,612 nets over 20 um within 10%
+(85.1% of the half not fitted), P20's 83.1%, and T25's top 79.1% of 23,282
+nets (78.9%); all fail the 90%.
+
+Not run on T26: the scan shift simulation and the top's RC fit.
+
+Next
+----
+
+* Build the top from the tree onward on the partition that signs off,
+  P22, so that the band is balanced on the views it is signed off against.
+* The read of bank 7 is one cycle from the west end across the strip. The
+  leads on the access registers are spent; the next lever is a read that
+  registers a cycle later, which changes the Interface specification's
+  APB timing and needs a review first.
+* The hold at ``sch_ra_ready`` wants about 1 ps of delay where setup
+  keeps 8 ps, which a delay cell of the hold vt gives at FF for about
+  twice that at SS.
+* The clock pin of ``g_port[1].u_arbiter.held_wait[10]`` and its
+  neighbour, 68.3 ps at TT.
