@@ -1088,7 +1088,8 @@ pin is three levels below the port buffer. The repair under the shift
 constraints then mends the long wires between the levels. On T25, where
 that repair built the tree alone, it came out as one chain of about 60
 BUFx24 with 70 to 90 SE pins each, 5.4 ns from the port to the last SE pin
-at SS; on T26's placement the worst SE pin is 913 ps from the port. A
+at SS; on a first placement of T26 the worst SE pin was 913 ps from the
+port, and T26 met setup in ``shift`` at sign-off. A
 chain ends on a flop clocked straight from its clock port, since the flop
 that drives ``scan_out`` is a port register, and T25's chains 4 and 5
 ended on access registers behind the capture gate, which is clocked
