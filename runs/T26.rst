@@ -120,8 +120,9 @@ T26
 ---
 
 T26 takes T25's synthesis and floorplan, whose inputs are unchanged, and
-runs the top's flow of dc0574f from placement, on P21's views up to the
-detailed route and on P22's for the repair on the routed database (the LEF
+runs the top's flow of dc0574f from placement, with the second round of
+repair on the routed database taken up by the stage of 8c8959d. It ran on
+P21's views up to the detailed route and on P22's for the repair (the LEF
 of P20, P21 and P22 is the same byte for byte). Setup WNS at SS and hold at
 SS / FF in ns, from each stage's report.
 
