@@ -261,7 +261,9 @@ RC fit: P22's partition gives 84.7% of 3,612 nets over 20 um within 10%
 (85.1% of the half not fitted), P20's 83.1%, and T25's top 79.1% of 23,282
 nets (78.9%); all fail the 90%.
 
-Not run on T26: the scan shift simulation and the top's RC fit.
+Not run or not made on T26: the scan shift simulation, the top's RC fit
+and a placement picture. There is no congestion map, since with no
+overflow the router writes no congestion report.
 
 Next
 ----
