@@ -288,6 +288,36 @@ trace add execution source leave [list apply {{macros args} {
   }
 }} $kit(macros)]
 
+# the top's port budgets count from the register nearest the mean arrival at the top's own registers, as in the top's
+# sign-off, where each partition is a view without registers of its own; flat, the helper would take the partitions'
+# registers into the mean too, and on run T27 it then chose a partition register 79 ps after the top's mean as the
+# reference of every budget; FLAT_REFERENCE_ALL=1 keeps the partitions' registers in, which the reference check must fail
+set reference_excluded {}
+if {$level eq "pfe_top" && ![setting FLAT_REFERENCE_ALL 0]} {
+  set reference_excluded [lmap channel $channels { string cat [get_full_name $channel] / }]
+}
+trace add execution source leave [list apply {{excluded args} {
+  if {![llength $excluded] || [info procs ::clock_arrival::latencies] eq ""} return
+  if {[string match "*flat_reference*" [info body ::clock_arrival::latencies]]} return
+  catch {rename ::clock_arrival::latencies_all ""}
+  rename ::clock_arrival::latencies ::clock_arrival::latencies_all
+  proc ::clock_arrival::latencies {{skip {}}} [string map [list EXCLUDED [list $excluded]] {
+    # flat_reference: the partitions' registers are left out of the mean and of the choice of reference
+    set kept {}
+    dict for {clock pins} [latencies_all $skip] {
+      dict for {pin corners} $pins {
+        set name [sta::get_full_name $pin]
+        set inside 0
+        foreach prefix EXCLUDED {
+          if {[string first $prefix $name] == 0} { set inside 1; break }
+        }
+        if {!$inside} { dict set kept $clock $pin $corners }
+      }
+    }
+    return $kept
+  }]
+}} $reference_excluded]
+
 # clock path slew limits, which the skew check reads
 set clock_slew_limits {}
 rename ::set_max_transition ::set_max_transition_unchecked
@@ -309,6 +339,19 @@ if {$sdc_failed} { problem "$sdc_file: $message" }
 foreach item [lsort -unique $::sdc_unmatched] {
   problem "$sdc_file matches nothing: $item"
 }
+
+# the budgets' reference registers, each of which must be a register of the level whose sdc is read
+set reference_lines {}
+if {![array exists ::clock_arrival::chosen]} { problem "$sdc_file sets no budget from a reference register" }
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock_label reference
+  lappend reference_lines "budget reference of $clock_label: $reference"
+  set owner [lindex [split $reference /] 0]
+  if {$level eq "pfe_top" && $owner in [lmap channel $channels { get_full_name $channel }]} {
+    problem "the budget reference of $clock_label is $reference, inside a partition, not a register of the top"
+  }
+}
+foreach line $reference_lines { puts "constraints: $line" }
 stop_on_problems constraints
 
 # clk and pclk have no common period, and the sdc bounds every path between them

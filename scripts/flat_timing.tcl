@@ -93,6 +93,7 @@ puts $report "annotated_pct $annotated_percent"
 puts $report ""
 puts $report "$level at $corner in $mode, flat over [llength $channels] instances of $partition"
 foreach file $inputs { puts $report "  $file" }
+puts $report [join $reference_lines "\n"]
 puts $report "setup slack [ns $setup_wns] ns, hold slack [ns $hold_wns] ns"
 
 puts $report "\nparasitic annotation"
