@@ -207,6 +207,23 @@ check-flat-inputs:
 	! $(FLAT_CASE) FLAT_SDC=tests/cases/skew_clock_slew.sdc $(FLAT_STA) scripts/clock_skew.tcl > build/flat/cases/slew.log 2>&1
 	grep -q "tree have a slew over" build/flat/cases/slew.log
 
+# overflow at the top's cuts and rows of gcells, from its global route, then with the router's table made to overflow
+# and with the table left out, each of which must fail
+CUT_CASES := build/pfe_top/cut_cases
+.PHONY: cut-overflow
+cut-overflow:
+	DATABASE=build/pfe_top/5_1_grt.odb GRT_LOG=build/pfe_top/logs/5_1_grt.log REPORT=build/pfe_top/cut_overflow.txt \
+	  $(OPENROAD) scripts/cut_overflow.tcl > build/pfe_top/logs/cut_overflow.log 2>&1 || { tail -20 build/pfe_top/logs/cut_overflow.log; exit 1; }
+	@grep -E "all |router overflow" build/pfe_top/cut_overflow.txt
+	@mkdir -p $(CUT_CASES)
+	sed 's|^\(Total .*\)0 /  0 /  0$$|\1 0 /  3 /  3|' build/pfe_top/logs/5_1_grt.log > $(CUT_CASES)/overflow.log
+	grep -q "^Total .* 3 /  3$$" $(CUT_CASES)/overflow.log
+	! DATABASE=build/pfe_top/5_1_grt.odb GRT_LOG=$(CUT_CASES)/overflow.log $(OPENROAD) scripts/cut_overflow.tcl > $(CUT_CASES)/overflow.out 2>&1
+	grep -q "total overflow is 3" $(CUT_CASES)/overflow.out
+	grep -v "Final congestion report" build/pfe_top/logs/5_1_grt.log > $(CUT_CASES)/no_table.log
+	! DATABASE=build/pfe_top/5_1_grt.odb GRT_LOG=$(CUT_CASES)/no_table.log $(OPENROAD) scripts/cut_overflow.tcl > $(CUT_CASES)/no_table.out 2>&1
+	grep -q "no final congestion table" $(CUT_CASES)/no_table.out
+
 # rc fit and stage correlation of a routed level
 rcfit-%:
 	python3 scripts/rc_fit.py --level $* $(if $(RUN),--run $(RUN))
@@ -223,7 +240,7 @@ SIGNOFF_OPTIONS ?=
 SIGNOFF_STEPS_pfe_channel := "signoff run signoff/pfe_channel.toml $(SIGNOFF_OPTIONS)" "$(MAKE) scan-shift-pfe_channel" \
   "$(MAKE) clock-skew-channel" "$(MAKE) rcfit-pfe_channel" "$(MAKE) correlation-pfe_channel"
 SIGNOFF_STEPS_pfe_top := "signoff run signoff/pfe_top.toml $(SIGNOFF_OPTIONS)" "$(MAKE) scan-shift-pfe_top" \
-  "$(MAKE) clock-skew" "$(MAKE) flat-timing" "$(MAKE) check-flat-inputs" "$(MAKE) rcfit-pfe_top"
+  "$(MAKE) clock-skew" "$(MAKE) flat-timing" "$(MAKE) check-flat-inputs" "$(MAKE) cut-overflow" "$(MAKE) rcfit-pfe_top"
 .PHONY: signoff signoff-steps-pfe_channel signoff-steps-pfe_top arbiter-equiv regs-equiv
 # the partition's steps run beside the top's build in a make of their own with their own log, because under one
 # make -j2 the sign-off's children took the second job slot and the top's build never started

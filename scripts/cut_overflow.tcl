@@ -2,7 +2,7 @@ cd [file dirname [file dirname [file normalize [info script]]]]
 
 if {[ord::get_db_block] eq "NULL"} {
   if {![info exists ::env(DATABASE)]} {
-    puts "usage: DATABASE=build/pfe_top/5_1_grt.odb \[CONGESTION=FILE.rpt\] \[REPORT=FILE\] openroad -exit -no_init -threads 4 scripts/cut_overflow.tcl"
+    puts "usage: DATABASE=build/pfe_top/5_1_grt.odb \[CONGESTION=FILE.rpt | GRT_LOG=build/pfe_top/logs/5_1_grt.log\] \[REPORT=FILE\] openroad -exit -no_init -threads 4 scripts/cut_overflow.tcl"
     exit 2
   }
   if {![file exists $::env(DATABASE)]} {
@@ -180,6 +180,40 @@ if {[info exists ::env(CONGESTION)]} {
   }
 }
 
+# without a congestion report, the router's own final table in its log: the router writes no report when no gcell
+# overflows, and only a total of 0 on every layer then gives each cut and each row of gcells an overflow of 0,
+# since their overflow is part of that total
+set router_total ""
+if {!$congestion_read && [info exists ::env(GRT_LOG)]} {
+  if {![file exists $::env(GRT_LOG)]} {
+    fail "global route log $::env(GRT_LOG) does not exist"
+  } else {
+    set channel [open $::env(GRT_LOG)]
+    set text [read $channel]
+    close $channel
+    set start [string last "Final congestion report:" $text]
+    set layer_count 0
+    if {$start >= 0} {
+      foreach line [split [string range $text $start end] "\n"] {
+        if {[regexp {^(\S+)\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $line -> name max_h max_v total]} {
+          if {$name eq "Total"} {
+            set router_total $total
+            break
+          }
+          incr layer_count
+        }
+      }
+    }
+    if {$router_total eq "" || $layer_count == 0} {
+      fail "no final congestion table with a total in $::env(GRT_LOG)"
+      set router_total ""
+    } elseif {$router_total > 0} {
+      fail "the router's total overflow is $router_total in $::env(GRT_LOG), and no congestion report says where"
+    }
+  }
+}
+set overflow_zero [expr {$router_total eq "0"}]
+
 # table
 set lines {}
 lappend lines [format "%-5s %-5s %-10s %7s %7s %7s %7s %6s" cut layer area tracks supply free used fill]
@@ -205,7 +239,7 @@ for {set cut 0} {$cut < [llength $cuts]} {incr cut} {
     set over [expr {[info exists overflow($cut,$area)] ? $overflow($cut,$area) : 0}]
     incr total_overflow $over
     lappend lines [format "%-5s %-5s %-10s %7s %7s %7d %7d %5.0f%%  overflow %s" $name_of_cut all $area "" "" $area_free $area_used \
-      [expr {$area_free > 0 ? 100.0 * $area_used / $area_free : 0}] [expr {$congestion_read ? $over : "not read"}]]
+      [expr {$area_free > 0 ? 100.0 * $area_used / $area_free : 0}] [expr {$congestion_read || $overflow_zero ? $over : "not read"}]]
   }
 }
 if {$wrong_way > 0} {
@@ -224,8 +258,11 @@ if {$congestion_read} {
     lappend lines [format "%6.1f to %6.1f um %10d %10d" [expr {$row * $row_band}] [expr {($row + 1) * $row_band}] $horizontal $vertical]
   }
   lappend lines [format "%-17s %10d %10d" total $row_overflow(all,Horizontal) $row_overflow(all,Vertical)]
+} elseif {$overflow_zero} {
+  lappend lines "router overflow across the cuts and in every row of gcells: 0, from the router's total of 0 on every layer in $::env(GRT_LOG)"
 } else {
-  lappend lines "router overflow not read: CONGESTION names no report"
+  lappend lines "router overflow not read: CONGESTION names no report and GRT_LOG no log with a total of 0"
+  fail "the overflow at the cuts and rows was not read"
 }
 puts [join $lines "\n"]
 if {[info exists ::env(REPORT)]} {
