@@ -53,6 +53,10 @@ set sch_outputs [get_ports -filter "direction == output" sch_*]
 # other scheduler inputs by 4.7 ps at most. So the partition holds sch_ret_tag from 60 ps and the rest from 15 ps
 # before its mean clock; all of them from 60 ps (run P19) took 636 hold buffers and left two shorts at an SRAM's pins
 set_input_delay {*}$core_reference -max [expr {0.45 * $core_period}] $sch_inputs
+# the read-ahead ready lines reach the pins behind the top's hold buffers, and on run T27's flat timing
+# sch_ra_ready[5] missed setup by 14.5 ps into the read-ahead queue entries, where the partition's own budget had
+# kept 44 ps, so they get 52% of the period
+set_input_delay {*}$core_reference -max [expr {0.52 * $core_period}] [get_ports sch_ra_ready]
 set_input_delay {*}$core_reference -min -15 $sch_inputs
 set_input_delay {*}$core_reference -min -60 [get_ports sch_ret_tag*]
 set_output_delay {*}$core_reference -max [expr {0.45 * $core_period}] $sch_outputs

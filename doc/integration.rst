@@ -429,7 +429,13 @@ analysis, and its GDS holds the partitions' layout.
 
 ``LEVEL`` is ``pfe_channel`` or ``pfe_top``. Each Liberty view is written
 with one corner loaded, because with several loaded the fast view takes
-the slow delays. ASAP7 has one set of RC rules, so the three SPEF files
+the slow delays. The setup and hold arcs of a view also carry the on-chip
+variation of the level's own paths. OpenROAD's ``write_timing_model``
+leaves the constraints' timing derates out of them, so the abstract stage
+times each input's worst setup and hold path with the derates and without,
+and adds the difference to the arc. On P22's views this added up to
+30.2 ps at SS and 18.4 ps at FF. Without it the top read ``sch_ra_ready``
+about 21 ps better than flat timing over both levels did (run T27). ASAP7 has one set of RC rules, so the three SPEF files
 hold the same parasitics under the name of each corner. The SRAM cells in
 the GDS are empty, because the kit has no layout for them.
 

@@ -593,8 +593,8 @@ uncertainty, and the top also subtracts 40 ps of skew.
      - Partition keeps
      - Top keeps
    * - ``sch_*``, in and out
-     - 45% (500 ps); inputs from 15 ps before the mean clock, and
-       ``sch_ret_tag`` from 60 ps before it
+     - 45% (500 ps), ``sch_ra_ready`` 52% (578 ps); inputs from 15 ps
+       before the mean clock, and ``sch_ret_tag`` from 60 ps before it
      - 1,111 - 500 - 35 = 576 ps
      - 500 - 444, about 55 ps, for its port buffer (28 to 42 ps at SS)
    * - ``xbar_*``, ``bw_take``, ``evt_*`` outputs
@@ -630,6 +630,13 @@ while its setup rises by 14 ps (run P20). Holding every ``sch_*`` input
 from 60 ps (run P19) took 636 hold buffers and left two shorts at an
 SRAM's write-data pins. The chains' ``scan_in`` pins, which T23 missed by
 25 ps at FF, are held from 60 ps as well.
+
+The read-ahead ready line reaches its pin behind the top's hold buffers,
+about 100 ps at SS, which the top needs for hold at FF. On run T27's flat
+timing ``sch_ra_ready[5]`` missed setup by 14.5 ps into the read-ahead
+queue entries, where the partition's own budget of 45% had kept 44 ps.
+The partition therefore times that input from 52% of the period, which
+its repair on the routed database met with 17 cells new or resized (run P23).
 
 The 187 ps that an output keeps leaves no room for a register placed far
 from its pin, and the placer puts the request registers, whose inputs and
