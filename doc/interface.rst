@@ -480,15 +480,34 @@ exceed ``burst`` by one read-ahead. The long-run rate is one read-ahead per
 APB registers
 -------------
 
-APB3, 12-bit byte address, 32-bit data, word aligned. Every transfer has
-wait states while it crosses to the core clock and back, typically five to
-seven ``pclk`` cycles. Unused bits read 0. A write to a read-only register,
-and any access to an unmapped address, completes with ``apb_pslverr`` high
-and has no effect. ``apb_prdata`` is 0 at the end of a write and of every
-transfer answered with ``apb_pslverr``. It changes only at the ``pclk``
-edge that raises ``apb_pready``, so between transfers and during wait
-states it holds the value with which the last transfer ended. An APB reset
-sets it to 0.
+APB3, 12-bit byte address, 32-bit data, word aligned. Unused bits read 0.
+A write to a read-only register, and any access to an unmapped address,
+completes with ``apb_pslverr`` high and has no effect. ``apb_prdata`` is 0
+at the end of a write and of every transfer answered with ``apb_pslverr``.
+It changes only at the ``pclk`` edge that raises ``apb_pready``, so between
+transfers and during wait states it holds the value with which the last
+transfer ended. An APB reset sets it to 0.
+
+Every transfer has wait states while it crosses to the core clock and back.
+A read or a write has exactly four when the bridge is free at the first
+``pclk`` edge of its access phase, whether or not it ends with
+``apb_pslverr`` high. That edge raises the request, and the core half
+answers within five ``clk`` cycles (5.6 ns), which are two synchronizer
+stages, the access, the registered decode and the answer register. The
+acknowledge is thus in place by the next ``pclk`` edge, and it then passes
+two ``pclk`` synchronizer stages and the ``apb_pready`` register. The count
+does not depend on the phase between the clocks.
+
+After the edge that ends a transfer the bridge waits two cycles for the
+acknowledge to fall, and it takes a new access phase from the third edge
+after that one. After an APB reset it takes one from the sixth edge at which
+``presetn`` is high. Each edge of an access phase before the bridge is free
+adds one wait state, so a transfer that follows the one before back to back
+has five, and one whose setup phase follows the first edge with ``presetn``
+high has seven. A transfer during a core reset, that is with ``rst_n`` low
+at some time from the start of the ``pclk`` cycle before its setup phase
+until it ends, can be answered with ``apb_pslverr`` high up to three wait
+states earlier, as soon as the bridge sees the reset.
 
 .. list-table::
    :header-rows: 1
