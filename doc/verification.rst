@@ -359,8 +359,13 @@ only where all eight requests are latched in one cycle after a core reset,
 because elsewhere the pins do not show which requests a port held together.
 The round robin of a channel's ready lines is checked only where the port
 has held them long enough for the bench to know the waiting line and every
-ready one. The number of APB wait states is not checked, because the
-Interface specification gives it only as typical.
+ready one. The APB master counts the wait states of every transfer that it
+completes and fails on a count outside the rule of the Interface
+specification, section APB registers. It takes the edge from which the bridge
+is free from the end of the transfer before and from the edges with
+``presetn`` high. For an error answer against a core reset any count from
+the rule's down to three fewer passes, because the pins do not show the edge
+at which the bridge sees the reset.
 
 The APB bridge's wait for the core's acknowledge to fall after a transfer
 cannot be seen at the pins and is not checked. With ``clk`` at 1.111 ns the

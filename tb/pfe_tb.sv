@@ -1545,6 +1545,48 @@ module pfe_tb;
     apb_penable <= 1'b0;
   end
 
+  // wait states
+  // the bridge takes an access phase from the third pclk edge after a transfer ends and from the sixth edge
+  // with presetn high, and each edge of the access phase before that adds one to the four wait states
+  realtime bridge_free = 0.0;
+  realtime rst_n_rose = 0.0;
+  bit presetn_seen = 0;
+  int wait_histogram [16] = '{default: 0};
+
+  always @(posedge rst_n) begin
+    rst_n_rose = $realtime;
+  end
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      presetn_seen = 0;
+    end else if (!presetn_seen) begin
+      presetn_seen = 1;
+      bridge_free = $realtime + 50.0;
+    end
+  end
+
+  function automatic void check_wait_states(apb_transfer transfer, int waits, realtime setup_edge);
+    int longest;
+    int shortest;
+    longest = 4;
+    if (bridge_free > setup_edge + 20.0) begin
+      longest = longest + int'((bridge_free - setup_edge - 20.0) / 10.0);
+    end
+
+    // an error answer may come up to three edges early when rst_n was low from the cycle before the setup phase on
+    shortest = longest;
+    if (transfer.error && (!rst_n || rst_n_rose > setup_edge - 10.0)) begin
+      shortest = longest - 3;
+    end
+    if (waits < shortest || waits > longest) begin
+      fail($sformatf("APB %s of %h ends after %0d wait states (pslverr %b), expected %s", transfer.write ? "write" : "read",
+                     transfer.address, waits, transfer.error,
+                     shortest == longest ? $sformatf("%0d", longest) : $sformatf("%0d to %0d", shortest, longest)));
+    end
+    wait_histogram[waits < 15 ? waits : 15] = wait_histogram[waits < 15 ? waits : 15] + 1;
+  endfunction
+
   // transfers in the order queued by the runs
   apb_transfer apb_queue [$];
   int apb_queued = 0;
@@ -1555,12 +1597,14 @@ module pfe_tb;
     apb_transfer transfer;
     bit chained;
     int waits;
+    realtime setup_edge;
     chained = 0;
     forever begin
       if (!chained) begin
         wait (apb_queued > apb_finished);
         @(posedge pclk);
       end
+      setup_edge = $realtime;
       transfer = apb_queue.pop_front();
       if (!presetn) begin
         transfer.aborted = 1;
@@ -1590,6 +1634,8 @@ module pfe_tb;
                 fail($sformatf("APB %s of %h ends with prdata %h (pslverr %b)", transfer.write ? "write" : "read",
                                transfer.address, apb_prdata, apb_pslverr));
               end
+              check_wait_states(transfer, waits, setup_edge);
+              bridge_free = $realtime + 30.0;
               break;
             end
             waits = waits + 1;
@@ -4031,6 +4077,13 @@ module pfe_tb;
     wait (run_done);
     $display("FIGURE cycles %0d", cycle);
     $display("latency of uncontended lines checked: %0d", uncontended_checked);
+    $write("APB transfers by wait states:");
+    foreach (wait_histogram[w]) begin
+      if (wait_histogram[w] > 0) begin
+        $write(" %0d: %0d", w, wait_histogram[w]);
+      end
+    end
+    $display("");
     $display("contended lines by first cause: lists %0d, port window %0d, port waiting %0d, channel waiting %0d, credits %0d, throttle %0d",
              contention_reasons[0], contention_reasons[1], contention_reasons[2], contention_reasons[3],
              contention_reasons[4], contention_reasons[5]);
