@@ -59,6 +59,10 @@ set_input_delay {*}$core_reference -max [expr {0.45 * $core_period}] $sch_inputs
 set_input_delay {*}$core_reference -max [expr {0.52 * $core_period}] [get_ports sch_ra_ready]
 set_input_delay {*}$core_reference -min -15 $sch_inputs
 set_input_delay {*}$core_reference -min -60 [get_ports sch_ret_tag*]
+# on run T29's flat timing sch_ra_ready[0] missed hold by 2 ps at FF into one queue entry and kept at least 7 ps of
+# setup at SS into another, through hold buffers in the top that cost about twice at SS what they give at FF, so the
+# partition holds the ready lines from 30 ps and puts its own buffers on the short branches
+set_input_delay {*}$core_reference -min -30 [get_ports sch_ra_ready]
 set_output_delay {*}$core_reference -max [expr {0.45 * $core_period}] $sch_outputs
 set_output_delay {*}$core_reference -min 0 $sch_outputs
 

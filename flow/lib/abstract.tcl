@@ -5,11 +5,15 @@ set corner $::env(VIEW_CORNER)
 read_db $out/6_final.odb
 read_corners $corner
 
-# the views are written without a driving cell on the clock port, which would count into every arc
+# the views are written without a driving cell on the clock port, which would count into every arc, but with the
+# edge that the level above gives the pin
 set ::clock_tree_built 1
 set ::TIMING_VIEW 1
 read_constraints
 stop_on_errors abstract
+if {[info exists view_clock_transition]} {
+  set_input_transition [dict get $view_clock_transition $corner] [get_ports clk]
+}
 extract_routed_parasitics $out/views/${design}_$corner
 
 write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $out/views/${design}_$corner.lib

@@ -105,6 +105,12 @@ set route_eco_rounds 3
 # and sign-off's extraction read the same output path, xbar_req_port[0], 1.2 ps lower
 set route_eco_setup_goal 2
 
+# timing views
+# ps of rising edge at the clock pin by corner, the mean of what run T27's taps gave the eight partition pins (35.5 to
+# 39.3 ps at ss, 25.5 to 29.1 at tt, 20.4 to 24.0 at ff), since with an ideal edge the views clocked the partition
+# about 10 ps early and flat timing read the request crossings 5 ps worse than the top did (run T29)
+set view_clock_transition {ss 37.5 tt 27.5 ff 22.0}
+
 # stage margins
 # ps by which each stage's setup estimate leads the extracted sign-off, frozen from the stage correlation of the
 # release run R1, which routed cleanly; make correlation-pfe_channel checks the stages with them applied
