@@ -433,11 +433,18 @@ the slow delays. The setup and hold arcs of a view also carry the on-chip
 variation of the level's own paths. OpenROAD's ``write_timing_model``
 leaves the constraints' timing derates out of them, so the abstract stage
 times each input's worst setup and hold path with the derates and without,
-and adds the difference to the arc. On P22's views this added up to
-30.2 ps at SS and 18.4 ps at FF. Without it the top read ``sch_ra_ready``
-about 21 ps better than flat timing over both levels did (run T27). ASAP7 has one set of RC rules, so the three SPEF files
-hold the same parasitics under the name of each corner. The SRAM cells in
-the GDS are empty, because the kit has no layout for them.
+and adds the difference to the arc. On P22's views this added up to 30.2
+ps at SS and 18.4 ps at FF. Without it the top read ``sch_ra_ready`` about
+21 ps better than flat timing over both levels did (run T27). The
+partition's views are also written with the rising edge that the top's
+clock taps give its clock pin, 37.5 ps at SS, 27.5 ps at TT and 22.0 ps at
+FF, which puts the partition's clock tree paths 6 to 10 ps later than an
+ideal edge does. Their setup arcs are scalar, timed at the edge of the
+partition's own input drivers, so an input that the top brings with a much
+slower edge takes more delay inside than its view shows (run T30). ASAP7
+has one set of RC rules, so the three SPEF files hold the same parasitics
+under the name of each corner. The SRAM cells in the GDS are empty,
+because the kit has no layout for them.
 
 The committed constraint files choose their mode by ``SIGNOFF_MODE`` and
 take the reference pin of every port budget from the routed clock tree,
