@@ -655,6 +655,70 @@ a figure that the run did not produce.
      - 0 after route, 117 after the first round of repair
      - -
      - 61,940 (route)
+   * - T29a
+     - ``pfe_top``, T27's repaired database, one more round of repair on P22's views with their on-chip variation,
+       stopped before the finish (Record T29)
+     - 0f07b4a, flow of 915c602
+     - -0.023 (before the round), -0.0063 (after it)
+     - -
+     - 0.020 / -0.004 (before), 0.020 / -0.0077 (after)
+     - -
+     - 0 after the round
+     - -
+     - -
+   * - P23
+     - ``pfe_channel``, P22's repaired database repaired again with ``sch_ra_ready`` at 52%, finish and views
+       (Record T29)
+     - 0f07b4a, flow of 915c602
+     - -0.032 (before), +0.0014 (three rounds), +0.005568 (sign-off)
+     - 0.000
+     - 0.011 / 0.010 (rounds), +0.010011 (sign-off)
+     - -
+     - 0 after each round
+     - 3,613 (sign-off)
+     - -
+   * - T29
+     - ``pfe_top``, T27's repaired database, one more round of repair on P23's views, finish, sign-off (Record T29)
+     - 0f07b4a, flow of fa4d50b
+     - -0.004 (before), +0.0042 (after), +0.003554 (sign-off)
+     - 0.000
+     - 0.020 / -0.004 (before), 0.020 / 0.0022 (after), +0.002911 (sign-off)
+     - -
+     - 0 after the round
+     - 8,370 (sign-off)
+     - -
+   * - P24
+     - ``pfe_channel``, P23's repaired database repaired again with ``sch_ra_ready`` held from 30 ps, finish and
+       views with the clock edge (Record T29)
+     - 0f07b4a, flow of 7e931bd
+     - +0.0014 (three rounds), +0.005611 (sign-off)
+     - 0.000
+     - 0.011 / 0.010 (rounds), +0.009618 (sign-off)
+     - -
+     - 0 after each round
+     - 3,614 (sign-off)
+     - -
+   * - T30
+     - ``pfe_top``, T29's repaired database, one more round of repair on P24's views, finish, sign-off (Record T29)
+     - 0f07b4a, flow of 7e931bd
+     - -0.005 (before), +0.0052 (after), +0.005231 (sign-off)
+     - 0.000
+     - 0.020 / 0.006 (before), 0.020 / 0.010 (after), +0.010013 (sign-off)
+     - -
+     - 0 after the round
+     - 8,382 (sign-off)
+     - -
+   * - T31
+     - ``pfe_top``, T30's repaired database, one round of repair on views with a 30 ps limit on the partitions'
+       inputs, stopped before the finish (Record T29)
+     - 0f07b4a, flow of 7e931bd with the limit uncommitted
+     - +0.005 (before), -0.087 (after, ``cfg_distance[1]`` to partition 7)
+     - -0.261 (after)
+     - 0.020 / 0.010 (before), 0.020 / 0.0074 (after)
+     - -
+     - 0 after the round
+     - -
+     - -
    * - B1
      - bench, twelve runs on the RTL (``signoff run --only
        lock,design,bench``)
