@@ -22,9 +22,9 @@ Causes read on T27
 * **The views leave out the partition's variation.** P22's views gave
   ``sch_ra_ready`` a setup arc of 202.3 ps (fall) at SS. In flat timing the
   same path needs about 223 ps from the pin. ``write_timing_model`` wrote
-  byte-equal arcs from a session with the constraints' derates and from
-  one without them, so the top timed the partition's part of every input
-  path without its 5% of variation.
+  the same file, apart from the library's name, from a session with the
+  constraints' derates and from one without them, so the top timed the
+  partition's part of every input path without its 5% of variation.
 
   ================================  =========  =========  ========  =======
   ``sch_ra_ready`` arc at SS, ps    setup rise setup fall hold rise hold fall
@@ -153,6 +153,18 @@ Runs
        route that followed left ``cfg_distance[1]`` to partition 7 at
        -0.087 ns and five more ``cfg`` and grant paths below 0; stopped
        before the finish, and the limit was not kept
+   * - R2
+     - ``make signoff`` from a clean clone of 7854c51
+     - the partition's repair on the routed database ended at -0.0058 ns
+       on its own extraction; stopped before the top, and the partition's
+       sign-off was stopped unfinished
+   * - R3
+     - ``make abstract-pfe_channel`` from a clean clone of 7e931bd, then
+       ``signoff run signoff/pfe_channel.toml``
+     - repair ended at -0.0003 ns and hold -0.0025 ns at FF on its own
+       extraction; SIGNOFF FAIL on slack alone (28 checks passed), setup
+       -0.00033 ns (``cfg_distance[5]`` to ``distance[5]``) and hold
+       -0.003363 ns at FF (``rst_n`` to ``reset_n``)
 
 Flat timing over both levels, setup and hold at SS and FF in ``func``:
 
@@ -237,3 +249,7 @@ Not done
 * The RC fit was not run again, since T29 and T30 keep T27's global route
   and route.
 * The scan stitch still ends chains on led flit registers.
+* P24 and T30 repair the routed databases of P22 and T27, so a clean
+  checkout does not rebuild them. A partition built from a clean clone of
+  7e931bd (R3) misses sign-off by 0.33 ps of setup and 3.4 ps of hold, and
+  no top was built on it.

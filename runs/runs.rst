@@ -719,6 +719,27 @@ a figure that the run did not produce.
      - 0 after the round
      - -
      - -
+   * - R2
+     - ``make signoff`` from a clean clone, stopped after the partition's repair on the routed database
+       (Record T29)
+     - 7854c51
+     - -0.0058 (after three rounds)
+     - -
+     - 0.0147 / 0.0103 (after three rounds)
+     - -
+     - 0 after each round
+     - -
+     - -
+   * - R3
+     - ``pfe_channel`` from a clean clone to its views, then sign-off (Record T29)
+     - 7e931bd
+     - -0.008 (route), -0.0003 (three rounds), -0.00033 (sign-off)
+     - -
+     - 0.0086 / -0.0025 (rounds), -0.003363 at FF (sign-off)
+     - -
+     - 0 after each round
+     - -
+     - -
    * - B1
      - bench, twelve runs on the RTL (``signoff run --only
        lock,design,bench``)
