@@ -74,7 +74,10 @@ set_output_delay {*}$core_reference -min 0 $top_outputs
 # grants, tokens, configuration and the pipelined reset from the band
 # the top holds every one of these at least 30 ps after the mean clock at ff, so the partition needs no hold
 # buffers on them, and the tokens come from the bucket under the partition, so they keep half the period
-foreach {pattern share} {xbar_grant_* 0.85 bw_* 0.50 cfg_* 0.85 rst_n 0.85} {
+# the configuration and the reset reach the partition pins by 69% and 46% of the period at ss on run T30's routed
+# top (scripts/port_arrivals.tcl), and at 85% the hold buffers that their registers need at ff left no setup at ss:
+# run R3 missed setup on cfg_distance[5] by 0.33 ps and hold on rst_n by 3.4 ps, so they get 80% and 60%
+foreach {pattern share} {xbar_grant_* 0.85 bw_* 0.50 cfg_* 0.80 rst_n 0.60} {
   set ports [get_ports -filter "direction == input" $pattern]
   set_input_delay {*}$core_reference -max [expr {$share * $core_period}] $ports
   set_input_delay {*}$core_reference -min 30 $ports

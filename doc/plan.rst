@@ -602,10 +602,18 @@ uncertainty, and the top also subtracts 40 ps of skew.
      - 1,111 - 889 - 35 = 187 ps for clock-to-output and its port buffer
        (about 110 ps at SS)
      - 889 - 35 - 40 = 814 ps
-   * - ``xbar_grant_*``, ``cfg_*``, ``rst_n`` inputs
+   * - ``xbar_grant_*`` inputs
      - 30 ps to 85% (944 ps)
      - 1,111 - 944 - 35 = 132 ps for its input buffer and register setup
      - 944 - 35 - 40 = 869 ps, and at least 30 ps at FF
+   * - ``cfg_*`` inputs
+     - 30 ps to 80% (889 ps)
+     - 1,111 - 889 - 35 = 187 ps
+     - 889 - 35 - 40 = 814 ps, and at least 30 ps at FF
+   * - ``rst_n`` input
+     - 30 ps to 60% (667 ps)
+     - 1,111 - 667 - 35 = 409 ps
+     - 667 - 35 - 40 = 592 ps, and at least 30 ps at FF
    * - ``bw_token_ok`` input
      - 30 ps to 50% (556 ps)
      - 1,111 - 556 - 35 = 520 ps
@@ -697,10 +705,46 @@ delay in setup at SS (run P4 missed by 9 ps on ``cfg_threshold``). The
 minimum is now 30 ps, and the top adds the delay where a copy lies near the
 source, which only the near copies need and where their setup has room.
 The tokens never travel beyond their own partition, so their maximum comes
-down to half the period. The other maxima stay at 85%, because the far
-copies need the whole share. Flat timing of the top shows that the top
+down to half the period. The other maxima stayed at 85%, because the far
+copies needed the whole share. Flat timing of the top shows that the top
 keeps its share. A hold miss at a partition's input register in flat
 timing is a place where it does not.
+
+The same script on run T30's routed and repaired top gave these latest
+arrivals at SS, against the same reference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Latest at SS, run T30
+     - Earliest at FF, run T30
+   * - ``cfg_*``
+     - 769 ps, 69% (partition 7)
+     - -44 ps (partition 0)
+   * - ``xbar_grant_*``
+     - 905 ps, 81% (partition 7)
+     - -31 ps (partition 3)
+   * - ``rst_n``
+     - 512 ps, 46% (partition 7)
+     - 10 ps (partition 3)
+   * - ``bw_token_ok``
+     - 108 ps (partition 5)
+     - -68 ps (partition 6)
+
+On a clean build of the partition (run R3) the register of
+``cfg_distance[5]`` was clocked 17 ps before the reference register at
+SS, and that of ``rst_n`` 53 ps after it at FF. The hold buffers that a
+late register needs at FF take the setup that 85% leaves at SS. R3
+missed setup on ``cfg_distance[5]`` by 0.33 ps and hold on ``rst_n`` by
+3.4 ps at FF, and its three rounds of repair on the routed database left
+the hold miss where it was. The configuration therefore keeps 80% and
+the reset 60%: 120 and 155 ps above T30's latest arrivals. The grants stay at 85%, since
+they arrive at 81%. The script's earliest arrivals lie before the 30 ps
+minimum. It measures from the mean late arrival of all the partition's
+registers, not from sign-off's reference register, and how much of the
+difference that accounts for was not worked out. Flat timing of T30 met
+hold on every crossing at FF, with 21 ps at least on the configuration.
 
 The worst chain path runs from partition 7 to port 0, about 800 um with
 seven AO21 stages. The first plan gave it the whole cycle from the

@@ -192,10 +192,10 @@ set route_end_iteration 12
 set route_eco 1
 # ps of setup that the repair on the routed database aims above the route stage's extraction
 set route_eco_setup_margin 5
-# two rounds of repair and route on the routed database, since a round of the top's detailed route takes 15 to 30
-# minutes where the partition's takes five, and T25's one round left setup at -0.041 ns on its extraction, which
-# sign-off read alike
-set route_eco_rounds 2
+# up to three rounds of repair and route on the routed database, since a round of the top's detailed route takes 15
+# to 30 minutes where the partition's takes five, T25's one round left setup at -0.041 ns on its extraction, which
+# sign-off read alike, and T27 needed a third round after two; the rounds end as soon as the extraction meets both
+set route_eco_rounds 3
 # scan_out flops on a led root are delayed to this many ps before the mesh port registers' mean (flow/lib/scan_out_clock.tcl)
 set route_eco_scan_out_offset 40
 
