@@ -139,7 +139,7 @@ build/%/6_final.gds: build/%/.finish.sum
 abstract-%: build/%/7_abstract.done ;
 
 build/%/.abstract.sum: build/%/6_final.gds FORCE
-	@$(STAMP) $@ flow/lib/common.tcl flow/lib/abstract.tcl flow/$*/setup.tcl \
+	@$(STAMP) $@ flow/lib/common.tcl flow/lib/abstract.tcl flow/lib/view_checks.tcl flow/lib/view_edges.tcl flow/$*/setup.tcl \
 	  $(KIT)/kit.tcl constraints/$*.sdc build/$*/6_final.odb
 
 build/%/7_abstract.done: build/%/.abstract.sum
