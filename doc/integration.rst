@@ -439,9 +439,17 @@ ps at SS and 18.4 ps at FF. Without it the top read ``sch_ra_ready`` about
 partition's views are also written with the rising edge that the top's
 clock taps give its clock pin, 37.5 ps at SS, 27.5 ps at TT and 22.0 ps at
 FF, which puts the partition's clock tree paths 6 to 10 ps later than an
-ideal edge does. Their setup arcs are scalar, timed at the edge of the
-partition's own input drivers, so an input that the top brings with a much
-slower edge takes more delay inside than its view shows (run T30). ASAP7
+ideal edge does. Each setup and hold arc is a table over the edge at its
+input pin, from 10 to 320 ps. The abstract stage measures each input's
+worst derated path again with an ideal edge of each size at every data
+input, in a session of its own, and moves the arc by the difference from
+the path with the constraints' driving cell. OpenROAD's arcs are scalar,
+timed at the edge of that driving cell. In an OpenSTA session at SS on
+T30's routed top, P24's scalar view read partition 7's
+``xbar_grant_valid``, which the top's wire reaches with a 107 ps edge,
+with 23 ps of slack, and its tables read -1.9 ps. Flat timing of T30
+missed there by 3 ps. Its clock-to-output arcs are those that
+``write_timing_model`` writes. ASAP7
 has one set of RC rules, so the three SPEF files hold the same parasitics
 under the name of each corner. The SRAM cells in the GDS are empty,
 because the kit has no layout for them.
