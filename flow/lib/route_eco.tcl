@@ -65,9 +65,24 @@ for {set round [expr {$eco_resume ? 2 : 1}]} {$round <= $route_eco_rounds} {incr
   # after the first round the setup repair sizes alone, since the global routes of an incremental round miss pins
   # and buffering stopped on them (RSZ-0074 in run T26's second round)
   set round_options [expr {$round > 1 ? "-skip_buffering" : ""}]
+  # pin swaps are allowed, since on run R5's partition they took the word gate enables from -3.8 to +0.6 ps
   if {[scene_slack ss max] * 1e12 < $route_eco_setup_margin} {
-    repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -setup_margin $route_eco_setup_margin \
+    repair_timing -setup -skip_buffer_removal -skip_gate_cloning -setup_margin $route_eco_setup_margin \
       {*}$round_options {*}$route_eco_setup_options
+  }
+  # clock gates whose enable is still inside the margin take the fastest vt, which the repair never gives a clock
+  # cell: run R5's partition kept two push buffer word gates' enables 3.8 ps short through three rounds
+  set fastest [lindex $vts end]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $route_eco_setup_margin] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [[$inst getMaster] getName]
+    if {![string match ICG* $master]} continue
+    set faster [regsub {_ASAP7_75t_[A-Z]+$} $master "_ASAP7_75t_$kit(suffix,$fastest)"]
+    if {$faster eq $master || [[ord::get_db] findMaster $faster] eq "NULL"} continue
+    replace_cell [$inst getName] $faster
+    puts [format "eco: %s from %s to %s, enable at %.1f ps" [$inst getName] $master $faster [get_property $path slack]]
   }
   # hold buffers come from the hold vt, as at the tree: run P20's repair took SLVT BUFx2, whose 9 ps at ff left
   # grant_valid 0.85 ps short through three rounds
