@@ -103,13 +103,36 @@ proc add_lockup {name clock_net data_net x y} {
 
 # the rtl has a lockup latch on each hand-over between partitions, which the stitch takes as it is
 set rtl_lockups 0
-proc rtl_lockup {iterm data_net clock_net} {
-  set driver ""
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} { set driver [$other getInst] }
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
   }
+  return ""
+}
+
+# the first cell behind a net that is not a buffer, since the repair before the stitch can buffer a long hand-over
+# on either side of its latch: run R6 stopped on scan_in[4] to [7] of partitions 1 to 7
+proc unbuffered_driver {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return $driver }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc buffered_from {net source} {
+  while {$net ne $source} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+proc rtl_lockup {iterm data_net clock_net} {
+  set driver [unbuffered_driver [$iterm getNet]]
   if {$driver eq "" || ![string match DLL* [[$driver getMaster] getName]] ||
-      [[$driver findITerm D] getNet] ne $data_net || [[$driver findITerm CLK] getNet] ne $clock_net} {
+      ![buffered_from [[$driver findITerm D] getNet] $data_net] || [[$driver findITerm CLK] getNet] ne $clock_net} {
     flow_error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not fed by a lockup latch on clk from the partition before"
     return ""
   }
