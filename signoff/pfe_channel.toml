@@ -30,17 +30,42 @@ output_pct = [0, 80]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# the band holds these at least 30 ps after the mean clock at every corner (Design plan, section Port budgets)
+# the band holds these at least 30 ps after the mean clock at every corner, and the configuration and the reset
+# reach the pins by 69% and 46% of the period on run T30 (Design plan, section Port budgets)
 [[timing.port]]
-name = ["xbar_grant_*", "cfg_*", "rst_n"]
+name = ["xbar_grant_*"]
 modes = ["func"]
 input_ns = [0.030, 0.94435]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["xbar_grant_*", "cfg_*", "rst_n"]
+name = ["xbar_grant_*"]
 modes = ["shift"]
 input_ns = [0.030, 8.5]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.030, 0.8888]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["shift"]
+input_ns = [0.030, 8.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.030, 0.6666]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.030, 6.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 # the tokens come from the bucket under the partition
