@@ -110,8 +110,9 @@ proc net_driver {net} {
   return ""
 }
 
-# the first cell behind a net that is not a buffer, since the repair before the stitch can buffer a long hand-over
-# on either side of its latch: run R6 stopped on scan_in[4] to [7] of partitions 1 to 7
+# global placement's repair can buffer a long hand-over on either side of its latch, and the buffers go here, since
+# the latch then moves beside the pins: run R6 kept them and its latches' paths into scan_in[4] to [7] of the next
+# partition missed setup by 101 to 123 ps after the tree
 proc unbuffered_driver {net} {
   while {1} {
     set driver [net_driver $net]
@@ -129,6 +130,16 @@ proc buffered_from {net source} {
   return 1
 }
 
+proc bypass_buffers {iterm source} {
+  set net [$iterm getNet]
+  if {$net eq $source} return
+  $iterm disconnect
+  $iterm connect $source
+  remove_dead_net $net
+  incr ::bypassed
+}
+
+set bypassed 0
 proc rtl_lockup {iterm data_net clock_net} {
   set driver [unbuffered_driver [$iterm getNet]]
   if {$driver eq "" || ![string match DLL* [[$driver getMaster] getName]] ||
@@ -136,6 +147,8 @@ proc rtl_lockup {iterm data_net clock_net} {
     flow_error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not fed by a lockup latch on clk from the partition before"
     return ""
   }
+  bypass_buffers [$driver findITerm D] $data_net
+  bypass_buffers $iterm [[$driver findITerm Q] getNet]
   incr ::rtl_lockups
   return $driver
 }
@@ -211,5 +224,5 @@ set previous [link_flops $previous $order]
 set port [$block findBTerm "$scan_out_port\[$core_chains\]"]
 drive_scan_out $port $previous
 lappend lengths [llength $order]
-puts "scan: $rtl_lockups lockup latches from the rtl placed, $lockups added, [llength [dict get $clock_flops clk]] clk and [llength $order] pclk flops in the band"
+puts "scan: $rtl_lockups lockup latches from the rtl placed, $bypassed hand-over nets unbuffered, $lockups added, [llength [dict get $clock_flops clk]] clk and [llength $order] pclk flops in the band"
 stop_on_errors place
