@@ -402,7 +402,9 @@ foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endp
 }
 set output_registers [lsort -unique $output_registers]
 set port_registers {}
-foreach inst [lsort -unique [concat $input_registers $output_registers]] {
+# by name, since handles sort by address and the taps' capacity makes the order count
+set candidates [lsort -unique [concat $input_registers $output_registers]]
+foreach inst [lmap entry [lsort -index 0 [lmap inst $candidates { list [$inst getName] $inst }]] { lindex $entry 1 }] {
   if {![string match *DF* [[$inst getMaster] getName]]} continue
   set lead [expr {[lsearch -exact -sorted $output_registers $inst] < 0 ? $input_register_lead : 0.0}]
   lappend port_registers [list $inst $lead]
