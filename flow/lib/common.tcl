@@ -8,6 +8,15 @@ set flop_vt [lindex $vts 0]
 set flop_suffix $kit(suffix,$flop_vt)
 set flow_errors {}
 
+# ps of setup that a stage's repair keeps above its estimate, from the level's frozen stage margins
+proc stage_margin {stage} {
+  global stage_margins
+  if {![info exists stage_margins] || ![dict exists $stage_margins $stage]} {
+    error "no frozen stage margin for $stage"
+  }
+  return [dict get $stage_margins $stage]
+}
+
 proc flow_error {message} {
   global flow_errors
   puts "flow error: $message"
@@ -66,15 +75,16 @@ proc set_flow_dont_use {} {
 }
 
 proc set_parasitic_estimate {} {
-  global kit
-  foreach {layer rc} $kit(layer_rc) {
+  global kit level clock_layer
+  foreach {layer rc} $kit(layer_rc,$level) {
     set_layer_rc -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
   }
   foreach {via r} $kit(via_rc) {
     set_layer_rc -via $via -resistance $r
   }
-  set_wire_rc -signal -resistance [lindex $kit(wire_rc,signal) 0] -capacitance [lindex $kit(wire_rc,signal) 1]
-  set_wire_rc -clock -resistance [lindex $kit(wire_rc,clock) 0] -capacitance [lindex $kit(wire_rc,clock) 1]
+  lassign $kit(wire_rc,signal,$level) resistance capacitance
+  set_wire_rc -signal -resistance $resistance -capacitance $capacitance
+  set_wire_rc -clock -layer $clock_layer
 }
 
 proc set_flow_routing_layers {} {

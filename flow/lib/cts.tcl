@@ -23,8 +23,7 @@ report_stage cts_before_repair
 
 # setup, then hold at ss and ff in func and hold of the chains in shift
 # hold buffers are taken from the slowest vt, and the sram inputs alone need about five each
-if {![info exists cts_setup_margin]} { set cts_setup_margin 0 }
-repair_timing -setup -skip_pin_swap -setup_margin $cts_setup_margin
+repair_timing -setup -skip_pin_swap -setup_margin [stage_margin cts]
 # the repair can take the share of slvt over the level's limit (30.4% on run T28's tree, limit 25%, where run T27's
 # took it to 20.8%), so the cells with slack to spare give it back
 if {[info exists cts_slvt_floor]} {

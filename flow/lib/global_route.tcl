@@ -42,7 +42,7 @@ estimate_parasitics -global_routing
 # the register nearest the mean clock moves with the routed estimate, and the port budgets with it
 read_constraints
 report_stage grt_before_repair
-if {![info exists grt_setup_margin]} { set grt_setup_margin 0 }
+set grt_setup_margin [stage_margin grt]
 if {![info exists grt_setup_options]} { set grt_setup_options {} }
 if {![info exists grt_hold_repair]} { set grt_hold_repair 1 }
 set grt_repair_on [expr {![info exists grt_repair] || $grt_repair}]

@@ -80,8 +80,7 @@ check_placement -verbose
 
 # setup repair
 estimate_parasitics -placement
-if {![info exists place_setup_margin]} { set place_setup_margin 0 }
-repair_timing -setup -skip_pin_swap -setup_margin $place_setup_margin
+repair_timing -setup -skip_pin_swap -setup_margin [stage_margin place]
 detailed_placement
 check_placement -verbose
 

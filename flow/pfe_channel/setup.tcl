@@ -78,8 +78,6 @@ set hold_buffer_vt RVT
 set hold_buffer_percent 40
 
 # global route
-# ps of setup that repair after global route keeps in hand, since extraction read 10 to 14 ps worse (runs P5 to P8)
-set grt_setup_margin 20
 # the scan enable tree meets hold in shift only if repaired again after the clock tree
 set grt_shift_repair 1
 # loads per driver after global route, since a BUFx6f with 83 loads read 218 ps on the estimate and slewed to
@@ -112,6 +110,7 @@ set route_eco_setup_goal 2
 set view_clock_transition {ss 37.5 tt 27.5 ff 22.0}
 
 # stage margins
-# ps by which each stage's setup estimate leads the extracted sign-off, frozen from the stage correlation of the
-# release run R1, which routed cleanly; make correlation-pfe_channel checks the stages with them applied
+# ps of setup that the repair at placement, after the tree and after global route keeps above the stage's estimate,
+# which is the lead of that estimate over the extracted sign-off in the stage correlation of the release run R1;
+# make correlation-pfe_channel checks them
 set stage_margins {place 5 cts 5 grt 0}

@@ -75,9 +75,6 @@ set chain_port_order {1 2 0 3}
 # 20 to 50 um on M5, at 3.9 kohm a hop (run T11)
 set chain_rows_per_port 38
 set chain_edge_rows 2
-# ps of setup that repair aims above the placement estimate at placement and after the tree, since the global
-# route read the band's long crossings 0.44 to 0.47 ns worse than the tree did (runs T19 and T20)
-set place_setup_margin 300
 # percent below the slew limit that repair aims at, since routed wires come out slower than the estimate
 set slew_margin 10
 # um, longer than a hop between stages, whose nets repair leaves alone
@@ -101,7 +98,6 @@ set scan_lockup_cell DLLx1_ASAP7_75t_R
 set clock_port clk
 set clock_layer M6
 set hold_margin 10
-set cts_setup_margin 300
 # setup slack in ps that an slvt cell keeps when it goes back to lvt after that repair, and the level's share of slvt in
 # percent (flow/lib/cts.tcl)
 set cts_slvt_floor 100
@@ -162,9 +158,6 @@ set clock_lead_cells {u_apb_bridge.u_capture_gate.u_icg access$_SDFF_PN0_}
 set grt_repair 1
 set grt_repair_design 1
 set grt_setup_options {-max_iterations 1000}
-# the repair after global route aims at the stage's frozen margin below, since run T26 repaired to 0 and left the
-# read of bank 6 at -0.022 ns on the global routes, about -0.067 ns with the margin applied
-set grt_setup_margin 45
 # func hold is repaired again after global route, which on a route without overflow is quick, where with the
 # overflow of run T15 each hold buffer sent its nets through the global router again
 set grt_hold_repair 1
@@ -200,7 +193,7 @@ set route_eco_rounds 3
 set route_eco_scan_out_offset 40
 
 # stage margins
-# ps by which each stage's setup estimate leads the extracted sign-off, frozen from the stage correlation of run
-# T25, the top's first run to route without violations and sign off with its extraction; make correlation-pfe_top
-# checks the stages with them applied
+# ps of setup that the repair at placement, after the tree and after global route keeps above the stage's estimate,
+# which is the lead of that estimate over the extracted sign-off in the stage correlation of run T25, the top's first
+# run to route without violations and sign off on its extraction; make correlation-pfe_top checks them
 set stage_margins {place 130 cts 60 grt 45}
