@@ -21,7 +21,8 @@ kit: $(KIT)/kit.tcl
 	@tclsh flow/kit/check.tcl $(KIT)
 
 $(KIT)/.kit.sum: FORCE
-	@$(STAMP) $@ $(wildcard flow/kit/*) $(PLATFORM)/config.mk $(PLATFORM)/setRC.tcl
+	@$(STAMP) $@ $(wildcard flow/kit/*) $(shell awk '{print $$2}' flow/kit/rc_fit_runs.txt) $(PLATFORM)/config.mk \
+	  $(PLATFORM)/setRC.tcl
 
 $(KIT)/kit.tcl: $(KIT)/.kit.sum
 	tclsh flow/kit/generate.tcl $(PLATFORM) $(KIT)

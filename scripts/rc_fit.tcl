@@ -1,8 +1,8 @@
 cd [file dirname [file dirname [file normalize [info script]]]]
 
-foreach name {STEP DATABASE OUT} {
+foreach name {STEP DATABASE OUT LEVEL} {
   if {![info exists ::env($name)]} {
-    puts "usage: STEP=routed|estimate DATABASE=FILE.odb OUT=FILE.tsv \[KIT_DIR=build/kit\] \[FRAGMENT=FILE.tcl\]\
+    puts "usage: STEP=routed|estimate DATABASE=FILE.odb OUT=FILE.tsv LEVEL=LEVEL \[KIT_DIR=build/kit\] \[FRAGMENT=FILE.tcl\]\
       openroad -exit -no_init -threads 2 scripts/rc_fit.tcl"
     exit 2
   }
@@ -90,7 +90,7 @@ proc dump_routed {file} {
 
 proc set_kit_rc {} {
   global kit
-  foreach {layer rc} $kit(layer_rc) {
+  foreach {layer rc} $kit(layer_rc,$::env(LEVEL)) {
     set_layer_rc -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
   }
   foreach {via resistance} $kit(via_rc) {

@@ -87,6 +87,72 @@ foreach line [split [read_text $platform/setRC.tcl] "\n"] {
   }
 }
 
+# per-layer rc of each level, from the fitted columns of its rc fit record (R in ohm/um, C in fF/um), where a layer
+# that the fit kept carries the platform's values
+proc record_rows {path} {
+  set rows {}
+  set row {}
+  foreach line [split [read_text $path] "\n"] {
+    if {[regexp {^   \* - (.*)$} $line -> field]} {
+      if {[llength $row] > 0} { lappend rows $row }
+      set row [list [string trim $field]]
+    } elseif {[regexp {^     - (.*)$} $line -> field] && [llength $row] > 0} {
+      lappend row [string trim $field]
+    } elseif {[llength $row] > 0} {
+      lappend rows $row
+      set row {}
+    }
+  }
+  return $rows
+}
+
+proc fitted_layer_rc {path} {
+  global layer_rc
+  set header {}
+  set fitted {}
+  set kept {}
+  foreach row [record_rows $path] {
+    if {[lindex $row 0] eq "Layer" && "R fitted" in $row} {
+      set header $row
+    } elseif {$header ne {} && [regexp {^M[1-7]$} [lindex $row 0]] && [llength $row] == [llength $header]} {
+      foreach name {{R fitted} {C fitted} {Global-route um}} key {r c length} {
+        set value($key) [lindex $row [lsearch -exact $header $name]]
+        if {![string is double -strict $value($key)]} { error "$path: [lindex $row 0] has no $name" }
+      }
+      dict set fitted [lindex $row 0] [list [format %.5e [expr {$value(r) * 1e-3}]] $value(c) $value(length)]
+    }
+  }
+  if {[regexp {\n(M[1-7](?:, M[1-7])*) carry under} [read_text $path] -> names]} {
+    set kept [split [string map {, {}} $names]]
+  }
+  set result {}
+  set total 0.0
+  foreach {layer rc} $layer_rc {
+    if {![dict exists $fitted $layer]} { error "$path has no fitted values for $layer" }
+    lassign [dict get $fitted $layer] r c length
+    if {$layer in $kept} {
+      lassign $rc r c
+    }
+    lappend result $layer [list $r $c]
+    set weight($layer) $length
+    set total [expr {$total + $length}]
+  }
+  if {$total <= 0} { error "$path gives no global-route length" }
+  set signal_r 0.0
+  set signal_c 0.0
+  foreach {layer rc} $result {
+    set signal_r [expr {$signal_r + [lindex $rc 0] * $weight($layer) / $total}]
+    set signal_c [expr {$signal_c + [lindex $rc 1] * $weight($layer) / $total}]
+  }
+  return [list $result [list [format %.5e $signal_r] [format %.5e $signal_c]]]
+}
+
+set fitted_records {}
+foreach line [split [string trim [read_text $source_dir/rc_fit_runs.txt]] "\n"] {
+  lassign $line fitted_level record
+  lappend fitted_records $fitted_level $record [fitted_layer_rc $record]
+}
+
 proc platform_path {text name} {
   global platform
   return [string map [list {$(PLATFORM_DIR)} $platform] [make_variable $text $name]]
@@ -143,11 +209,19 @@ puts $kit ""
 puts $kit "# clock tree buffers, suffixed with the flop vt"
 puts $kit "set kit(clock_cells) [list $clock_cells]"
 puts $kit ""
-puts $kit "# per-layer rc from the platform correlation, until the own fit replaces it"
+puts $kit "# rc of the platform's correlation"
 puts $kit "set kit(layer_rc) [list $layer_rc]"
 puts $kit "set kit(via_rc) [list $via_rc]"
 puts $kit "set kit(wire_rc,signal) [list $wire_rc(signal)]"
 puts $kit "set kit(wire_rc,clock) [list $wire_rc(clock)]"
+puts $kit ""
+puts $kit "# rc that the stages estimate with, fitted per layer to each level's extraction, and the signal wire's rc as"
+puts $kit "# the mean of the layers weighted by their global-route length"
+foreach {fitted_level record values} $fitted_records {
+  puts $kit "# $fitted_level: $record"
+  puts $kit "set kit(layer_rc,$fitted_level) [list [lindex $values 0]]"
+  puts $kit "set kit(wire_rc,signal,$fitted_level) [list [lindex $values 1]]"
+}
 close $kit
 
 set list [open $out/dont_use.txt w]
