@@ -472,10 +472,11 @@ Each channel has a token bucket with a signed count. It is loaded with
 ``BUCKET_c.burst`` at reset and whenever ``BUCKET_c`` is written. Every
 ``BUCKET_c.period`` cycles one token is added while the count is below the
 burst. Each read-ahead takes one token. ``bw_token_ok`` is high while the
-count is positive or the period is 0 (no cap). Because the flag reaches the
-channel four cycles after a take, the count can fall to -1, so a burst can
-exceed ``burst`` by one read-ahead. The long-run rate is one read-ahead per
-``period`` cycles.
+count is positive or the period is 0 (no cap). The flag reaches the channel
+four cycles after a take, and a channel accepts at most one demand every
+two cycles, so the two decisions that follow a take do not see it. The
+count can therefore fall to -2, so a burst can exceed ``burst`` by two
+read-aheads. The long-run rate is one read-ahead per ``period`` cycles.
 
 APB registers
 -------------

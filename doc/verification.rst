@@ -214,7 +214,7 @@ Runs
    * - ``tokens``
      - Eight caps at once in two settings, among them one token per 64
        cycles with a burst of 1, every demand making a candidate.
-     - At most burst + 1 + elapsed/period read-aheads after a load, and
+     - At most burst + 2 + elapsed/period read-aheads after a load, and
        the long-run count within two of the window divided by the period.
      - R5
    * - ``credits``
