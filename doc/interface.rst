@@ -37,14 +37,14 @@ Clocks, resets and modes
    * - ``scan_en``
      - Scan shift enable. It is 0 in mission mode.
 
-The minimum low time of ``rst_n`` is 36 ns, which is 33 ``clk`` periods and
-more than three ``pclk`` periods. This covers the two synchronizer stages
-and the three pipeline stages, the one-cycle input register of each
-partition, and the APB bridge's view of the core reset through two ``pclk``
-synchronizer stages. The minimum low time of ``presetn`` is 40 ns, which is
-four ``pclk`` periods and 36 ``clk`` periods. This covers its two
-synchronizer stages and the core half of the APB bridge, which must see the
-request fall through two ``clk`` synchronizer stages.
+The minimum low time of ``rst_n`` is 36 ns, which is more than 32 ``clk``
+periods and more than three ``pclk`` periods. This covers the two
+synchronizer stages and the three pipeline stages, the one-cycle input
+register of each partition, and the APB bridge's view of the core reset
+through two ``pclk`` synchronizer stages. The minimum low time of
+``presetn`` is 40 ns, which is four ``pclk`` periods and 36 ``clk`` periods.
+This covers its two synchronizer stages and the core half of the APB bridge,
+which must see the request fall through two ``clk`` synchronizer stages.
 
 A core reset alone (``rst_n`` low, ``presetn`` high) does the following.
 
