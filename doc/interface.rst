@@ -62,8 +62,9 @@ A core reset alone (``rst_n`` low, ``presetn`` high) does the following.
   It rises no later than 80 ``clk`` cycles after ``rst_n`` rises at the
   pin, and a demand can be accepted in the first cycle in which it is
   high.
-* APB transfers during the core reset complete with ``apb_pslverr`` high
-  and have no effect.
+* A transfer ends with ``apb_pslverr`` high and is not executed when its
+  request meets the core half in reset or the APB half sees the core reset
+  before the answer. Otherwise it ends normally.
 * The push buffer contents are not cleared. A line can only be pushed from
   a tracker entry that was allocated after reset, so old contents are never
   seen.
@@ -248,6 +249,7 @@ A channel accepts at most one demand every two cycles. ``sch_dmd_ready`` is
 high in a cycle unless the channel is in reset, the stream-table walk is
 running, or a demand was accepted in the previous cycle. The scheduler may
 hold ``sch_dmd_valid`` high; the demand then transfers every second cycle.
+``sch_dmd_valid`` may fall before its transfer.
 
 Every accepted demand, read or write, is compared with every busy tracker
 entry (see Push tracker). Only reads train the stream table.
@@ -288,7 +290,8 @@ The table is read in the cycle after the demand is accepted and written in
 the cycle after that. The next demand can be accepted in the cycle of the
 write at the earliest, and its read comes after that write, so two demands
 to one set always see each other in order. A read-ahead made for a demand
-enters the tracker two cycles after the demand was accepted. Two read-aheads
+enters the tracker and the read-ahead queue two cycles after the demand was
+accepted, so ``sch_ra_valid`` can be high from that edge. Two read-aheads
 to the same line can both be made (for example after a stream reverses);
 both are pushed unless killed.
 
@@ -384,7 +387,8 @@ Timing of one line
 
 Edges are counted after the last beat of a line is registered at edge E0.
 Without contention, that is with credits at the port, no other request at
-it and the slice not throttled:
+it, the slice not throttled and no other line of its channel ready or
+waiting for an answer:
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +459,10 @@ Every pushed line is answered once by its slice on ``mesh_ack_*``, at any
 later time. An answer with ``mesh_ack_accept`` low throttles that slice of
 that port: requests for it are answered with drop. The throttle is released
 by an answer with ``mesh_ack_accept`` high from the same slice, or
-``THROTTLE_TIME`` cycles after the last refusal.
+``THROTTLE_TIME`` cycles after the last refusal. A refusal on ``mesh_ack_*``
+in cycle r acts on the grants and drops registered from edge r+3 to
+edge r + 2 + ``THROTTLE_TIME``, and an acceptance in cycle a ends the
+throttle for those from edge a+3.
 
 The mesh-side contract keeps the LLC coherent with the push that goes ahead
 after a late demand write. A slice refuses a push for a line that has a
@@ -471,12 +478,13 @@ Bandwidth caps
 Each channel has a token bucket with a signed count. It is loaded with
 ``BUCKET_c.burst`` at reset and whenever ``BUCKET_c`` is written. Every
 ``BUCKET_c.period`` cycles one token is added while the count is below the
-burst. Each read-ahead takes one token. ``bw_token_ok`` is high while the
-count is positive or the period is 0 (no cap). The flag reaches the channel
-four cycles after a take, and a channel accepts at most one demand every
-two cycles, so the two decisions that follow a take do not see it. The
-count can therefore fall to -2, so a burst can exceed ``burst`` by two
-read-aheads. The long-run rate is one read-ahead per ``period`` cycles.
+burst. A tick that meets a take at a full bucket may add no token. Each
+read-ahead takes one token. ``bw_token_ok`` is high while the count is
+positive or the period is 0 (no cap). The flag reaches the channel four
+cycles after a take, and a channel accepts at most one demand every two
+cycles, so the two decisions that follow a take do not see it. The count can
+therefore fall to -2, so a burst can exceed ``burst`` by two read-aheads.
+The long-run rate is one read-ahead per ``period`` cycles.
 
 APB registers
 -------------
@@ -552,7 +560,8 @@ states earlier, as soon as the bridge sees the reset.
    * - 0x200 + 4p
      - ``TIMEOUT_DROPS_p``
      - RO
-     - Requests dropped at port p by the wait time-out (0)
+     - Requests dropped at port p by the wait time-out (0). A request
+       dropped for both reasons counts in ``THROTTLE_DROPS_p`` only.
    * - 0x210 + 4p
      - ``THROTTLE_DROPS_p``
      - RO
