@@ -233,8 +233,9 @@ and 8 ps for hold on both clocks. In shift the same shares apply to the
      - 50% (5 ns)
      - 4 fF
    * - ``scan_en``, in ``shift`` only
-     - ``clk`` and ``pclk``
-     - 50% of each
+     - ``clk``
+     - 50% (5 ns). In ``shift``, ``pclk`` must have the same edge as
+       ``clk``.
      -
 
 Every input, the clocks and resets included, is driven by a

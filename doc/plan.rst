@@ -58,7 +58,7 @@ Levels, clocks and modes
    * - ``func``
      - held at 0 by case analysis
    * - ``shift``
-     - timed as an input on both clocks
+     - timed as an input on ``clk``, 50% (5 ns)
 
 Both modes are timed for setup and hold at SS (0.63 V, 100 C) and FF
 (0.77 V, 0 C). Clock uncertainty is 35 ps for setup and 8 ps for hold on both clocks.
