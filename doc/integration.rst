@@ -388,9 +388,10 @@ The static drop limit of 3% of the supply, from the bump sites inward, is
 shared as 2.0% for the top grid and 1.0% for a partition. The drop in the
 chip's bumps and package is outside it. On the routed top of release run
 R1, sign-off reads 1.05% on VDD and 0.99% on VSS with the bumps as sources,
-and the partition's own grid 0.785% (run R1). Sign-off's power figure for
-the strip at the workload is 257.8 mW at TT (run R1), of which each
-partition draws 30.4 mW (runs R1 and P18).
+and the partition's own grid 0.785% (run R1). Sign-off's estimate of the
+strip's power at the workload is 257.8 mW at TT (run R1), of which each
+partition draws 30.4 mW (runs R1 and P18). It is an estimate because the
+kit's SRAM model is abstract and has a typical view only.
 
 Hand-off views
 --------------
