@@ -740,6 +740,73 @@ a figure that the run did not produce.
      - 0 after each round
      - -
      - -
+   * - R4
+     - ``make signoff`` from a clean clone, stopped in the partition's first round of repair on the routed
+       database (Record T32)
+     - 34686ec
+     - -0.007 (route)
+     - -
+     - 0.022 / 0.005 (route)
+     - -
+     - -
+     - -
+     - -
+   * - T32
+     - ``pfe_top``, T30's repaired database, one more round of repair on P24's views with the check arcs as
+       tables, finish, sign-off (Record T32)
+     - 0f07b4a, flow of 6a8ec91
+     - -0.002 (before), +0.0054 (after), +0.005408 (sign-off)
+     - -
+     - 0.020 / 0.010 (after), +0.010013 (sign-off)
+     - -
+     - 0 after the round
+     - 8,387 (sign-off)
+     - -
+   * - R5
+     - ``make signoff`` from a clean clone, failed on setup in the partition's repair on the routed database,
+       stopped in the top's floorplan (Record T32)
+     - 6a8ec91
+     - -0.006 (route), -0.0038, -0.0039, -0.0037 (three rounds, the word gate enables)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - E5
+     - R5's routed partition, one round of the repair that swaps pins and gives a clock gate in the setup
+       margin the fastest vt (Record T32)
+     - 6a8ec91, repair of 64de631
+     - -0.0038 (before), +0.0041 (after one round)
+     - -
+     - 0.0146 / 0.0092 (after one round)
+     - -
+     - 0 after the round
+     - -
+     - 75 cells new, resized or moved
+   * - R6
+     - R5's clone taken forward to 1fa35be stage by stage: ``pfe_channel`` to sign-off, ``pfe_top`` on it into
+       detailed route, whose result is lost (Record T32)
+     - 6a8ec91 to 1fa35be
+     - partition +0.003344 (sign-off, SIGNOFF PASS); top +0.087 (placement), +0.021 (tree), +0.022 (global
+       route, after repair)
+     - -
+     - partition +0.009174 (sign-off); top 0.026 / 0.009 (global route, after repair)
+     - -
+     - -
+     - 3,644 (partition, sign-off)
+     - -
+   * - R7
+     - ``make signoff`` from a clean clone, stopped after the partition's repair on the routed database
+       (Record T32)
+     - 1fa35be
+     - -0.0135, -0.0057, -0.0086 (three rounds)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - B1
      - bench, twelve runs on the RTL (``signoff run --only
        lock,design,bench``)
