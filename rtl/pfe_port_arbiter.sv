@@ -30,9 +30,12 @@ module pfe_port_arbiter
   logic [CHANNELS-1:0]               held;
   logic [CHANNELS-1:0][SLICE_W-1:0]  held_slice;
   logic [CHANNELS-1:0][TIMER_W-1:0]  held_wait;
+  logic [CHANNELS-1:0][TIMER_W-1:0]  next_wait;
+  logic [CHANNELS-1:0]               held_expired;
+  logic                              limit_on;
+  logic [TIMER_W-1:0]                limit_last;
   logic [CHANNELS-1:0]               pending;
   logic [CHANNELS-1:0][SLICE_W-1:0]  pending_slice;
-  logic [TIMER_W-1:0]                wait_start;
   logic [CHANNELS-1:0]               throttle_hit;
   logic [CHANNELS-1:0]               timeout_hit;
   logic [CHANNELS-1:0]               drop_now;
@@ -67,14 +70,20 @@ module pfe_port_arbiter
     end
   end
 
+  // wait limit
+  // the port's own copy of the wait time keeps the wire from the centre of the band out of every decision, and a
+  // write reaches the requests already held within two cycles
+  always_ff @(posedge clk) begin
+    limit_on <= wait_timeout != '0;
+    limit_last <= wait_timeout - 1'b1;
+  end
+
   // each port keeps the slices of its own requests, so that no copy is shared across the band
-  // a wait time of 1 is decoded as the request arrives, which keeps the wait time register at the centre of the
-  // band out of the grant decision
   always_ff @(posedge clk) begin
     for (int source = 0; source < CHANNELS; source++) begin
       if (req_valid[source] && req_port[source] == port) begin
         arrived_slice[source] <= req_slice[source];
-        arrived_expiring[source] <= wait_timeout == TIMER_W'(1);
+        arrived_expiring[source] <= limit_on && limit_last == '0;
       end
     end
   end
@@ -83,7 +92,8 @@ module pfe_port_arbiter
     assign pending[source] = arrived[source] || held[source];
     assign pending_slice[source] = arrived[source] ? arrived_slice[source] : held_slice[source];
     assign throttle_hit[source] = pending[source] && throttled[pending_slice[source]];
-    assign timeout_hit[source] = arrived[source] ? arrived_expiring[source] : held[source] && held_wait[source] == TIMER_W'(1);
+    assign timeout_hit[source] = arrived[source] ? arrived_expiring[source] : held[source] && held_expired[source];
+    assign next_wait[source] = arrived[source] ? TIMER_W'(1) : held_wait[source] + TIMER_W'(held_wait[source] != '1);
   end
 
   assign drop_now = throttle_hit | timeout_hit;
@@ -97,21 +107,16 @@ module pfe_port_arbiter
     end
   end
 
-  // a wait time of 0 loads 0, which never reaches the drop value of 1
-  // the count's first value is registered from the wait time, so that the decrement stays off the wire from the
-  // centre of the band
-  always_ff @(posedge clk) begin
-    wait_start <= wait_timeout == '0 ? '0 : wait_timeout - 1'b1;
-  end
-
+  // cycles waited, against the wait time in every cycle
+  // the compare for the next cycle is registered, so that it stays out of the grant decision, and the count stops
+  // at its top value, which no wait time exceeds
   always_ff @(posedge clk) begin
     for (int source = 0; source < CHANNELS; source++) begin
       held_slice[source] <= pending_slice[source];
-      if (arrived[source]) begin
-        held_wait[source] <= wait_start;
-      end else if (held[source] && held_wait[source] != '0) begin
-        held_wait[source] <= held_wait[source] - 1'b1;
+      if (pending[source]) begin
+        held_wait[source] <= next_wait[source];
       end
+      held_expired[source] <= limit_on && next_wait[source] >= limit_last;
     end
   end
 

@@ -17,7 +17,9 @@ module pfe_slice_throttle
   logic [SLICE_W-1:0]                       ack_slice;
   logic                                     refusal;
   logic                                     acceptance;
-  logic [SLICES_PER_PORT-1:0][TIMER_W-1:0]  throttle_left;
+  logic [SLICES_PER_PORT-1:0]               refused;
+  logic [SLICES_PER_PORT-1:0][TIMER_W-1:0]  since_refusal;
+  logic [TIMER_W-1:0]                       hold_time;
   logic                                     refusal_clk;
 
   // acknowledge input register
@@ -37,27 +39,37 @@ module pfe_slice_throttle
   assign refusal = ack_valid && !ack_accept;
   assign acceptance = ack_valid && ack_accept;
 
-  // a throttle time of 0 leaves the slice open after a refusal.
+  // throttle time
+  // the count since the last refusal is held against the register's own copy in every cycle, so that a write acts
+  // on a throttle that is running, and a slice whose last refusal is younger than a raised time is throttled again
   always_ff @(posedge clk) begin
-    for (int slice = 0; slice < SLICES_PER_PORT; slice++) begin
-      if (!rst_n) begin
-        throttled[slice] <= 1'b0;
-      end else if (refusal && ack_slice == SLICE_W'(slice)) begin
-        throttled[slice] <= throttle_time != '0;
-      end else if (acceptance && ack_slice == SLICE_W'(slice)) begin
-        throttled[slice] <= 1'b0;
-      end else if (throttle_left[slice] == TIMER_W'(1)) begin
-        throttled[slice] <= 1'b0;
-      end
-    end
+    hold_time <= throttle_time;
   end
 
   always_ff @(posedge clk) begin
     for (int slice = 0; slice < SLICES_PER_PORT; slice++) begin
+      if (!rst_n) begin
+        refused[slice] <= 1'b0;
+        throttled[slice] <= 1'b0;
+      end else if (refusal && ack_slice == SLICE_W'(slice)) begin
+        refused[slice] <= 1'b1;
+        throttled[slice] <= hold_time != '0;
+      end else if (acceptance && ack_slice == SLICE_W'(slice)) begin
+        refused[slice] <= 1'b0;
+        throttled[slice] <= 1'b0;
+      end else begin
+        throttled[slice] <= refused[slice] && since_refusal[slice] < hold_time;
+      end
+    end
+  end
+
+  // the count stops at its top value, which no throttle time exceeds
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < SLICES_PER_PORT; slice++) begin
       if (refusal && ack_slice == SLICE_W'(slice)) begin
-        throttle_left[slice] <= throttle_time;
-      end else if (throttled[slice]) begin
-        throttle_left[slice] <= throttle_left[slice] - 1'b1;
+        since_refusal[slice] <= TIMER_W'(1);
+      end else if (refused[slice] && since_refusal[slice] != '1) begin
+        since_refusal[slice] <= since_refusal[slice] + 1'b1;
       end
     end
   end
