@@ -531,35 +531,66 @@ The extracted value is the net's total to ground plus its coupling to other
 nets, without pins, because sign-off grounds the coupling capacitors at full
 value.
 
-The estimate is built from these parts, fitted together per level on a
-fixed half of the nets and checked on the other half as well as on all:
+Every stage estimates with a resistance and a capacitance per um on each
+layer, fitted to the extraction of a routed run of the same level (R1 for
+the partition, T27 for the top). The kit set-up takes them from the fitted
+columns of those runs' RC fit tables when it is generated, and a layer that
+carries under 1% of the level's wire keeps the platform's values. Placement,
+which has no layers yet, takes the mean of the layers weighted by their
+global-route length, and clock wires take the values of the clock layer.
 
-* a capacitance per um on each layer, applied by the estimator to the global
-  route's lengths,
+The RC fit also fits a fuller model, on a fixed half of the nets, and checks
+it on the other half as well as on all:
+
+* the capacitance per um on each layer, applied to the global route's
+  lengths,
 * three terms per net on each layer, each in proportion to the net's length
   on that layer and to how far a measure of the gcells under its guides lies
   above the level's mean: the usage over capacity, the other nets' guide runs
   over capacity, and the usage over capacity of the layers below and above,
 * a term per pin, which corrects the global route's stub at each pin.
 
-The usage that the global router records includes the capacity taken by the
-layer adjustment and the obstructions, which is why the other nets' guide
-runs are counted on their own. Coupling is 60% of a net's capacitance on the
-partition at the median and depends on the tracks beside the net, which are
-only known after detailed route. On run P18 the fit reaches 84.2% of the
-partition's nets (83.4% of the half not fitted), and no measure of the gcells
-at global route that was tried gets past about 84%, so the requirement is
-not met from the global route alone.
+The estimator takes per-layer values only, so the stages apply the first
+part alone, and the RC fit's first row gives the share that the stages'
+own estimate reaches. The usage that the global router records includes the
+capacity taken by the layer adjustment and the obstructions, which is why
+the other nets' guide runs are counted on their own. Coupling is 60% of a
+net's capacitance on the partition at the median and depends on the tracks
+beside the net, which are only known after detailed route. On run P18 the
+full model reaches 84.2% of the partition's nets (83.4% of the half not
+fitted), and no measure of the gcells at global route that was tried gets
+past about 84%, so the requirement is not met from the global route alone.
 
-At the top, repair at placement and after the clock tree aims 300 ps above
-the placement estimate, since the global routes of runs T19 and T20 read the
-band's long crossings 0.44 to 0.47 ns worse than the tree stage did, and the
-top repairs again after global route, which is only practical on a route
-without overflow (run T22). The repair after the tree can take the share of
-SLVT cells over its limit of 25% (30.4% on the first tree of run T28, an
-experiment), so the
+Each stage's setup repair keeps the level's frozen stage margin above the
+stage's estimate. The margin is the lead of that estimate over the extracted
+sign-off in a stage correlation, rounded up to 5 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placement
+     - Clock tree
+     - Global route
+     - Correlation run
+   * - ``pfe_channel``
+     - 5 ps
+     - 5 ps
+     - 0 ps
+     - R1
+   * - ``pfe_top``
+     - 130 ps
+     - 60 ps
+     - 45 ps
+     - T25
+
+Both correlations were measured while the stages estimated with the
+platform's values, so ``make correlation-LEVEL`` on each later routed run
+checks the margins again. The top repairs again after global route, which is
+only practical on a route without overflow (run T22). The repair after the tree can take the share of
+SLVT cells over its limit of 25% (30.4% on the first tree of run T28), so the
 SLVT cells that keep 100 ps of setup then go back to LVT, those with the
-most slack first, until the share is 24%. The partition repairs to the estimate itself.
+most slack first, until the share is 24%.
 
 Port budgets
 ------------
