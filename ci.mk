@@ -68,7 +68,7 @@ ci-scan-shift:
 	grep -qE "^0 .* FAIL " build/ci/scan_shift_small_break/report.txt
 
 # the fit and the correlation must fail on a bad spef, a missing database, a values file with a broken term
-# and an unparsed report line
+# and an unparsed report line, and the kit set-up on a fit record without a fitted value
 ci-rc-fit:
 	@mkdir -p build/ci
 	! python3 scripts/rc_fit.py --level pfe_channel --spef tests/cases/rc_fit_bad.spef > build/ci/rc_fit_bad.log 2>&1
@@ -82,6 +82,8 @@ ci-rc-fit:
 	! python3 scripts/rc_fit.py --level pfe_channel --spef tests/cases/rc_fit_small.spef --rc tests/cases/rc_fit_bad_terms.tcl \
 	  > build/ci/rc_fit_bad_terms.log 2>&1
 	grep -q "FAIL tests/cases/rc_fit_bad_terms.tcl: cannot read set runs_c" build/ci/rc_fit_bad_terms.log
+	! tclsh flow/kit/generate.tcl $(PLATFORM) build/ci/kit_bad tests/cases/rc_fit_runs_bad.txt > build/ci/kit_bad.log 2>&1
+	grep -q "tests/cases/rc_fit_record_bad.rst: M3 has no C fitted" build/ci/kit_bad.log
 	python3 scripts/correlation.py --level pfe_channel --reports tests/cases/correlation_reports \
 	  --signoff tests/cases/correlation_signoff --out build/ci/correlation.rst
 	! python3 scripts/correlation.py --level pfe_channel --reports tests/cases/correlation_unparsed \

@@ -148,7 +148,8 @@ proc fitted_layer_rc {path} {
 }
 
 set fitted_records {}
-foreach line [split [string trim [read_text $source_dir/rc_fit_runs.txt]] "\n"] {
+set fit_runs [expr {$argc > 2 ? [lindex $argv 2] : "$source_dir/rc_fit_runs.txt"}]
+foreach line [split [string trim [read_text $fit_runs]] "\n"] {
   lassign $line fitted_level record
   lappend fitted_records $fitted_level $record [fitted_layer_rc $record]
 }
