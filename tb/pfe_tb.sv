@@ -2824,6 +2824,7 @@ module pfe_tb;
     end
 
     held_credit_rounds();
+    wait_timeout_writes();
   endtask
 
   // rounds on a tracker that starts empty, with the lines of each channel for one port
@@ -3230,6 +3231,160 @@ module pfe_tb;
     check_accounting(0);
   endtask
 
+  // lines for one port made in one channel and held by its scheduler until return_lines lets them go
+  task automatic hold_lines(int channel, int port, int count);
+    int ports [8];
+    int guard;
+    for (int c = 0; c < 8; c++) begin
+      ports[c] = c == channel ? port : -1;
+    end
+    ready_mode[channel] = READY_HIGH;
+    ret_hold[channel] = 0;
+    ret_burst[channel] = 0;
+    start_runs(1, 4, ports);
+    for (int c = 0; c < 8; c++) begin
+      if (c != channel) begin
+        dmd_mode[c] = DMD_OFF;
+      end
+    end
+
+    // a turn left from a run with more streams would send the first demand to an old page
+    stream_turn[channel] = 0;
+    guard = 0;
+    while (sched_queue[channel].size() < count && guard < 1000) begin
+      cycles(4);
+      guard = guard + 4;
+    end
+    stop_demands();
+    cycles(20);
+    if (sched_queue[channel].size() < count) begin
+      fail($sformatf("channel %0d: %0d of %0d lines for port %0d held", channel, sched_queue[channel].size(), count,
+                     port));
+    end
+    foreach (sched_queue[channel][i]) begin
+      if (port_of(sched_queue[channel][i].address) != port) begin
+        fail($sformatf("channel %0d: held line %h belongs to port %0d, not %0d", channel,
+                       sched_queue[channel][i].address, port_of(sched_queue[channel][i].address), port));
+      end
+    end
+  endtask
+
+  task automatic return_lines(int channel, int count);
+    int guard;
+    ret_burst[channel] = count;
+    guard = 0;
+    while ((ret_burst[channel] != 0 || ret_line[channel] != null) && guard < 400) begin
+      cycles(1);
+      guard = guard + 1;
+    end
+    if (ret_burst[channel] != 0 || ret_line[channel] != null) begin
+      fail($sformatf("channel %0d: %0d held lines not returned", channel, count));
+    end
+  endtask
+
+  // eight lines use up the port's credits, which the mesh stop keeps, and the ninth waits at the port
+  task automatic park_request(int channel, int port, output line_record parked);
+    line_record batch [$];
+    int waiting;
+    credit_withhold[port] = 1;
+    credit_budget[port] = 0;
+    hold_lines(channel, port, MESH_CREDITS / 2 + 1);
+    for (int i = 0; i <= MESH_CREDITS / 2; i++) begin
+      batch.push_back(sched_queue[channel][i]);
+    end
+    parked = batch[MESH_CREDITS / 2];
+    return_lines(channel, MESH_CREDITS / 2 + 1);
+    cycles(60);
+    waiting = 0;
+    foreach (batch[i]) begin
+      waiting = waiting + (batch[i].pushed ? 0 : 1);
+    end
+    if (waiting != 1 || parked.pushed || flits_out[port] != MESH_CREDITS) begin
+      fail($sformatf("port %0d: %0d of nine lines of channel %0d wait with %0d flits unanswered, expected the last with %0d",
+                     port, waiting, channel, flits_out[port], MESH_CREDITS));
+    end
+  endtask
+
+  // writes to WAIT_TIMEOUT while a request waits
+  task automatic wait_timeout_writes();
+    line_record parked;
+    logic [31:0] timeouts_before;
+    logic [31:0] drops_before;
+    logic [31:0] value;
+    longint written;
+    longint released;
+    int guard;
+    write_ok(REG_STREAM, {18'd0, 6'd11, 5'd0, 3'd1});
+
+    // no limit, then 5
+    write_ok(REG_WAIT_TIMEOUT, 32'd0);
+    park_request(2, 1, parked);
+    read_ok(REG_TIMEOUT_DROPS + 12'd4, timeouts_before);
+    read_ok(event_address(2, EVENT_DROP), drops_before);
+    write_ok(REG_WAIT_TIMEOUT, 32'd5);
+    written = cycle;
+
+    // credits come back from the eighth cycle after the write, when the request has long passed the new limit,
+    // and a grant needs two of them, so the drop comes first
+    while (cycle < written + 8) begin
+      cycles(1);
+    end
+    credit_withhold[1] = 0;
+    cycles(60);
+    if (parked.pushed) begin
+      fail($sformatf("port 1: line %h pushed in cycle %0d after its request had waited %0d cycles and WAIT_TIMEOUT was written 5 in cycle %0d",
+                     parked.address, parked.push_cycle, written - parked.last_beat, written));
+    end
+    read_ok(REG_TIMEOUT_DROPS + 12'd4, value);
+    if (value - timeouts_before != 1) begin
+      fail($sformatf("TIMEOUT_DROPS_1 rose by %0d after WAIT_TIMEOUT went from 0 to 5 under a waiting request, expected 1",
+                     value - timeouts_before));
+    end
+    read_ok(event_address(2, EVENT_DROP), value);
+    if (value - drops_before != 1) begin
+      fail($sformatf("EVENT_2_4 (drops) rose by %0d after WAIT_TIMEOUT went from 0 to 5 under a waiting request, expected 1",
+                     value - drops_before));
+    end
+    drain();
+
+    // 1000, then no limit
+    write_ok(REG_WAIT_TIMEOUT, 32'd1000);
+    park_request(5, 3, parked);
+    read_ok(REG_TIMEOUT_DROPS + 12'd12, timeouts_before);
+    read_ok(event_address(5, EVENT_DROP), drops_before);
+    write_ok(REG_WAIT_TIMEOUT, 32'd0);
+    written = cycle;
+
+    // the request reached the arbiter at E2
+    while (cycle < parked.last_beat + 2 + 1000 + 40) begin
+      cycles(10);
+    end
+    read_ok(REG_TIMEOUT_DROPS + 12'd12, value);
+    if (value != timeouts_before) begin
+      fail($sformatf("TIMEOUT_DROPS_3 rose by %0d within %0d cycles of the request's arrival, with WAIT_TIMEOUT written 0 after %0d",
+                     value - timeouts_before, cycle - parked.last_beat - 2, written - parked.last_beat - 2));
+    end
+    credit_withhold[3] = 0;
+    released = cycle;
+    guard = 0;
+    while (!parked.pushed && guard < 40) begin
+      cycles(1);
+      guard = guard + 1;
+    end
+    if (!parked.pushed || parked.push_cycle > released + 24) begin
+      fail($sformatf("port 3: waiting line %h not pushed within 24 cycles of its credits, with WAIT_TIMEOUT 0",
+                     parked.address));
+    end
+    read_ok(event_address(5, EVENT_DROP), value);
+    if (value != drops_before) begin
+      fail($sformatf("EVENT_5_4 (drops) rose by %0d with WAIT_TIMEOUT written 0 under the waiting request",
+                     value - drops_before));
+    end
+    write_ok(REG_WAIT_TIMEOUT, 32'd8);
+    drain();
+    check_accounting(0);
+  endtask
+
   task automatic throttle_episode(int port, int slice, bit by_ack);
     longint refusal;
     longint accept_at;
@@ -3327,6 +3482,130 @@ module pfe_tb;
     end
     check_accounting(0);
     check_tracker_free("throttling");
+    throttle_time_writes();
+  endtask
+
+  // the first held line of the channel is refused by its slice
+  task automatic refuse_first(int channel, int port, output int slice, output longint refusal);
+    longint previous;
+    int guard;
+    slice = int'(slice_of(sched_queue[channel][0].address) & 4'h3);
+    previous = last_refusal[port][slice];
+    refuse_next[port][slice] = 1;
+    return_lines(channel, 1);
+    guard = 0;
+    while (last_refusal[port][slice] == previous && guard < 100) begin
+      cycles(1);
+      guard = guard + 1;
+    end
+    refusal = last_refusal[port][slice];
+    if (refusal == previous) begin
+      fail($sformatf("no held line of channel %0d reached slice %0d of port %0d to refuse", channel, slice, port));
+      refuse_next[port][slice] = 0;
+    end
+  endtask
+
+  // the held lines ahead of the next one for the slice go first, and that line's request leaves about cycle at
+  task automatic probe_slice(int channel, int slice, longint at, output line_record probe);
+    int index;
+    index = -1;
+    foreach (sched_queue[channel][i]) begin
+      if (index < 0 && int'(slice_of(sched_queue[channel][i].address) & 4'h3) == slice) begin
+        index = i;
+      end
+    end
+    probe = null;
+    if (index < 0) begin
+      fail($sformatf("channel %0d holds no second line for slice %0d", channel, slice));
+      return;
+    end
+    probe = sched_queue[channel][index];
+    if (index > 0) begin
+      return_lines(channel, index);
+    end
+    while (cycle < at - 10) begin
+      cycles(1);
+    end
+    return_lines(channel, 1);
+    cycles(40);
+  endtask
+
+  // writes to THROTTLE_TIME while a slice is throttled
+  task automatic throttle_time_writes();
+    int slice;
+    longint refusal;
+    longint written;
+    line_record probe;
+    logic [31:0] drops_before;
+    logic [31:0] events_before;
+    logic [31:0] value;
+    write_ok(REG_STREAM, {18'd0, 6'd11, 5'd0, 3'd1});
+
+    // 3000 at the refusal, then 20
+    write_ok(REG_THROTTLE_TIME, 32'd3000);
+    hold_lines(0, 0, 8);
+    read_ok(REG_THROTTLE_DROPS, drops_before);
+    refuse_first(0, 0, slice, refusal);
+    write_ok(REG_THROTTLE_TIME, 32'd20);
+    written = cycle;
+
+    // eight cycles for the write to act and four for the status, the lag that counters are given
+    while (cycle < written + 12) begin
+      cycles(1);
+    end
+    read_ok(REG_PORT_STATUS, value);
+    if (value[8 + slice]) begin
+      fail($sformatf("PORT_STATUS_0 read from 12 cycles after THROTTLE_TIME was written 20 (%0d after the refusal) shows slice %0d throttled",
+                     written - refusal, slice));
+    end
+    probe_slice(0, slice, refusal + 200, probe);
+    if (probe != null && !probe.pushed) begin
+      fail($sformatf("port 0: line %h for slice %0d not pushed, its last beat %0d cycles after the refusal and THROTTLE_TIME 20",
+                     probe.address, slice, probe.last_beat - refusal));
+    end
+    read_ok(REG_THROTTLE_DROPS, value);
+    if (value != drops_before) begin
+      fail($sformatf("THROTTLE_DROPS_0 rose by %0d after THROTTLE_TIME went from 3000 to 20 under a throttle",
+                     value - drops_before));
+    end
+
+    // 100 at the refusal, then 2000 before 100 runs out
+    write_ok(REG_THROTTLE_TIME, 32'd100);
+    hold_lines(4, 2, 8);
+    read_ok(REG_THROTTLE_DROPS + 12'd8, drops_before);
+    read_ok(event_address(4, EVENT_DROP), events_before);
+    refuse_first(4, 2, slice, refusal);
+    write_ok(REG_THROTTLE_TIME, 32'd2000);
+    written = cycle;
+    if (written + 8 >= refusal + 100) begin
+      fail($sformatf("THROTTLE_TIME written 2000 only %0d cycles after the refusal, too late to act before 100 ran out",
+                     written - refusal));
+    end
+    probe_slice(4, slice, refusal + 200, probe);
+    read_ok(REG_PORT_STATUS + 12'd8, value);
+    if (!value[8 + slice]) begin
+      fail($sformatf("PORT_STATUS_2 does not show slice %0d throttled %0d cycles after the refusal, with THROTTLE_TIME written 2000 after %0d",
+                     slice, cycle - refusal, written - refusal));
+    end
+    if (probe != null && probe.pushed) begin
+      fail($sformatf("port 2: line %h for slice %0d pushed %0d cycles after the refusal, with THROTTLE_TIME written 2000 after %0d",
+                     probe.address, slice, probe.push_cycle - refusal, written - refusal));
+    end
+    read_ok(REG_THROTTLE_DROPS + 12'd8, value);
+    if (value - drops_before != 1) begin
+      fail($sformatf("THROTTLE_DROPS_2 rose by %0d after THROTTLE_TIME went from 100 to 2000 under a throttle, expected 1",
+                     value - drops_before));
+    end
+    read_ok(event_address(4, EVENT_DROP), value);
+    if (value - events_before != 1) begin
+      fail($sformatf("EVENT_4_4 (drops) rose by %0d for the line to the throttled slice, expected 1",
+                     value - events_before));
+    end
+
+    // a short time ends the throttle at once
+    write_ok(REG_THROTTLE_TIME, 32'd150);
+    drain();
+    check_accounting(0);
   endtask
 
   task automatic inject_strays(int count);
