@@ -231,7 +231,9 @@ Runs
        full tracker and release it one line at a time, while a demand
        write kills every second line at the edge of its request and the
        streams take every entry that comes free, once for the even tags
-       and once for the odd ones.
+       and once for the odd ones. Last, a request waits at a port whose
+       credits are held, once with ``WAIT_TIMEOUT`` 0 and 5 written after
+       about 240 cycles, and once with 1000 and 0 written after 240.
      - Ports 1 to 3 keep at least 90% of their rate, port 0 pushes
        nothing, ``TIMEOUT_DROPS_0`` equals the port-0 lines that no demand
        could kill, and all credits are free after the kills. In the
@@ -239,16 +241,26 @@ Runs
        on, no request is dropped, each channel pushes its waiting line and
        then its ready lines in round-robin order of tracker index, a line
        killed at its request edge is not pushed, and the two credits of its
-       grant carry the next line.
+       grant carry the next line. The request under the written 5 is
+       dropped before the returned credits can grant it, counted once in
+       ``TIMEOUT_DROPS_p`` and ``EVENT_c_4`` and never pushed. The request
+       under the written 0 is never dropped and is pushed once credits
+       return.
      - R7, the ordering rules for a kill between request and grant and a
        request without credits, the round robin of a channel's ready
        lines
    * - ``throttle``
      - Refusals on three slices, released by ``THROTTLE_TIME`` (150) or by
-       an accepting answer held back for the purpose.
+       an accepting answer held back for the purpose. Then two refusals
+       with ``THROTTLE_TIME`` written 58 cycles later, from 3000 to 20 and
+       from 100 to 2000, each followed by a line for the slice about 200
+       cycles after the refusal.
      - No push to the slice from eight cycles after the refusal until the
        release, ``PORT_STATUS_p`` shows it throttled, and pushes resume
-       within 250 cycles of the release.
+       within 250 cycles of the release. After the write of 20 the slice
+       shows open and the line is pushed. After the write of 2000 the line
+       is dropped and counted in ``THROTTLE_DROPS_p`` and ``EVENT_c_4``,
+       and the slice shows throttled.
      - R15, a request for a throttled slice
    * - ``core_reset``
      - ``rst_n`` alone at 36 ns in mid-traffic with credits owed and beats
@@ -378,11 +390,19 @@ mutation check. With that mutant in place the ``registers`` run fails with
 ``clk`` at 13 ns and passes at 12 ns. Both periods are slower than ``pclk``
 and outside the clocks that the Interface specification defines.
 
+The configuration writes under a waiting request or a running throttle are
+read back over APB, which samples a register no sooner than about 30 ``clk``
+cycles after the transfer before it ends. So the ``PORT_STATUS_p`` and
+counter reads show only that a write acted within about 40 cycles, and the
+eight-cycle rule is checked tightly only where the returned credits would
+grant the waiting request. Each of these checks uses one seed, one port and
+one slice.
+
 The partition ports are seen only through the crossbar, which passes
 ``xbar_flit_*`` only in cycles with ``xbar_flit_valid`` high. The bench does
 not check scan, which the scan shift simulation covers, and it does not
 simulate netlists by itself. All twelve runs take about 37 s of wall time on
-RTL together, and about 30,000 cycles at most in one run.
+RTL together, and about 32,000 cycles at most in one run.
 
 The flat timing script judged setup at SS alone up to run T25, on the
 view that the slow corner bounds it. On T25 that view was wrong in
