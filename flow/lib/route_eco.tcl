@@ -241,11 +241,16 @@ for {set round [expr {$route_round ? $route_round : $eco_resume ? 2 : 1}]} {$rou
   stop_on_errors eco
   # extraction drops the router's patches, so each round's database is written before it
   write_db $out/5_3_eco.odb
+  # the next round's repair needs an estimate beneath the extraction, without which it took wire load models
+  # (EST-0027) and left run R8's partition with four pins over the slew limit at sign-off
+  estimate_parasitics -placement
   extract_routed_parasitics $out/5_3_eco
   read_constraints
-  puts [format "eco: round %d, setup %.4f ns, hold %.4f / %.4f ns (ss / ff) on its extraction" $round \
-    [expr {[scene_slack ss max] * 1e9}] [expr {[scene_slack ss min] * 1e9}] [expr {[scene_slack ff min] * 1e9}]]
-  if {[scene_slack ss max] * 1e12 >= $route_eco_setup_goal && [scene_slack ss min] >= 0 && [scene_slack ff min] >= 0} break
+  puts [format "eco: round %d, setup %.4f ns, hold %.4f / %.4f ns (ss / ff), %d pins over the slew limit on its extraction" \
+    $round [expr {[scene_slack ss max] * 1e9}] [expr {[scene_slack ss min] * 1e9}] [expr {[scene_slack ff min] * 1e9}] \
+    [sta::max_slew_violation_count]]
+  if {[scene_slack ss max] * 1e12 >= $route_eco_setup_goal && [scene_slack ss min] >= 0 && [scene_slack ff min] >= 0 &&
+      [sta::max_slew_violation_count] == 0} break
   set violation_report $out/5_3_eco_drc.rpt
 }
 
