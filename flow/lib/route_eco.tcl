@@ -61,6 +61,31 @@ for {set round [expr {$route_round ? $route_round : $eco_resume ? 2 : 1}]} {$rou
     if {[info exists route_eco_scan_out_offset]} {
       source flow/lib/scan_out_clock.tcl
     }
+    # loads still over the slew limit on the extraction take a buffer of their own at their centre, since the
+    # repair left a BUFx16f net of eight loads up to 48.5 ps over on run R8's partition through three rounds
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set slew_report [sta::redirect_string_end]
+    set slow_loads {}
+    foreach line [split $slew_report "\n"] {
+      if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name]} continue
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+      dict lappend slow_loads [get_full_name [get_nets -of_objects $pin]] $pin_name
+    }
+    dict for {net_name pin_names} $slow_loads {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach pin_name $pin_names {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set location [list [expr {$sum_x / [llength $pin_names] / $dbu}] [expr {$sum_y / [llength $pin_names] / $dbu}]]
+      insert_buffer -buffer_cell $route_eco_slew_buffer -net $net_name -load_pins [get_pins $pin_names] -location $location
+      puts "eco: round $round, [llength $pin_names] loads of $net_name over the slew limit take a buffer at $location"
+    }
     # setup is repaired only where the extraction misses it, since sizing for setup swaps cells to faster ones whose
     # hold then needs buffers: on run T23's routed top 1,350 cells were resized and 616 hold buffers followed, and the
     # route that took them all again started from 20,494 violations
