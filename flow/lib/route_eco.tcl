@@ -83,7 +83,7 @@ for {set round [expr {$route_round ? $route_round : $eco_resume ? 2 : 1}]} {$rou
       }
       set dbu [[ord::get_db_block] getDbUnitsPerMicron]
       set location [list [expr {$sum_x / [llength $pin_names] / $dbu}] [expr {$sum_y / [llength $pin_names] / $dbu}]]
-      insert_buffer -buffer_cell $route_eco_slew_buffer -net $net_name -load_pins [get_pins $pin_names] -location $location
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net_name -load_pins [get_pins $pin_names] -location $location
       puts "eco: round $round, [llength $pin_names] loads of $net_name over the slew limit take a buffer at $location"
     }
     # setup is repaired only where the extraction misses it, since sizing for setup swaps cells to faster ones whose

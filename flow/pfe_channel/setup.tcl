@@ -97,8 +97,6 @@ set route_end_iteration 20
 set route_eco 1
 # ps of setup that the repair on the routed database aims above the route stage's extraction
 set route_eco_setup_margin 5
-# the buffer that takes the loads left over the slew limit on the extraction
-set route_eco_slew_buffer BUFx6f_ASAP7_75t_L
 # rounds of repair and route on the routed database, until its extraction meets hold and holds setup by the goal
 set route_eco_rounds 3
 # ps of setup that ends the rounds, since the first round of run P20 stopped at +0.6 ps on the stage's extraction

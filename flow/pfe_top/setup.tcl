@@ -185,8 +185,6 @@ set route_end_iteration 12
 set route_eco 1
 # ps of setup that the repair on the routed database aims above the route stage's extraction
 set route_eco_setup_margin 5
-# the buffer that takes the loads left over the slew limit on the extraction
-set route_eco_slew_buffer BUFx6f_ASAP7_75t_L
 # up to three rounds of repair and route on the routed database, since a round of the top's detailed route takes 15
 # to 30 minutes where the partition's takes five, T25's one round left setup at -0.041 ns on its extraction, which
 # sign-off read alike, and T27 needed a third round after two; the rounds end as soon as the extraction meets both
