@@ -73,18 +73,32 @@ for {set round [expr {$route_round ? $route_round : $eco_resume ? 2 : 1}]} {$rou
       if {$pin eq "" || [get_property $pin direction] ne "input"} continue
       dict lappend slow_loads [get_full_name [get_nets -of_objects $pin]] $pin_name
     }
+    # the buffer is built in the database, since insert_buffer stopped on signal 11 there
+    set slew_buffers 0
     dict for {net_name pin_names} $slow_loads {
-      set sum_x 0.0
-      set sum_y 0.0
+      set sum_x 0
+      set sum_y 0
       foreach pin_name $pin_names {
         lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]] getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+        incr sum_x $x
+        incr sum_y $y
       }
-      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-      set location [list [expr {$sum_x / [llength $pin_names] / $dbu}] [expr {$sum_y / [llength $pin_names] / $dbu}]]
-      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net_name -load_pins [get_pins $pin_names] -location $location
-      puts "eco: round $round, [llength $pin_names] loads of $net_name over the slew limit take a buffer at $location"
+      set db_net [sta::sta_to_db_net [get_nets $net_name]]
+      if {[$db_net getWire] ne "NULL"} { odb::dbWire_destroy [$db_net getWire] }
+      incr slew_buffers
+      set name slew_buffer_${round}_$slew_buffers
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] $name]
+      set buffered_net [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm A] connect $db_net
+      [$buffer findITerm Y] connect $buffered_net
+      foreach pin_name $pin_names {
+        set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+        $iterm disconnect
+        $iterm connect $buffered_net
+      }
+      $buffer setLocation [expr {$sum_x / [llength $pin_names]}] [expr {$sum_y / [llength $pin_names]}]
+      $buffer setPlacementStatus PLACED
+      puts "eco: round $round, [llength $pin_names] loads of $net_name over the slew limit take the buffer $name"
     }
     # setup is repaired only where the extraction misses it, since sizing for setup swaps cells to faster ones whose
     # hold then needs buffers: on run T23's routed top 1,350 cells were resized and 616 hold buffers followed, and the
