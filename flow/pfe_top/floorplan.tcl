@@ -365,16 +365,20 @@ dict for {kind copies} $reset_copies {
   if {[llength $copies] == 1} { dict set region_of_inst [lindex $copies 0] centre }
 }
 
-# the arbiters' first wait counts are equal, so synthesis keeps port 0's alone, which missed port 3 by
-# 0.6 ns at global route (run T18). A lone set stands at the centre, like the reset copies.
-set wait_ports {}
+# the ports' copies of the wait and throttle times are equal, so synthesis keeps port 0's alone, which served port
+# 3 at -0.060 ns after global route from port 0's region (run R8). A lone set stands at the centre, like the reset
+# copies.
+set copy_ports {}
+set copy_insts {}
 dict for {inst region_name} $region_of_inst {
-  if {[regexp {^g_port\[(\d+)\]\.u_arbiter\.wait_start\[} [string map {\\ ""} [$inst getName]] -> port]} {
-    dict lappend wait_ports $port $inst
+  if {[regexp {^g_port\[(\d+)\]\.(u_arbiter\.limit_\w+|u_throttle\.hold_time)\[?} [string map {\\ ""} [$inst getName]] -> port kind]} {
+    dict set copy_ports $kind $port 1
+    dict lappend copy_insts $kind $inst
   }
 }
-if {[dict size $wait_ports] == 1} {
-  foreach inst [lindex [dict values $wait_ports] 0] { dict set region_of_inst $inst centre }
+dict for {kind ports} $copy_ports {
+  if {[dict size $ports] > 1} continue
+  foreach inst [dict get $copy_insts $kind] { dict set region_of_inst $inst centre }
 }
 
 # the unnamed logic joins a region through its loads, once all of them are settled
