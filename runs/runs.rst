@@ -807,6 +807,48 @@ a figure that the run did not produce.
      - -
      - -
      - -
+   * - R8
+     - ``pfe_channel`` from a clean clone to sign-off, taken forward to bef0dc5 for its repair on the routed database
+       (Record R8)
+     - 0c8cd46
+     - +0.006 (placed), +0.003 (tree), -0.012 (global route), -0.009 (route), +0.0017 (three rounds), +0.001392
+       (sign-off)
+     - -0.014 (route)
+     - 0.013 / -0.001 (route), 0.023 / 0.0099 (rounds)
+     - 0
+     - 0 after each round
+     - 3,669.7
+     - -
+   * - R8
+     - ``pfe_top`` on R8's partition views, stopped in its repair on the routed database (Record R8)
+     - 7078c65
+     - +0.017 (placed), -0.070 (tree), -0.073 (global route), -0.033 (route), -0.0344 (one round)
+     - -1.163 (global route), -0.171 (route)
+     - 0.001 / -0.009 (route)
+     - 0
+     - 0
+     - -
+     - -
+   * - R8b
+     - ``pfe_channel``, R8's repair on the routed database again at 3dfa7ff (Record R8)
+     - 3dfa7ff
+     - +0.0024 (three rounds)
+     - -
+     - 0.0227 / 0.0102
+     - -
+     - 0 after each round
+     - -
+     - -
+   * - R8c
+     - ``pfe_channel``, R8's repair on the routed database again at 4f23a27, then sign-off (Record R8)
+     - 4f23a27
+     - +0.0023 (three rounds), SIGNOFF_WNS
+     - -
+     - 0.0228 / 0.0100 (rounds)
+     - -
+     - 0 after each round
+     - -
+     - -
    * - B1
      - bench, twelve runs on the RTL (``signoff run --only
        lock,design,bench``)
