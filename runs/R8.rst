@@ -87,7 +87,7 @@ Runs
    * - Sign-off
      - SIGNOFF FAIL, 27 passed, ``electrical`` failed (slew on 4 pins),
        setup +0.001392 ns, hold +0.005127 ns, 3,669.7 um2, 30.46 mW
-     - R8b not run; R8c SIGNOFF_R8C
+     - R8b not run; R8c started, not finished
      - not run
 
 On R8's partition the project's scripts give: scan shift passes on 8
@@ -102,4 +102,5 @@ fail the 90% required.
 
 The top was stopped in its repair on the routed database, so it has no
 sign-off, flat timing, skew or correlation on this flow. It was built on
-R8's partition views, not on R8c's. The RC fit of its route: TOP_RC.
+R8's partition views, not on R8c's. The RC fit of its route was not measured, because it stopped once for lack of
+memory beside other runs and the session ended during the second attempt.

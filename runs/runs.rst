@@ -842,7 +842,7 @@ a figure that the run did not produce.
    * - R8c
      - ``pfe_channel``, R8's repair on the routed database again at 4f23a27, then sign-off (Record R8)
      - 4f23a27
-     - +0.0023 (three rounds), SIGNOFF_WNS
+     - +0.0023 (three rounds), sign-off not finished
      - -
      - 0.0228 / 0.0100 (rounds)
      - -
