@@ -225,6 +225,12 @@ cut-overflow:
 	! DATABASE=build/pfe_top/5_1_grt.odb GRT_LOG=$(CUT_CASES)/no_table.log $(OPENROAD) scripts/cut_overflow.tcl > $(CUT_CASES)/no_table.out 2>&1
 	grep -q "no final congestion table" $(CUT_CASES)/no_table.out
 
+# the proof of the top's func false path through the partitions' scan inputs, on the final databases of both levels
+.PHONY: scan-in-proof
+scan-in-proof:
+	LEVEL=pfe_channel DATABASE=build/pfe_channel/6_final.odb $(OPENROAD) scripts/scan_in_proof.tcl
+	LEVEL=pfe_top DATABASE=build/pfe_top/6_final.odb $(OPENROAD) scripts/scan_in_proof.tcl
+
 # rc fit and stage correlation of a routed level
 rcfit-%:
 	python3 scripts/rc_fit.py --level $* $(if $(RUN),--run $(RUN))
@@ -241,7 +247,7 @@ SIGNOFF_OPTIONS ?=
 SIGNOFF_STEPS_pfe_channel := "signoff run signoff/pfe_channel.toml $(SIGNOFF_OPTIONS)" "$(MAKE) scan-shift-pfe_channel" \
   "$(MAKE) clock-skew-channel" "$(MAKE) rcfit-pfe_channel" "$(MAKE) correlation-pfe_channel"
 SIGNOFF_STEPS_pfe_top := "signoff run signoff/pfe_top.toml $(SIGNOFF_OPTIONS)" "$(MAKE) scan-shift-pfe_top" \
-  "$(MAKE) clock-skew" "$(MAKE) flat-timing" "$(MAKE) check-flat-inputs" "$(MAKE) cut-overflow" "$(MAKE) rcfit-pfe_top"
+  "$(MAKE) clock-skew" "$(MAKE) scan-in-proof" "$(MAKE) flat-timing" "$(MAKE) check-flat-inputs" "$(MAKE) cut-overflow" "$(MAKE) rcfit-pfe_top"
 .PHONY: signoff signoff-steps-pfe_channel signoff-steps-pfe_top arbiter-equiv regs-equiv
 # the partition's steps run beside the top's build in a make of their own with their own log, because under one
 # make -j2 the sign-off's children took the second job slot and the top's build never started

@@ -60,12 +60,20 @@ ci-four-state:
 	scripts/four_state_reset.sh
 	! scripts/four_state_reset.sh --skip-reset --out build/ci/four_state_skip
 
-# the scan shift check on a small netlist of two chains, and again with chain 0 broken, which must fail
+# the scan shift check on a small netlist of two chains, and again with chain 0 broken, which must fail; the proof
+# of the scan inputs on the same netlist, and on one with a scan input at a D pin and an inverted enable, which must
+# fail on both
 ci-scan-shift:
 	scripts/scan_shift.sh --level scan_shift_small --netlist tests/cases/scan_shift_small.v --out build/ci/scan_shift_small
 	! scripts/scan_shift.sh --level scan_shift_small --netlist tests/cases/scan_shift_small.v --break 0 \
 	  --out build/ci/scan_shift_small_break > build/ci/scan_shift_small_break.log 2>&1
 	grep -qE "^0 .* FAIL " build/ci/scan_shift_small_break/report.txt
+	LEVEL=pfe_channel NETLIST=tests/cases/scan_shift_small.v TOP=scan_shift_small KIT_DIR=$(KIT) \
+	  openroad -exit -no_init -threads 2 scripts/scan_in_proof.tcl
+	! LEVEL=pfe_channel NETLIST=tests/cases/scan_in_bad.v TOP=scan_in_bad KIT_DIR=$(KIT) \
+	  openroad -exit -no_init -threads 2 scripts/scan_in_proof.tcl > build/ci/scan_in_bad.log 2>&1
+	grep -q "FAIL scan_in\[1\] reaches flop_1/D" build/ci/scan_in_bad.log
+	grep -q "flop_0/SE takes scan_en through 1 inverters" build/ci/scan_in_bad.log
 
 # the fit and the correlation must fail on a bad spef, a missing database, a values file with a broken term
 # and an unparsed report line, and the kit set-up on a fit record without a fitted value

@@ -93,6 +93,20 @@ if {$timing_mode eq "shift"} {
   set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
 }
 
+# scan inputs of the partitions
+if {$timing_mode eq "func"} {
+  # with scan_en held low every scan flop takes D, so what a partition's scan_in carries reaches no register's state,
+  # while the partitions' views keep a setup arc at scan_in from the SI checks, which the timer applies whatever SE
+  # holds; behind a partition's hold buffers at scan_in these arcs cost run R8's top up to 70 ps after the tree, on
+  # the hand-overs of the chains, which no repair of the stages can mend. Proof: each scan_in of the partition
+  # reaches only SI pins of scan flops, through repeaters, and each of those flops takes its SE from the partition's
+  # scan_en through repeaters with no inversion, as each partition's scan_en pin takes it from the scan_en port here
+  # (scripts/scan_in_proof.tcl on the databases of both levels, make scan-in-proof). Hold stays checked, since a
+  # clocked port keeps its hold check. Through, not to, since the flow's repairs reset the exceptions that end at
+  # the partitions' inputs
+  set_false_path -setup -through [get_pins {u_channel_*/scan_in[*]}]
+}
+
 # resets
 # rst_n and presetn are asynchronous at the pins and enter only two-stage synchronizers, so each is bounded to one core period and has no hold check
 # the zero input delays only give the ports a clock for check_setup, since the bound below replaces them
