@@ -38,7 +38,10 @@ set_propagated_clock [all_clocks]
 register_clock_pins
 set clock_estimate -global_routing
 set below {}
-dict for {key net} $roots { dict set below $key [registers_below $net] }
+set lagged [lagged_registers]
+dict for {key net} $roots {
+  dict set below $key [lmap iterm [registers_below $net] { expr {[dict exists $lagged $iterm] ? [continue] : $iterm} }]
+}
 
 proc pin_arrivals {} {
   return [lmap index [lsort -integer [dict keys $::taps]] { format %.1f [expr {[arrival [tap_pin $index]] * 1e12}] }]
@@ -164,8 +167,50 @@ proc apply_clock_leads {} {
   }
 }
 
+# the cells that the level names in clock_lag_cells take their clock behind delay buffers of their own at their
+# clock pin, for paths into the registers below them that cross the strip and leave them only to ports of pclk,
+# bounded without clock latency; the roots' means leave the registers below them out
+proc lagged_registers {} {
+  global clock_lag_cells block
+  set lagged {}
+  if {![info exists clock_lag_cells]} { return $lagged }
+  foreach {name count} $clock_lag_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        foreach iterm [registers_below [$output getNet]] { dict set lagged $iterm 1 }
+      }
+    }
+  }
+  return $lagged
+}
+
+proc apply_clock_lags {} {
+  global clock_lag_cells block delay_buffer
+  if {![info exists clock_lag_cells] || [llength [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] clock_lag_*]]} return
+  foreach {name count} $clock_lag_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      flow_error "no cell $name for a clock lag"
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    lassign [$clock_pin getAvgXY] found x y
+    set net [$clock_pin getNet]
+    for {set step 1} {$step <= $count} {incr step} {
+      set net [clock_buffer clock_lag_${step}_[regsub -all {[^A-Za-z0-9]} $name _] $delay_buffer \
+        [expr {$x / $::dbu - 0.5 * $step}] [expr {$y / $::dbu}] $net]
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    puts "grt: clock lag of $count delay buffers ahead of $name"
+  }
+}
+
 proc apply_clock_changes {} {
   apply_clock_leads
+  apply_clock_lags
   set added 0
   set removed 0
   foreach {net count} $::clock_changes {

@@ -152,6 +152,12 @@ set clock_root_leads {flit 60}
 # worst paths. The capture gate clocks the address, write data and write flag; what they feed at the west end
 # gets hold buffers
 set clock_lead_cells {u_apb_bridge.u_capture_gate.u_icg access$_SDFF_PN0_}
+# the answer gate of the apb bridge takes its clock behind delay buffers of its own (count after the name): the banks'
+# read values reach the bridge's answer registers through a chain of one AND-OR a bank along the strip, and on run
+# R8's routes the read of bank 7 missed setup by 25 ps with the answer registers clocked 126 ps before bank 7's read
+# registers. The answer registers feed only apb_prdata and apb_pslverr on pclk, which are bounded without clock
+# latency and kept 0.8 ns of setup there; the repair after global route buffers the short reads for hold
+set clock_lag_cells {u_apb_bridge.u_answer_gate.u_icg 3}
 # repair after global route, bounded, which needs a route without overflow: with overflow left repair_design had
 # not ended its first pass after 30 minutes on run T6 and after 10 to 25 minutes on runs T17 to T19, while T22's
 # repair took ten minutes in all and brought setup from -0.160 to -0.087 ns
