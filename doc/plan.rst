@@ -1049,6 +1049,16 @@ SS on T23's placement estimate:
   assigned by resistance (see Track plan), T27 meets it. The registers
   that they feed at the west end get hold buffers.
 
+The bridge's answer gate takes its clock behind three delay buffers of
+its own, added after the global route with the leads. A read's value
+reaches the answer registers through a chain of one AND-OR a bank, from
+bank 7 at the east end to the bridge at the west end, and on run R8's
+routes the read of bank 7 missed setup by 25 ps, with the answer registers
+clocked 126 ps before bank 7's read registers. The answer registers feed
+only ``apb_prdata`` and ``apb_pslverr``, on ``pclk``, which are bounded
+without clock latency and kept 0.8 ns of setup there, and the repair
+after global route buffers the short reads into them for hold.
+
 This is useful skew against the skew target above: the led registers
 arrive up to about 180 ps before the band's mean, which widens the spread
 of the strip's arrivals that the skew script reports.
@@ -1210,6 +1220,22 @@ the equivalence proof needs no exception for them. The stitch takes these
 latches as synthesized, moves each to the strip rows above its channel and
 adds only the eight latches where the chains leave partition 7 for the
 band.
+
+In ``func`` the top's constraints take setup through every partition's
+``scan_in`` out of timing, and keep its hold. With ``scan_en`` held low
+every scan flop takes D, so nothing that a partition's ``scan_in`` carries
+reaches a register's state, while the partition's views keep a setup arc
+at ``scan_in`` from the SI checks, which the timer applies whatever SE
+holds. A partition's ``scan_in`` passes about a dozen hold buffers before
+its first SI pin (the partition times it from -60 ps), so the arc takes
+about 330 ps of the half period that a hand-over has after its latch
+opens: on run R8's top the hand-overs missed setup by up to 70 ps after the
+tree, and the repairs of the tree and the global route stopped on them.
+``make scan-in-proof`` proves the exception on the final databases: each
+``scan_in`` of the partition reaches only SI pins, through repeaters, of
+scan flops that take SE from the partition's ``scan_en`` through repeaters
+with no inversion, and each partition's ``scan_en`` pin takes it from the
+top's ``scan_en`` port in the same way.
 
 Size
 ----
