@@ -247,7 +247,8 @@ SIGNOFF_OPTIONS ?=
 SIGNOFF_STEPS_pfe_channel := "signoff run signoff/pfe_channel.toml $(SIGNOFF_OPTIONS)" "$(MAKE) scan-shift-pfe_channel" \
   "$(MAKE) clock-skew-channel" "$(MAKE) rcfit-pfe_channel" "$(MAKE) correlation-pfe_channel"
 SIGNOFF_STEPS_pfe_top := "signoff run signoff/pfe_top.toml $(SIGNOFF_OPTIONS)" "$(MAKE) scan-shift-pfe_top" \
-  "$(MAKE) clock-skew" "$(MAKE) scan-in-proof" "$(MAKE) flat-timing" "$(MAKE) check-flat-inputs" "$(MAKE) cut-overflow" "$(MAKE) rcfit-pfe_top"
+  "$(MAKE) clock-skew" "$(MAKE) scan-in-proof" "$(MAKE) flat-timing" "$(MAKE) check-flat-inputs" "$(MAKE) cut-overflow" \
+  "$(MAKE) rcfit-pfe_top" "$(MAKE) correlation-pfe_top"
 .PHONY: signoff signoff-steps-pfe_channel signoff-steps-pfe_top arbiter-equiv regs-equiv
 # the partition's steps run beside the top's build in a make of their own with their own log, because under one
 # make -j2 the sign-off's children took the second job slot and the top's build never started
