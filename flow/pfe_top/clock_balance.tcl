@@ -34,6 +34,23 @@ if {[dict size $taps] != [llength $partitions] || [dict size $roots] == 0} {
 }
 stop_on_errors grt
 
+# the registers below the cells that the level names in clock_lag_cells, which the roots' means leave out
+proc lagged_registers {} {
+  global clock_lag_cells block
+  set lagged {}
+  if {![info exists clock_lag_cells]} { return $lagged }
+  foreach {name count} $clock_lag_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        foreach iterm [registers_below [$output getNet]] { dict set lagged $iterm 1 }
+      }
+    }
+  }
+  return $lagged
+}
+
 set_propagated_clock [all_clocks]
 register_clock_pins
 set clock_estimate -global_routing
@@ -169,23 +186,7 @@ proc apply_clock_leads {} {
 
 # the cells that the level names in clock_lag_cells take their clock behind delay buffers of their own at their
 # clock pin, for paths into the registers below them that cross the strip and leave them only to ports of pclk,
-# bounded without clock latency; the roots' means leave the registers below them out
-proc lagged_registers {} {
-  global clock_lag_cells block
-  set lagged {}
-  if {![info exists clock_lag_cells]} { return $lagged }
-  foreach {name count} $clock_lag_cells {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        foreach iterm [registers_below [$output getNet]] { dict set lagged $iterm 1 }
-      }
-    }
-  }
-  return $lagged
-}
-
+# bounded without clock latency
 proc apply_clock_lags {} {
   global clock_lag_cells block delay_buffer
   if {![info exists clock_lag_cells] || [llength [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] clock_lag_*]]} return
