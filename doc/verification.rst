@@ -152,6 +152,17 @@ For each later release it sends the write three cycles before the pushed
 line's flit 0 is due. By Timing of one line that is the cycle before the
 following request leaves, so the kill and the request meet at one edge.
 
+The stray beats of most runs go to random tags, and over all runs they
+leave many tags of a channel untried. Two runs therefore send one beat
+on each of the 64 tags of every channel, at most one every second cycle
+and never inside a line. The ``core_reset`` run sends them after the walk,
+while every entry is free. The ``credits`` run sends them in its first
+round, when every entry holds a returned line that waits for a grant or
+for its turn at the port. By the section Return beats every one of these
+beats is dropped and counted in ``EVENT_c_5``. A beat that a channel
+takes instead would also join its next line, whose push data the
+scoreboard then rejects.
+
 Runs
 ----
 
@@ -224,7 +235,8 @@ Runs
        empty trackers, with channel ``c`` on port ``c`` mod 4 and every
        credit held except those released for chosen lines. First all 64
        entries return while the port is blocked, on pages with line
-       address bits [23:12] inverted. Then tag 63 waits while three lines
+       address bits [23:12] inverted, and each channel then receives one
+       beat on every tag. Then tag 63 waits while three lines
        are ready below it, from tag 7, 15, 23, 31, 39, 47, 55 or 61
        depending on the channel, with every line on ports 1 to 3 and no
        credit for port 0. Last, four channels at a time return a
@@ -237,8 +249,9 @@ Runs
      - Ports 1 to 3 keep at least 90% of their rate, port 0 pushes
        nothing, ``TIMEOUT_DROPS_0`` equals the port-0 lines that no demand
        could kill, and all credits are free after the kills. In the
-       rounds, read-aheads into an empty tracker take tags 0, 1, 2 and so
-       on, no request is dropped, each channel pushes its waiting line and
+       rounds, the beats sent to the full tracker are counted as stray,
+       read-aheads into an empty tracker take tags 0, 1, 2 and so on, no
+       request is dropped, each channel pushes its waiting line and
        then its ready lines in round-robin order of tracker index, a line
        killed at its request edge is not pushed, and the two credits of its
        grant carry the next line. The request under the written 5 is
@@ -248,7 +261,7 @@ Runs
        return.
      - R7, the ordering rules for a kill between request and grant and a
        request without credits, the round robin of a channel's ready
-       lines
+       lines, a beat for an entry that is not waiting for data
    * - ``throttle``
      - Refusals on three slices, released by ``THROTTLE_TIME`` (150) or by
        an accepting answer held back for the purpose. Then two refusals
@@ -265,17 +278,20 @@ Runs
    * - ``core_reset``
      - ``rst_n`` alone at 36 ns in mid-traffic with credits owed and beats
        arriving during the reset, an APB read during it and a write at
-       once after it, stray beats during and after the walk, then three
-       resets from random traffic. Then lines of channels 1 to 4 on ports
+       once after it, stray beats during and after the walk and one beat
+       on every tag of every channel once it has ended, then three resets
+       from random traffic. Then lines of channels 1 to 4 on ports
        0 to 3, so that a turn kept through a reset would not start at
        channel 0, a core reset, and at each port in turn one held line
        from every channel, all eight released in the same cycle.
      - APB answers an error during the reset, registers take their reset
-       values, 16 free credits, stray beats counted only after the reset,
-       and the trained streams are predicted exactly after the walk, so the
-       table is clean. The eight lines of each port are pushed from
+       values, 16 free credits, stray beats counted only after the reset
+       and every beat on the empty tracker counted, and the trained
+       streams are predicted exactly after the walk, so the table is
+       clean. The eight lines of each port are pushed from
        channels 0 to 7 in that order.
-     - R3, APB access against a core reset, the round robin after reset
+     - R3, APB access against a core reset, the round robin after reset,
+       a beat for a free entry
    * - ``apb_reset``
      - Power-on at the minimum lengths, ``presetn`` alone at 40 ns at each
        cycle of a write and a read with traffic running, ``rst_n`` at 36 ns
@@ -401,7 +417,7 @@ one slice.
 The partition ports are seen only through the crossbar, which passes
 ``xbar_flit_*`` only in cycles with ``xbar_flit_valid`` high. The bench does
 not check scan, which the scan shift simulation covers, and it does not
-simulate netlists by itself. All twelve runs take about 37 s of wall time on
+simulate netlists by itself. All twelve runs take about 35 s of wall time on
 RTL together, and about 32,000 cycles at most in one run.
 
 The flat timing script judged setup at SS alone up to run T25, on the

@@ -3187,6 +3187,7 @@ module pfe_tb;
       ret_hold[c] = 0;
     end
     await_round_returns(8'hff);
+    sweep_strays("of a tracker that holds every line");
     expect_no_timeouts(timeouts_before, "while the lines waited for credits");
     release_rotation(8'hff, "a full tracker");
 
@@ -3616,6 +3617,33 @@ module pfe_tb;
     end
   endtask
 
+  // one beat for every tag of every channel, for a tracker in which no entry waits for data
+  task automatic sweep_strays(string when);
+    int guard;
+    bit busy;
+    for (int c = 0; c < 8; c++) begin
+      for (int t = 0; t < TRACKER_ENTRIES; t++) begin
+        stray_tags[c].push_back(t);
+      end
+    end
+    guard = 0;
+    busy = 1;
+    while (busy && guard < 400) begin
+      cycles(8);
+      guard = guard + 8;
+      busy = 0;
+      for (int c = 0; c < 8; c++) begin
+        if (stray_tags[c].size() > 0) begin
+          busy = 1;
+        end
+      end
+    end
+    if (busy) begin
+      fail($sformatf("stray beats on every tag %s not sent", when));
+    end
+    cycles(4);
+  endtask
+
   // one held line per listed channel, released together
   task automatic release_together(int port_of_channel [8], int record_port);
     int guard;
@@ -3726,6 +3754,7 @@ module pfe_tb;
       read_expect(REG_PORT_STATUS + 12'(4 * p), 32'(MESH_CREDITS), $sformatf("PORT_STATUS_%0d after reset", p));
     end
     read_expect(REG_CTRL, 32'h0, "CTRL after reset");
+    sweep_strays("of an empty tracker");
 
     // the trained streams go on, and a clean table predicts every read-ahead
     for (int c = 0; c < 8; c++) begin
