@@ -406,6 +406,29 @@ mutation check. With that mutant in place the ``registers`` run fails with
 ``clk`` at 13 ns and passes at 12 ns. Both periods are slower than ``pclk``
 and outside the clocks that the Interface specification defines.
 
+The requested state of a tracker entry gates the entry's release by the
+answer to its request, and this gate cannot be seen at the pins. A channel
+has one outstanding request, and the answer comes only while it is
+outstanding. The entry of that request is in the requested state from the
+request to the answer, since nothing else moves an entry out of it, so the
+gate is true whenever an answer names the entry. A tracker with the gate of
+one entry held true (entry 33 in the mutation check) behaves as the real
+one under every input sequence after a reset. The mutation check proves
+that mutant equivalent when its proof ends within its time limit, and
+otherwise reports it as a survivor.
+
+The flit register takes the port and slice of a line at E2, with
+``xbar_flit_valid`` low. A partition that takes the slice at E3 instead
+still sends the right slice with every flit. Flit 1 of the line before has
+left the register by E2, because the next request is sent no earlier than
+two cycles after a grant reaches the partition, and flit 0 of the new line
+comes no earlier than E5. The two differ only in the cycle after E2, in
+which ``xbar_flit_valid`` is low and the crossbar masks the fields, so
+``mesh_push_slice`` never shows it. The mutant of this kind, with the
+condition of the slice load inverted, survives the mutation check. The
+Interface specification defines no value for ``xbar_flit_slice`` while
+``xbar_flit_valid`` is low, and the bench has no access to partition ports.
+
 The configuration writes under a waiting request or a running throttle are
 read back over APB, which samples a register no sooner than about 30 ``clk``
 cycles after the transfer before it ends. So the ``PORT_STATUS_p`` and
