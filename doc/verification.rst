@@ -163,6 +163,17 @@ beats is dropped and counted in ``EVENT_c_5``. A beat that a channel
 takes instead would also join its next line, whose push data the
 scoreboard then rejects.
 
+The ``throttle`` run refuses two neighbouring slices at each port, whose
+numbers differ only in bit 0. The first slices are 2, 3, 0 and 1 at ports 0
+to 3, so every port sees a refusal from an even and an odd slice. The first
+slice is released by its held answer about 80 cycles after its refusal,
+long before ``THROTTLE_TIME`` would release it. Its time since the refusal
+then stops well below 150, and a throttle that also marked it at the
+neighbour's refusal would keep it throttled for most of the neighbour's
+throttle, where the status read sees it. A slice released by the time has
+already counted past ``THROTTLE_TIME``, and the same fault would throttle it
+for one cycle only.
+
 Runs
 ----
 
@@ -263,14 +274,16 @@ Runs
        request without credits, the round robin of a channel's ready
        lines, a beat for an entry that is not waiting for data
    * - ``throttle``
-     - Refusals on three slices, released by ``THROTTLE_TIME`` (150) or by
-       an accepting answer held back for the purpose. Then two refusals
+     - At every port a refusal from one slice, released by an accepting
+       answer held back for the purpose, then a refusal from its neighbour,
+       released by ``THROTTLE_TIME`` (150). Then two refusals
        with ``THROTTLE_TIME`` written 58 cycles later, from 3000 to 20 and
        from 100 to 2000, each followed by a line for the slice about 200
        cycles after the refusal.
      - No push to the slice from eight cycles after the refusal until the
-       release, ``PORT_STATUS_p`` shows it throttled, and pushes resume
-       within 250 cycles of the release. After the write of 20 the slice
+       release, ``PORT_STATUS_p`` shows it throttled and the other slices
+       of the port open, and pushes resume within 250 cycles of the
+       release. After the write of 20 the slice
        shows open and the line is pushed. After the write of 2000 the line
        is dropped and counted in ``THROTTLE_DROPS_p`` and ``EVENT_c_4``,
        and the slice shows throttled.

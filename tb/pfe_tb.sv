@@ -3386,11 +3386,27 @@ module pfe_tb;
     check_accounting(0);
   endtask
 
+  // refusing slice throttled, the rest of its port open
+  task automatic expect_throttled_alone(int port, int slice);
+    logic [31:0] value;
+    longint start;
+    start = cycle;
+    read_ok(REG_PORT_STATUS + 12'(4 * port), value);
+    if (!value[8 + slice]) begin
+      fail($sformatf("PORT_STATUS_%0d does not show slice %0d throttled", port, slice));
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (s != slice && value[8 + s] && !throttle_possible(port, s, start) && last_refusal[port][s] < start) begin
+        fail($sformatf("PORT_STATUS_%0d shows slice %0d throttled as well, %0d cycles after slice %0d refused",
+                       port, s, cycle - last_refusal[port][slice], slice));
+      end
+    end
+  endtask
+
   task automatic throttle_episode(int port, int slice, bit by_ack);
     longint refusal;
     longint accept_at;
     longint release_at;
-    logic [31:0] value;
     int guard;
     int hold;
     hold = by_ack ? 3000 : 150;
@@ -3426,10 +3442,7 @@ module pfe_tb;
     refuse_all[port][slice] = 0;
     cycles(8);
     if (by_ack) begin
-      read_ok(REG_PORT_STATUS + 12'(4 * port), value);
-      if (!value[8 + slice]) begin
-        fail($sformatf("PORT_STATUS_%0d does not show slice %0d throttled", port, slice));
-      end
+      expect_throttled_alone(port, slice);
       held_ack[port][slice].due = cycle;
       ack_queue[port].push_back(held_ack[port][slice]);
       held_ack[port][slice] = null;
@@ -3439,10 +3452,7 @@ module pfe_tb;
       release_at = accept_at;
     end else begin
       forbid_to[port][slice] = last_refusal[port][slice] + hold;
-      read_ok(REG_PORT_STATUS + 12'(4 * port), value);
-      if (!value[8 + slice]) begin
-        fail($sformatf("PORT_STATUS_%0d does not show slice %0d throttled", port, slice));
-      end
+      expect_throttled_alone(port, slice);
       release_at = last_refusal[port][slice] + hold;
     end
     resume_after[port][slice] = release_at;
@@ -3469,8 +3479,15 @@ module pfe_tb;
     end
     start_streams(4, 4, 1);
     cycles(600);
+
+    // at each port one slice released by its answer, then its neighbour by the time
+    throttle_episode(0, 2, 1);
+    throttle_episode(0, 3, 0);
+    throttle_episode(1, 3, 1);
     throttle_episode(1, 2, 0);
-    throttle_episode(2, 1, 1);
+    throttle_episode(2, 0, 1);
+    throttle_episode(2, 1, 0);
+    throttle_episode(3, 1, 1);
     throttle_episode(3, 0, 0);
     drain();
     read_ok(REG_THROTTLE_DROPS + 12'd4, value);
