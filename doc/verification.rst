@@ -167,12 +167,14 @@ The ``throttle`` run refuses two neighbouring slices at each port, whose
 numbers differ only in bit 0. The first slices are 2, 3, 0 and 1 at ports 0
 to 3, so every port sees a refusal from an even and an odd slice. The first
 slice is released by its held answer about 80 cycles after its refusal,
-long before ``THROTTLE_TIME`` would release it. Its time since the refusal
-then stops well below 150, and a throttle that also marked it at the
-neighbour's refusal would keep it throttled for most of the neighbour's
-throttle, where the status read sees it. A slice released by the time has
-already counted past ``THROTTLE_TIME``, and the same fault would throttle it
-for one cycle only.
+long before ``THROTTLE_TIME`` would release it, and its time since the
+refusal stops there. A throttle that also marked it at the neighbour's
+refusal would keep it throttled for about the first 70 cycles of the
+neighbour's throttle, where the status read sees it. A slice released by
+the time has already counted past ``THROTTLE_TIME``, and the same fault
+would throttle it for one cycle only. With refusals from slice 0 of port 3
+taken for slice 1 as well, the run fails at that read, which ends 80 cycles
+after the refusal.
 
 Runs
 ----
@@ -453,7 +455,7 @@ one slice.
 The partition ports are seen only through the crossbar, which passes
 ``xbar_flit_*`` only in cycles with ``xbar_flit_valid`` high. The bench does
 not check scan, which the scan shift simulation covers, and it does not
-simulate netlists by itself. All twelve runs take about 35 s of wall time on
+simulate netlists by itself. All twelve runs take about 36 s of wall time on
 RTL together, and about 32,000 cycles at most in one run.
 
 The flat timing script judged setup at SS alone up to run T25, on the
