@@ -849,6 +849,27 @@ a figure that the run did not produce.
      - 0 after each round
      - -
      - -
+   * - R9
+     - ``pfe_channel``, sign-off of R8c's databases, which ``make`` found up to date (Record R9)
+     - 079305e
+     - +0.001904 (sign-off, SIGNOFF PASS)
+     - -
+     - +0.022824 / +0.010022 (``func``), +0.00501 at FF in ``shift``
+     - -
+     - 0
+     - 3,671.3
+     - 23,879
+   * - R9
+     - ``pfe_top`` on R8c's partition views, from synthesis to sign-off (Record R9)
+     - 079305e
+     - +0.029 (placed), -0.023 (tree), -0.004 (global route), -0.010 (route), -0.0201, -0.0294 and +0.0017
+       (three rounds), +0.001683 (sign-off, SIGNOFF PASS)
+     - -0.268 (tree), -0.025 (global route), -0.043 (route)
+     - 0.022 / 0.010 (global route), 0.023 / -0.003 (route), 0.0225 / 0.0100 (rounds)
+     - 0
+     - 0 after the route and each round
+     - 8,760.6
+     - 49,566 at synthesis, 66,663 routed
    * - B1
      - bench, twelve runs on the RTL (``signoff run --only
        lock,design,bench``)
