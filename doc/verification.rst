@@ -174,7 +174,11 @@ neighbour's throttle, where the status read sees it. A slice released by
 the time has already counted past ``THROTTLE_TIME``, and the same fault
 would throttle it for one cycle only. With refusals from slice 0 of port 3
 taken for slice 1 as well, the run fails at that read, which ends 80 cycles
-after the refusal.
+after the refusal. The check sees such a fault in one direction only at each
+port, a refusal from the second slice that also marks the first, and only
+while the wrong throttle outlasts the status read. That margin is about 25
+to 35 cycles by estimate, is not measured, and a change to the run's timing
+can lose it.
 
 Runs
 ----
