@@ -870,6 +870,16 @@ a figure that the run did not produce.
      - 0 after the route and each round
      - 8,760.6
      - 49,566 at synthesis, 66,663 routed
+   * - R10
+     - ``pfe_top`` on R8c's partition views with stage margins of 30, 0 and 0 ps, from synthesis to detailed route, stopped (Record R10)
+     - e5f9524
+     - +0.024 (placed), -0.023 (tree), -0.109 (global route), -0.068 (route)
+     - -0.167 (tree), -0.787 (route)
+     - 0.016 / -0.003 (global route), 0.014 / -0.008 (route)
+     - 0
+     - 0 after the route
+     - 8,655.0 (route)
+     - 65,988 routed
    * - B1
      - bench, twelve runs on the RTL (``signoff run --only
        lock,design,bench``)
