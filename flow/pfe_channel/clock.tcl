@@ -219,6 +219,67 @@ foreach net [lrange [clock_nets $clock_root] 1 end] {
 }
 puts "cts: $split_count leaves split over $leaf_span um"
 
+# stretched branches
+# the twins above hang on their parent's net, so the root of a push tracker entry drove up to 14 buffers over 156 um,
+# and on run R9's route those nets took 41 to 88 ps of wire where the estimate read 30 to 40, which set the skew;
+# a branch over branch_span is split once in two like a leaf, and the gate above it is sized up for the second load
+set branch_span 80
+set branch_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_$flop_suffix]
+set branch_count 0
+proc split_branch {net} {
+  global block dbu branch_span branch_count branch_gate_master split_count
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { return }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $x $y $iterm]
+  }
+  if {[llength $loads] < 4} return
+  set xs [lmap load $loads { lindex $load 0 }]
+  set ys [lmap load $loads { lindex $load 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $branch_span * $dbu} return
+
+  set buffer [[$net getFirstOutput] getInst]
+  set parent [[$buffer findITerm A] getNet]
+  set parent_driver [$parent getFirstOutput]
+  if {$parent_driver eq "NULL"} return
+  set gate [$parent_driver getInst]
+  if {[string match ICG* [[$gate getMaster] getName]] && [[$gate getMaster] getName] ne [$branch_gate_master getName]} {
+    $gate swapMaster $branch_gate_master
+  }
+  set loads [lsort -integer -index [expr {$width > $height ? 0 : 1}] $loads]
+  set half [expr {[llength $loads] / 2}]
+  set master [$buffer getMaster]
+  set twin [odb::dbInst_create $block $master clock_split_$split_count]
+  set twin_net [odb::dbNet_create $block clock_split_$split_count]
+  incr split_count
+  incr branch_count
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect $parent
+  [$twin findITerm Y] connect $twin_net
+  foreach load [lrange $loads $half end] {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  foreach inst [list $buffer $twin] part [list [lrange $loads 0 $half-1] [lrange $loads $half end]] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $part { lindex $load 0 }]] / double([llength $part]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $part { lindex $load 1 }]] / double([llength $part]))}]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach net [lrange [clock_nets $clock_root] 1 end] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  if {![clock_gated $net]} continue
+  split_branch $net
+}
+puts "cts: $branch_count gated branches split over $branch_span um"
+
 # leaf buffers to their flops
 # a leaf within the span can still have its buffer far off, as one of 9 flops 36 um below its buffer slewed to
 # 67 ps at tt (run P12), so a leaf buffer with a flop farther than half the span goes to the centroid of its flops
