@@ -214,3 +214,25 @@ In the run of ``make signoff-steps-pfe_top`` the script failed for that
 reason, and the first ``signoff run`` of the top was stopped by the kernel
 for lack of memory beside a CI run, after its slack check had passed. The
 top's sign-off above is the second run.
+
+Release runs
+------------
+
+Release 1.1 was cut from R9's databases at commit 0880db3, whose stages
+``make`` found up to date at both levels. ``make views`` wrote the top's
+liberty views, one corner a session, and the constraints of both modes at
+both levels, and its checks passed::
+
+    views: build/pfe_channel/views of pfe_channel pass in func
+    views: build/pfe_channel/views of pfe_channel pass in shift
+    views: build/pfe_top/views of pfe_top pass in func
+    views: build/pfe_top/views of pfe_top pass in shift
+
+``signoff run --release`` then gave, with R9's figures unchanged::
+
+    SIGNOFF PASS pfe_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pfe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars add the ``record`` check at both levels, which passed.
+The project's own scripts were not run again, since the databases are
+those above.

@@ -880,6 +880,16 @@ a figure that the run did not produce.
      - 0 after the route
      - 8,655.0 (route)
      - 65,988 routed
+   * - R11
+     - ``pfe_channel`` from the clock tree with the gated branches split, on R8c's placement, to sign-off (Record R11)
+     - 8027b9f
+     - +0.004 (tree), -0.020 (global route), -0.014 (route), -0.0001, +0.0014 and +0.0018 (three rounds), +0.003894 (sign-off, SIGNOFF PASS)
+     - -0.060 (route)
+     - 0.017 / 0.004 (global route), 0.013 / -0.002 (route), 0.0249 / 0.0102 (rounds), +0.010158 at sign-off
+     - 0
+     - 0 after the route and each round
+     - 3,638.8
+     - 23,169
    * - B1
      - bench, twelve runs on the RTL (``signoff run --only
        lock,design,bench``)
