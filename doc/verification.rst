@@ -302,13 +302,17 @@ Runs
        from random traffic. Then lines of channels 1 to 4 on ports
        0 to 3, so that a turn kept through a reset would not start at
        channel 0, a core reset, and at each port in turn one held line
-       from every channel, all eight released in the same cycle.
+       from every channel, all eight released in the same cycle. Last, a
+       core reset of 400 ns with no traffic, longer than the 256 cycles of
+       the reset value of ``WAIT_TIMEOUT``.
      - APB answers an error during the reset, registers take their reset
        values, 16 free credits, stray beats counted only after the reset
        and every beat on the empty tracker counted, and the trained
        streams are predicted exactly after the walk, so the table is
        clean. The eight lines of each port are pushed from
-       channels 0 to 7 in that order.
+       channels 0 to 7 in that order. After the reset of 400 ns every
+       ``TIMEOUT_DROPS_p`` and ``THROTTLE_DROPS_p`` reads 0 and every
+       ``PORT_STATUS_p`` 16, so no request was left at a port.
      - R3, APB access against a core reset, the round robin after reset,
        a beat for a free entry
    * - ``apb_reset``
@@ -448,6 +452,18 @@ condition of the slice load inverted, survives the mutation check. The
 Interface specification defines no value for ``xbar_flit_slice`` while
 ``xbar_flit_valid`` is low, and the bench has no access to partition ports.
 
+A core reset clears the request slots of every port. Slots left set
+through a reset are answered in the first cycles after it, while no
+partition has a request outstanding, so each partition ignores the answer.
+After a reset shorter than the 256 cycles of the reset value of
+``WAIT_TIMEOUT`` they are granted, one every two cycles, and the pins show
+this only as credits taken from ``PORT_STATUS_p`` for about 20 cycles,
+which the bench does not read that soon. This is reasoned from the RTL and
+was not run. The ``core_reset`` run ends with a core reset of 400 ns, after
+which a slot left set would have waited out ``WAIT_TIMEOUT`` and be
+answered with drop and counted in ``TIMEOUT_DROPS_p``, which the run reads
+as 0.
+
 The configuration writes under a waiting request or a running throttle are
 read back over APB, which samples a register no sooner than about 30 ``clk``
 cycles after the transfer before it ends. So the ``PORT_STATUS_p`` and
@@ -459,8 +475,10 @@ one slice.
 The partition ports are seen only through the crossbar, which passes
 ``xbar_flit_*`` only in cycles with ``xbar_flit_valid`` high. The bench does
 not check scan, which the scan shift simulation covers, and it does not
-simulate netlists by itself. All twelve runs take about 36 s of wall time on
-RTL together, and about 32,000 cycles at most in one run.
+simulate netlists by itself. The sign-off command's bench check of the
+bench that ends ``core_reset`` with the reset of 400 ns counts 74 s for the
+twelve runs on RTL together, over the 40 s that it advises, and about
+32,000 cycles at most in one run.
 
 The flat timing script judged setup at SS alone up to run T25, on the
 view that the slow corner bounds it. On T25 that view was wrong in

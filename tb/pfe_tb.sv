@@ -3829,6 +3829,17 @@ module pfe_tb;
     for (int p = 0; p < 4; p++) begin
       check_round_robin(p);
     end
+
+    // a core reset held for 400 ns, longer than the 256 cycles of WAIT_TIMEOUT's reset value, with no traffic: no
+    // request is left at any port to be answered or counted when it ends
+    core_reset_pulse(400.0);
+    wait_walk();
+    cycles(20);
+    for (int p = 0; p < 4; p++) begin
+      read_expect(REG_TIMEOUT_DROPS + 12'(4 * p), 32'h0, $sformatf("TIMEOUT_DROPS_%0d after a core reset of 400 ns", p));
+      read_expect(REG_THROTTLE_DROPS + 12'(4 * p), 32'h0, $sformatf("THROTTLE_DROPS_%0d after a core reset of 400 ns", p));
+      read_expect(REG_PORT_STATUS + 12'(4 * p), 32'(MESH_CREDITS), $sformatf("PORT_STATUS_%0d after a core reset of 400 ns", p));
+    end
   endtask
 
   task automatic sweep_core_reset(bit write, int k);
